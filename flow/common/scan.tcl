@@ -147,3 +147,136 @@ proc scan_drive_port {block port net} {
   }
   $bterm connect $net
 }
+
+# REORDER BY CLOCK ARRIVAL
+# Stitched by location before the tree exists, a chain meets the tree's skew at random: on the partition's first
+# tree, 3,520 of 6,340 shift links needed hold buffers (1 to 7 each), their capture clock 33 ps (median) after the
+# launch clock at the fast corner. Once the tree is built, each chain keeps its flops, its first and its last, and
+# visits the others in bands of clock arrival from the latest to the earliest, each band by location up or down
+# the chain's strip. A shift link then runs from a later clock to an earlier one, or within one band.
+
+# Next scan flop after a flop's output (or after a net), through buffers; NULL at the chain's end.
+proc scan_next_flop {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* $master_name] || [string match HB* $master_name]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Flops of chain k in shift order, from the scan input port.
+proc scan_chain_flops {scan_in k} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "$scan_in\[$k\]"]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $scan_in\[$k\]"
+  }
+  set flops {}
+  set inst [scan_next_flop [$bterm getNet]]
+  while {$inst ne "NULL"} {
+    lappend flops $inst
+    if {[llength $flops] > 100000} {
+      error "scan: chain $k does not end"
+    }
+    set inst [scan_next_flop [[$inst findITerm QN] getNet]]
+  }
+  return $flops
+}
+
+# Buffers left without a load, and their nets, are taken out.
+proc scan_remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master_name [[$inst getMaster] getName]
+      if {![string match BUF* $master_name] && ![string match HB* $master_name]} {
+        continue
+      }
+      if {[string match *clk* [$inst getName]] || [string match *delaybuf* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+proc scan_reorder_by_arrival {chains scan_in {band 8.0}} {
+  set total_links 0
+  for {set k 0} {$k < $chains} {incr k} {
+    set flops [scan_chain_flops $scan_in $k]
+    set count [llength $flops]
+    if {$count < 3} {
+      continue
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set middle {}
+    foreach inst [lrange $flops 1 end-1] {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      lassign [$inst getLocation] x y
+      lappend middle [list [expr {int(floor($arrival / $band))}] $y $inst]
+    }
+    # Latest band first; within a band, up or down by location, turning at each band.
+    set order [list $first]
+    set upward 1
+    foreach band_index [lsort -integer -decreasing -unique [lmap entry $middle { lindex $entry 0 }]] {
+      set members [lsearch -all -inline -index 0 -integer $middle $band_index]
+      set members [lsort -integer -index 1 {*}[expr {$upward ? {} : {-decreasing}}] $members]
+      lappend order {*}[lmap entry $members { lindex $entry 2 }]
+      set upward [expr {!$upward}]
+    }
+    lappend order $last
+    if {[llength $order] != $count} {
+      error "scan: chain $k reordered to [llength $order] flops from $count"
+    }
+    for {set index 1} {$index < $count} {incr index} {
+      set inst [lindex $order $index]
+      set launch_net [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $launch_net
+    }
+    incr total_links [expr {$count - 1}]
+    puts "scan: chain $k reordered by clock arrival, [llength $order] flops"
+  }
+  puts "scan: $total_links links restitched, [scan_remove_dead_buffers] dead buffers removed"
+}

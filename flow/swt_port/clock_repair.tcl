@@ -10,6 +10,12 @@ source $::env(LEVEL_SDC)
 # counts: the clock gates' test enables, clocked ahead of their registers, would otherwise take the setup repair.
 set_false_path -setup -from [get_ports scan_en]
 
+# Shift links restitched by the tree's arrivals, so that hold repair buffers fewer of them
+estimate_parasitics -placement
+scan_reorder_by_arrival 8 scan_in 4.0
+estimate_parasitics -placement
+repair_design_helper
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

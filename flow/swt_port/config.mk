@@ -55,7 +55,8 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

@@ -1,10 +1,18 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_wire_rc -clock -layer M5
 
+if {![info exists ::tile_trunk_master]} {
+  set ::tile_trunk_master BUFx12_ASAP7_75t_L
+  set ::tile_trunk_spacing 60.0
+}
+
+# Saved ahead of the own clock structure, so that it can be tried again on the same tree
+write_db $::env(RESULTS_DIR)/4_1_cts_raw.odb
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set trunk_master [[ord::get_db] findMaster $::tile_trunk_master]
+set delay_master $trunk_master
 set clock_port [$block findBTerm clk_core]
 set root [$clock_port getNet]
 set port_x [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]
@@ -46,7 +54,7 @@ proc clock_chain {name root from to spacing master} {
   return [list $net [lindex $heads 0]]
 }
 
-set spacing [expr {round(60.0 * $dbu)}]
+set spacing [expr {round($::tile_trunk_spacing * $dbu)}]
 set heads {}
 set partition_pins {}
 foreach entry $::partition_clock_targets {
@@ -59,9 +67,50 @@ foreach entry $::partition_clock_targets {
 }
 estimate_parasitics -placement
 
+# EQUAL PARTITION PINS
+# The trunks' lengths differ by the width of two partitions (pins from 149 to 463 ps at the slow corner), so the
+# nearer partitions' flops were clocked up to 314 ps before the farther ones'. Each trunk gets buffers of its own
+# kind at its head, beside the clock pin, until its partition pin meets the latest.
+proc partition_pin_arrivals {pins} {
+  return [lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+set latest [tcl::mathfunc::max {*}[partition_pin_arrivals $partition_pins]]
+set padding 0
+for {set round 0} {$round < 40} {incr round} {
+  set added 0
+  foreach pin $partition_pins head $heads entry $::partition_clock_targets {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest - 8.0} {
+      continue
+    }
+    set name [lindex $entry 0]
+    set buffer [odb::dbInst_create $block $trunk_master "clkbuf_trunk_${name}_pad_$round"]
+    $buffer setLocation [expr {$port_x + $round * [$trunk_master getWidth]}] $port_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_trunk_${name}_pad_$round"]
+    $net setSigType CLOCK
+    set head_net [$head getNet]
+    $head disconnect
+    [$buffer findITerm A] connect $head_net
+    [$buffer findITerm Y] connect $net
+    $head connect $net
+    incr padding
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "clock: partition pins from %.1f to %.1f ps after %d padding buffers" \
+  [tcl::mathfunc::min {*}[partition_pin_arrivals $partition_pins]] \
+  [tcl::mathfunc::max {*}[partition_pin_arrivals $partition_pins]] $padding]
+
 # REGISTER DELAY
 # The top's registers are balanced against the partitions' registers: the mean arrival at the partition pins plus
 # the views' clock tree path. Delay buffers go between the clock pin and the registers' tree until they match.
+# They are of the trunks' kind: delay stages of BUFx2 took 281 ps at the slow corner and 140 at the fast one, the
+# trunks about 1.6 times as much, and the top's registers came 177 ps late at the fast corner.
 set view [open $::env(PORT_LIB_SLOW)]
 regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $view] -> inside
 close $view
@@ -75,7 +124,7 @@ proc partition_arrival {pins} {
 set target [expr {[partition_arrival $partition_pins] + $inside}]
 set loads {}
 foreach iterm [$root getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact $heads $iterm] < 0} {
+  if {[$iterm isInputSignal] && ![string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
     lappend loads $iterm
   }
 }
@@ -103,7 +152,7 @@ set mean [register_clock_mean]
 set stages 1
 set step [expr {max(10.0, $mean - $before)}]
 set more [expr {int(floor(($target - 10.0 - $mean) / $step))}]
-while {$stages < 24 && ($more > 0 || $mean < $target - 10.0)} {
+while {$stages < 60 && ($more > 0 || $mean < $target - 10.0)} {
   set net_name [register_delay_stage $net_name $loads $stages $delay_master $port_x $port_y]
   incr stages
   incr more -1
@@ -121,6 +170,10 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # Port budgets count from the built tree's mean arrival, so the constraints are read again before repair.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+# Shift links restitched by the tree's arrivals, so that hold repair buffers fewer of them
+scan_reorder_by_arrival 8 scan_in 4.0
 estimate_parasitics -placement
 
 # Hold only. Setup repair ran at three iterations a minute on this placement, held at the reset synchronizers'
