@@ -15,6 +15,8 @@ foreach name [insts_of_master swt_port] {
   foreach iterm [[$pin getNet] getITerms] {
     set driver [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+      # An ICGx1 took 115 ps into the partition's 13.6 fF clock pin, with 212 ps of slew, at the slow corner.
+      $driver swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
       set target [$driver findITerm CLK]
       lassign [$pin getAvgXY] found x y
       set box [$inst getBBox]
