@@ -128,8 +128,8 @@ Top units
    * - ``tile_portctl``
      - Per-port drain and reset control, shared by configuration resets, link loss and the sequencer
    * - ``tile_clamp``
-     - AND clamps, to 0, on every output of ``u_port3`` to ``u_port5``; one enable register per port placed
-       near its clamps
+     - AND clamps, to 0, on every output of ``u_port3`` to ``u_port5``; two enable registers per port, one
+       beside the PCS clamps in the south strip and one beside the others at the spine
    * - ``swt_tile``
      - Reset and power-good synchronizers, per-port synchronous resets, one clock gate per switched port
 

@@ -49,9 +49,10 @@ foreach inst [$block getInsts] {
 puts "clamps beside their partition pins: $moved"
 
 # CLAMP ENABLES
-# Each clamp register, its gate and the buffers before the clamps go to the spine's edge at the mouth of the south
-# channel nearest their partition, so that the enable reaches the PCS clamps down that channel. Left where global
-# placement put them, in two channels at once, their nets crossed a partition, where the router has no track.
+# Each port's spine-side clamp register, its gate and the buffers before the clamps go to the spine's edge at the
+# mouth of the south channel nearest their partition, and its PCS-side register with its own below the middle of
+# the partition. Left where global placement put them, in two channels at once, their nets crossed a partition, where
+# the router has no track.
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set south {}
 foreach name [insts_of_master swt_port] {
@@ -79,44 +80,51 @@ set tree_cells 0
 foreach inst $south index {0 1 2} {
   set box [$inst getBBox]
   set mouth [nearest_mouth $box $mouths]
-  set want [format {u_clamp/gen_clamp[%d].close_q$_DFF_P_} $index]
-  set register NULL
-  foreach cell [$block getInsts] {
-    if {[string map {\\ {}} [$cell getName]] eq $want} {
-      set register $cell
+  foreach register_name {close_q close_pcs_q} side {mouth foot} {
+    set want [format {u_clamp/gen_clamp[%d].%s$_DFF_P_} $index $register_name]
+    set register NULL
+    foreach cell [$block getInsts] {
+      if {[string map {\\ {}} [$cell getName]] eq $want} {
+        set register $cell
+      }
     }
-  }
-  if {$register eq "NULL"} {
-    error "no clamp register $want for [$inst getName]"
-  }
-  set pending [list $register]
-  set seen {}
-  while {[llength $pending]} {
-    set cell [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$cell getName]]} {
-      continue
+    if {$register eq "NULL"} {
+      error "no clamp register $want for [$inst getName]"
     }
-    dict set seen [$cell getName] 1
-    $cell setLocation $mouth [expr {[$box yMax] + 2 * [[$cell getMaster] getHeight]}]
-    incr tree_cells
-    foreach output [$cell getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+    set pending [list $register]
+    set seen {}
+    while {[llength $pending]} {
+      set cell [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$cell getName]]} {
         continue
       }
-      foreach load [[$output getNet] getITerms] {
-        set next [$load getInst]
-        if {[string match u_clamp/* [$next getName]] && ![dict exists $clamps [$next getName]]} {
-          lappend pending $next
+      dict set seen [$cell getName] 1
+      set height [[$cell getMaster] getHeight]
+      if {$side eq "mouth"} {
+        $cell setLocation $mouth [expr {[$box yMax] + 2 * $height}]
+      } else {
+        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $height}]
+      }
+      incr tree_cells
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set next [$load getInst]
+          if {[string match u_clamp/* [$next getName]] && ![dict exists $clamps [$next getName]]} {
+            lappend pending $next
+          }
         }
       }
     }
   }
 }
-puts "clamp enable cells at the channels' mouths: $tree_cells"
+puts "clamp enable cells at the channels' mouths and below the partitions: $tree_cells"
 
-# The PCS clamps below each partition get a buffer of their own at the foot of that channel, fed from the enable's
-# gate, so that repair cannot cut their branch at a Steiner point over the partition.
+# The PCS clamps below each partition get a buffer of their own below its middle, fed from the enable's gate, so
+# that repair cannot cut their branch at a Steiner point over the partition.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 foreach inst $south index {0 1 2} {
   set box [$inst getBBox]
@@ -166,7 +174,8 @@ foreach inst $south index {0 1 2} {
     $pin disconnect
     $pin connect $branch
   }
-  $buffer setLocation [expr {$mouth - [$buffer_master getWidth] / 2}] [expr {[$box yMin] - [$buffer_master getHeight]}]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$buffer_master getWidth]) / 2}] \
+    [expr {[$box yMin] - [$buffer_master getHeight]}]
   $buffer setPlacementStatus PLACED
   puts "[$inst getName]: [llength $enables] PCS clamps on [$branch getName], fed from [$root getName]"
 }

@@ -76,10 +76,13 @@ module tile_clamp (
 
   // CLAMPS
   for (genvar index = 0; index < 3; index++) begin : gen_clamp
-    logic close_q;
+    logic close_q;      // spine side, at the channel's mouth
+    logic close_pcs_q;  // PCS side, at the channel's foot
     logic open;
+    logic open_pcs;
 
-    // Keep the three registers apart, since synthesis would merge them and each belongs beside its own clamps.
+    // Keep the registers apart, since synthesis would merge them. Each belongs beside its own clamps: one register
+    // for both sides crossed the partition's height in the enable's path (-465 ps at the top's clock tree).
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
@@ -89,14 +92,24 @@ module tile_clamp (
       end
     end
 
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        close_pcs_q <= 1'b1;
+      end else begin
+        close_pcs_q <= clamp_close;
+      end
+    end
+
     // Test mode holds the clamps open through scan shift, when the close registers take scan data.
     assign open = !close_q || test_mode;
+    assign open_pcs = !close_pcs_q || test_mode;
 
     assign clamped_link_up[index] = raw_link_up[index] & open;
-    assign clamped_pcs_tx_valid[index] = raw_pcs_tx_valid[index] & open;
-    assign clamped_pcs_tx_data[index] = raw_pcs_tx_data[index] & {256{open}};
-    assign clamped_pcs_tx_hdr[index] = raw_pcs_tx_hdr[index] & {34{open}};
-    assign clamped_pcs_tx_crc[index] = raw_pcs_tx_crc[index] & {32{open}};
+    assign clamped_pcs_tx_valid[index] = raw_pcs_tx_valid[index] & open_pcs;
+    assign clamped_pcs_tx_data[index] = raw_pcs_tx_data[index] & {256{open_pcs}};
+    assign clamped_pcs_tx_hdr[index] = raw_pcs_tx_hdr[index] & {34{open_pcs}};
+    assign clamped_pcs_tx_crc[index] = raw_pcs_tx_crc[index] & {32{open_pcs}};
     assign clamped_xbi_req0_valid[index] = raw_xbi_req0_valid[index] & {4{open}};
     assign clamped_xbi_req0_sop[index] = raw_xbi_req0_sop[index] & {4{open}};
     assign clamped_xbi_req0_eop[index] = raw_xbi_req0_eop[index] & {4{open}};
