@@ -55,9 +55,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # ASYNCHRONOUS INPUTS
+# These pins keep no relation to the clock tree, so their delay counts from the ideal edge: against the
+# registers' mean arrival it put the tree's insertion (895 ps) into the bound below.
 set asynchronous [get_ports {rst_n vddp_pgood}]
-set_input_delay {*}$outside -max 330 $asynchronous
-set_input_delay {*}$outside -min 0 $asynchronous
+set_input_delay -clock clk_core -max 330 $asynchronous
+set_input_delay -clock clk_core -min 0 $asynchronous
 # Both enter through cell_sync2; the bound keeps the wire to the first stage short.
 set_max_delay -ignore_clock_latency 900 -from $asynchronous
 # The first stage may take either value at the edge, so these inputs have no hold check.

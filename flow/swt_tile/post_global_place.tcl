@@ -200,6 +200,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers beside their pins: $buffers"
 
+# SYNCHRONIZERS
+# Beside their input pins: global placement pulled them toward their loads, up to 340 um from the pin, and the
+# bound on the asynchronous inputs (0.9 ns with 330 ps outside) then missed by 94 ps.
+set synchronizers 0
+foreach {port unit} {rst_n u_reset_sync vddp_pgood u_pgood_sync} {
+  set pin [[$block findBTerm $port] getBBox]
+  set x [expr {max(([$pin xMin] + [$pin xMax]) / 2, round($core_x0 * $dbu))}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach cell [$block getInsts] {
+    if {[string match $unit/* [$cell getName]]} {
+      $cell setLocation $x $y
+      incr synchronizers
+    }
+  }
+}
+puts "synchronizer cells beside their pins: $synchronizers"
+
 # SCAN
 # Each of the top's eight segments ends on the first partition's scan input; the RTL chains the partitions.
 scan_stitch 8 scan_in u_port0/scan_in
