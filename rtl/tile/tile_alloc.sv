@@ -77,6 +77,7 @@ module tile_alloc #(
   localparam int VCS = 4;
   localparam int PORTS = 6;
   localparam int UPLINK = 6;
+  localparam int GROUPS = 2;                           // requesters 0 to 3 and 4 to 7, each with its own tables
   localparam int REGNODE = 7;
   localparam logic [2:0] NULL_SINK = 3'd7;
   localparam logic [3:0] POOL_RESET = 4'(UPLINK_TX_SLOTS);
@@ -108,17 +109,6 @@ module tile_alloc #(
     return order;
   endfunction
 
-  function automatic logic [7:0] arbitrate(input logic [7:0] request, input logic [7:0][7:0] order);
-    logic [7:0] winner;
-    for (int i = 0; i < 8; i++) begin
-      winner[i] = request[i];
-      for (int j = 0; j < 8; j++) begin
-        winner[i] = winner[i] & ~(request[j] & order[j][i]);
-      end
-    end
-    return winner;
-  endfunction
-
   function automatic logic [3:0][3:0] order_after_vc(input logic [3:0] last);
     logic [3:0]      after_last;
     logic [3:0][3:0] order;
@@ -138,17 +128,6 @@ module tile_alloc #(
       end
     end
     return order;
-  endfunction
-
-  function automatic logic [3:0] arbitrate_vc(input logic [3:0] request, input logic [3:0][3:0] order);
-    logic [3:0] winner;
-    for (int i = 0; i < 4; i++) begin
-      winner[i] = request[i];
-      for (int j = 0; j < 4; j++) begin
-        winner[i] = winner[i] & ~(request[j] & order[j][i]);
-      end
-    end
-    return winner;
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] one_hot);
@@ -203,18 +182,20 @@ module tile_alloc #(
   logic [7:0]             gnt_q;
   logic [7:0]             transfer_q;                 // grant of one of the requester's own beats
   logic [7:0]             transfer_d_q;
+  logic [7:0][3:0]        pick_q;
   logic [7:0][1:0]        pick_vc_q;
   logic [7:0]             pick_sop_q;
   logic [7:0]             pick_eop_q;
   logic [7:0]             pick_poison_q;
   logic [7:0][2:0]        pick_target_q;
   logic [6:0][7:0]        win_q;
-  logic [7:0][3:0]        vc_last_q;
+  logic [7:0][3:0]        vc_last_q;                  // before the grant of the previous edge
   logic [6:0][7:0]        target_last_q;
 
   // STATE
   logic [7:0][3:0]        own_q;                      // open cell on a real output
   logic [7:0][3:0][2:0]   own_out_q;
+  logic [7:0][3:0][6:0]   own_at_q;                   // own_out_q one-hot, for the grant stage
   logic [7:0][3:0]        discard_q;
   logic [7:0][3:0]        owed_q;                     // poisoned tail still to be sent
   logic [6:0][3:0]        open_q;
@@ -230,15 +211,22 @@ module tile_alloc #(
   logic [6:0][3:0]        out_opening_q;              // head that opens a cell on (o, v)
   logic [6:0][3:0]        out_closing_q;              // tail on (o, v)
   logic [7:0][3:0]        in_shift_q;                 // entries of (i, v) move up by one
-  logic [7:0][3:0]        in_skip_q;                  // copy of in_shift_q for the grant stage
-  logic [7:0][3:0]        in_opening_real_q;
-  logic [7:0][3:0]        in_opening_null_q;
-  logic [7:0][3:0]        in_closing_q;
+
+  // ENTRY AND OWNER SELECTS FOR THE GRANT STAGE
+  // Taken from the grant and the state update of the previous edge, so the grant stage starts from flops.
+  logic [7:0][3:0][1:0]   keep_head_q;                // entry e of (i, v) is the next to send
+  logic [7:0][3:0][1:0]   keep_body_q;                // also the requester owns a cell on (i, v) not discarded
+  logic [7:0][3:0][1:0]   keep_null_q;                // also the bodies of (i, v) go to the null sink
+  logic [7:0][3:0]        owed_tail_q;                // a poisoned tail is owed and not yet granted
+  logic [6:0][3:0]        body_credit_one_q;          // present credit flags, bodies not blocked
+  logic [6:0][3:0]        body_credit_two_q;
 
   // CREDIT TAKEN BY THE GRANT OF THE PREVIOUS EDGE
   // On output 6 every VC shares the slots. The grant stage has its own register of it, taken from the grant.
   logic [6:0][3:0]        credit_taken;
-  logic [6:0][3:0]        credit_taken_q;
+  logic [1:0][6:0][3:0]   credit_taken_q;             // one copy per requester group
+  logic [1:0][6:0][3:0]   out_plain_q;                // beat taken on (o, v) that neither opens nor closes a cell
+  logic [1:0][6:0][3:0]   out_freed_q;                // copy of out_closing_q for the grant stage
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
@@ -257,7 +245,9 @@ module tile_alloc #(
   logic [6:0][3:0]        ahead_free;
   logic [6:0][3:0]        ahead_body_one;
   logic [6:0][3:0]        ahead_body_two;
-  logic [6:0][3:0]        ahead_head_free;
+  logic [6:0][3:0]        ahead_head_one;
+  logic [6:0][3:0]        ahead_head_two;
+  logic [6:0][3:0]        ahead_head_reopen;
   logic [6:0][3:0]        open_next;
 
   always_comb begin
@@ -286,7 +276,9 @@ module tile_alloc #(
         ahead_free[o][v] = ~open_next[o][v];
         ahead_body_one[o][v] = ahead_credit_one[o][v] & ~body_block[o];
         ahead_body_two[o][v] = ahead_credit_two[o][v] & ~body_block[o];
-        ahead_head_free[o][v] = ahead_free[o][v] & ~head_block[o];
+        ahead_head_one[o][v] = ahead_credit_one[o][v] & ahead_free[o][v] & ~head_block[o];
+        ahead_head_two[o][v] = ahead_credit_two[o][v] & ahead_free[o][v] & ~head_block[o];
+        ahead_head_reopen[o][v] = ahead_credit_two[o][v] & ~head_block[o];
       end
     end
   end
@@ -382,39 +374,50 @@ module tile_alloc #(
   end
 
   // STAGE R: REQUEST REGISTER
-  // Of an entry only the valid bits reset, because the rest is read only while the entry is valid.
-  logic [7:0][3:0][1:0]      entry_valid_q;
+  // Entries are registered with their output bits already split by kind: a head's bits include the null sink,
+  // a body's do not. Of an entry only these masked bits reset, because the rest is read only while they are set.
+  logic [7:0][3:0][1:0][7:0] entry_head_q;            // allowed head entry, one bit per target
+  logic [7:0][3:0][1:0][6:0] entry_body_q;            // allowed body entry, one bit per output
+  logic [7:0][3:0][1:0]      entry_body_valid_q;
   logic [7:0][3:0][1:0]      entry_sop_q;
   logic [7:0][3:0][1:0]      entry_eop_q;
-  logic [7:0][3:0][1:0][7:0] entry_target_q;
   logic [6:0][3:0]           ahead_body_one_q;        // a credit after the previous grant, bodies not blocked
   logic [6:0][3:0]           ahead_body_two_q;
-  logic [6:0][3:0]           ahead_head_free_q;       // no cell open after the previous grant, heads not blocked
-  logic [6:0]                head_open_q;             // heads not blocked
-  logic [6:0]                body_open_q;             // bodies not blocked
+  logic [6:0][3:0]           ahead_head_one_q;        // also no cell open after the previous grant, heads not blocked
+  logic [6:0][3:0]           ahead_head_two_q;
+  logic [6:0][3:0]           ahead_head_reopen_q;     // two credits, heads not blocked
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      entry_valid_q <= '0;
+      entry_head_q <= '0;
+      entry_body_q <= '0;
+      entry_body_valid_q <= '0;
       ahead_body_one_q <= '0;
       ahead_body_two_q <= '0;
-      ahead_head_free_q <= '0;
-      head_open_q <= '0;
-      body_open_q <= '0;
+      ahead_head_one_q <= '0;
+      ahead_head_two_q <= '0;
+      ahead_head_reopen_q <= '0;
     end else begin
-      entry_valid_q <= entry_allowed;
+      for (int i = 0; i < REQUESTERS; i++) begin
+        for (int v = 0; v < VCS; v++) begin
+          for (int e = 0; e < 2; e++) begin
+            entry_head_q[i][v][e] <= entry_target[i][v][e] & {8{entry_allowed[i][v][e] & req_sop[i][v][e]}};
+            entry_body_q[i][v][e] <= entry_target[i][v][e][6:0] & {7{entry_allowed[i][v][e] & ~req_sop[i][v][e]}};
+            entry_body_valid_q[i][v][e] <= entry_allowed[i][v][e] & ~req_sop[i][v][e];
+          end
+        end
+      end
       ahead_body_one_q <= ahead_body_one;
       ahead_body_two_q <= ahead_body_two;
-      ahead_head_free_q <= ahead_head_free;
-      head_open_q <= ~head_block;
-      body_open_q <= ~body_block;
+      ahead_head_one_q <= ahead_head_one;
+      ahead_head_two_q <= ahead_head_two;
+      ahead_head_reopen_q <= ahead_head_reopen;
     end
   end
 
   always_ff @(posedge clk) begin
     entry_sop_q <= req_sop;
     entry_eop_q <= req_eop;
-    entry_target_q <= entry_target;
   end
 
   // STAGE R: CREDIT REGISTER
@@ -439,121 +442,87 @@ module tile_alloc #(
     xbo_credit_inc_q <= xbo_credit_inc;
   end
 
-  // STAGE G: ENTRY SELECTION
-  // Skip the entry granted at the previous edge. Ports count per VC, the uplink and the register node per
-  // queue.
-  logic [7:0][3:0]        select_valid;
-  logic [7:0][3:0]        select_sop;
-  logic [7:0][3:0]        select_eop;
-  logic [7:0][3:0][7:0]   select_target;
-
-  always_comb begin
-    logic skip;
-    for (int i = 0; i < REQUESTERS; i++) begin
-      for (int v = 0; v < VCS; v++) begin
-        skip = in_skip_q[i][v];
-        select_valid[i][v] = 1'b0;
-        select_sop[i][v] = 1'b0;
-        select_eop[i][v] = 1'b0;
-        select_target[i][v] = 8'd0;
-        for (int e = 0; e < 2; e++) begin
-          if (skip == 1'(e)) begin
-            select_valid[i][v] = entry_valid_q[i][v][e];
-            select_sop[i][v] = entry_sop_q[i][v][e];
-            select_eop[i][v] = entry_eop_q[i][v][e];
-            select_target[i][v] = entry_target_q[i][v][e];
-          end
-        end
-      end
-    end
-  end
-
   // STAGE G: OUTPUT STATE NOW
-  // The blocks are already in the registered tables. Only the grant of the previous edge is applied here: the
-  // credit it took, the cell it opened and the cell it closed on (o, v). Poisoned tails read the present
-  // credit flags and a registered body block instead.
-  logic [6:0][3:0]        body_ok;
-  logic [6:0][3:0]        ahead_free_now;
-  logic [6:0][3:0]        head_go;
-  logic [6:0][3:0]        body_go;
+  // The blocks are already in the registered tables. The grant of the previous edge enters as one of three
+  // exclusive flags per (o, v): no beat taken, a beat that neither opened nor closed a cell, or a tail. A head
+  // that opened a cell sets none of them, so no head goes. Each table entry is then a single and-or of flops.
+  // Poisoned tails read the present credit flags with the body block folded in. Each requester group has its
+  // own flags and tables, which halves the load that every table bit drives.
+  logic [1:0][6:0][3:0]   body_ok;
+  logic [1:0][6:0][3:0]   head_go;
+  logic [1:0][6:0][3:0]   body_go;
 
   always_comb begin
-    for (int o = 0; o < OUTPUTS; o++) begin
-      for (int v = 0; v < VCS; v++) begin
-        body_ok[o][v] = (credit_two_q[o][v] | (credit_one_q[o][v] & ~credit_taken_q[o][v])) & body_open_q[o];
-        body_go[o][v] = ahead_body_two_q[o][v] | (ahead_body_one_q[o][v] & ~credit_taken_q[o][v]);
-        ahead_free_now[o][v] = (ahead_head_free_q[o][v] & ~out_opening_q[o][v]) |
-                               (out_closing_q[o][v] & head_open_q[o]);
-        head_go[o][v] = body_go[o][v] & ahead_free_now[o][v];
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        for (int v = 0; v < VCS; v++) begin
+          body_ok[g][o][v] = body_credit_two_q[o][v] | (body_credit_one_q[o][v] & ~credit_taken_q[g][o][v]);
+          body_go[g][o][v] = ahead_body_two_q[o][v] | (ahead_body_one_q[o][v] & ~credit_taken_q[g][o][v]);
+          head_go[g][o][v] = (ahead_head_one_q[o][v] & ~credit_taken_q[g][o][v]) |
+                             (ahead_head_two_q[o][v] & out_plain_q[g][o][v]) |
+                             (ahead_head_reopen_q[o][v] & out_freed_q[g][o][v]);
+        end
       end
     end
   end
 
   // STAGE G: CANDIDATES PER REQUESTER AND VC
-  // The selected entry looks up its output in the corrected tables, and is corrected itself for the cell the
-  // grant of the previous edge opened for this requester.
+  // The entry after the one granted at the previous edge is kept, or neither when a poisoned tail is owed. The
+  // candidate is then eligible per target, so that the two arbiters below read one-hot requests directly.
+  logic [7:0][3:0][7:0]   candidate_ready;            // eligible, and bound for this target
   logic [7:0][3:0]        candidate_eligible;
-  logic [7:0][3:0][7:0]   candidate_target;
   logic [7:0][3:0]        candidate_sop;
   logic [7:0][3:0]        candidate_eop;
   logic [7:0][3:0]        candidate_poison;
 
   always_comb begin
-    logic       head_hit;
-    logic       body_hit;
-    logic       owned;
+    logic [7:0] head_target;
+    logic [6:0] body_target;
     logic       body_null;
-    logic       head_eligible;
-    logic       body_eligible;
-    logic       owed_now;
-    logic       owed_eligible;
     logic [6:0] owed_target;
     for (int i = 0; i < REQUESTERS; i++) begin
       for (int v = 0; v < VCS; v++) begin
-        head_hit = 1'b0;
-        body_hit = 1'b0;
+        head_target = ({8{keep_head_q[i][v][0]}} & entry_head_q[i][v][0]) |
+                      ({8{keep_head_q[i][v][1]}} & entry_head_q[i][v][1]);
+        body_target = ({7{keep_body_q[i][v][0]}} & entry_body_q[i][v][0]) |
+                      ({7{keep_body_q[i][v][1]}} & entry_body_q[i][v][1]);
+        body_null = (keep_null_q[i][v][0] & entry_body_valid_q[i][v][0]) |
+                    (keep_null_q[i][v][1] & entry_body_valid_q[i][v][1]);
+        owed_target = {7{owed_tail_q[i][v]}} & own_at_q[i][v];
         for (int o = 0; o < OUTPUTS; o++) begin
-          head_hit = head_hit | (select_target[i][v][o] & head_go[o][v]);
-          body_hit = body_hit | (select_target[i][v][o] & body_go[o][v]);
+          candidate_ready[i][v][o] = (head_target[o] & head_go[i / 4][o][v]) |
+                                     (body_target[o] & body_go[i / 4][o][v]) |
+                                     (owed_target[o] & body_ok[i / 4][o][v]);
         end
-        owned = own_q[i][v] | in_opening_real_q[i][v];
-
-        // A head granted at the previous edge clears a discard bit left by a cut only at the next edge, so
-        // its grant overrides the bit here; otherwise the first body of the new cell goes to the null sink.
-        body_null = (discard_q[i][v] & ~in_opening_real_q[i][v]) | in_opening_null_q[i][v];
-        head_eligible = select_target[i][v][7] || head_hit;
-        body_eligible = body_null || (owned && body_hit);
-
-        // A poisoned tail owed on this VC takes the place of the requester's own beats
-        owed_now = owed_q[i][v] & ~in_closing_q[i][v];
-        owed_eligible = 1'b0;
-        for (int o = 0; o < OUTPUTS; o++) begin
-          owed_target[o] = own_out_q[i][v] == 3'(o);
-          owed_eligible = owed_eligible | (owed_target[o] & body_ok[o][v]);
-        end
-
-        if (owed_now) begin
-          candidate_eligible[i][v] = owed_eligible;
-          candidate_target[i][v] = {1'b0, owed_target};
-          candidate_sop[i][v] = 1'b0;
-          candidate_eop[i][v] = 1'b1;
-          candidate_poison[i][v] = 1'b1;
-        end else begin
-          candidate_eligible[i][v] = select_valid[i][v] && (select_sop[i][v] ? head_eligible : body_eligible);
-          if (!select_sop[i][v] && body_null) begin
-            candidate_target[i][v] = 8'h80;
-          end else begin
-            candidate_target[i][v] = select_target[i][v];
-          end
-          candidate_sop[i][v] = select_sop[i][v];
-          candidate_eop[i][v] = select_eop[i][v];
-          candidate_poison[i][v] = 1'b0;
-        end
+        candidate_ready[i][v][7] = head_target[7] | body_null;
+        candidate_eligible[i][v] = candidate_ready[i][v] != 8'd0;
+        candidate_sop[i][v] = (keep_head_q[i][v][0] & entry_sop_q[i][v][0]) |
+                              (keep_head_q[i][v][1] & entry_sop_q[i][v][1]);
+        candidate_eop[i][v] = owed_tail_q[i][v] | (keep_head_q[i][v][0] & entry_eop_q[i][v][0]) |
+                              (keep_head_q[i][v][1] & entry_eop_q[i][v][1]);
+        candidate_poison[i][v] = owed_tail_q[i][v];
       end
     end
   end
 
+  // STAGE G: ROUND ROBIN POINTERS
+  // The pointers are registered one edge late and the grant of the previous edge is applied here, away from
+  // the end of the grant cycle.
+  logic [7:0][3:0]        vc_last;
+  logic [6:0][7:0]        target_last;
+
+  always_comb begin
+    for (int i = 0; i < REQUESTERS; i++) begin
+      vc_last[i] = gnt_q[i] ? pick_q[i] : vc_last_q[i];
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      target_last[o] = (win_q[o] != 8'd0) ? win_q[o] : target_last_q[o];
+    end
+  end
+
   // STAGE G: ONE VC PER REQUESTER
+  // A requester asks for the target of its first eligible VC, found without forming the pick first.
+  logic [7:0][3:0]        first;
   logic [7:0][3:0]        pick;
   logic [7:0][7:0]        request_target;
   logic [7:0][1:0]        pick_vc;
@@ -563,14 +532,22 @@ module tile_alloc #(
   logic [7:0][2:0]        pick_target;
 
   always_comb begin
+    logic [3:0][3:0] order;
     for (int i = 0; i < REQUESTERS; i++) begin
-      pick[i] = arbitrate_vc(candidate_eligible[i], order_after_vc(vc_last_q[i]));
+      order = order_after_vc(vc_last[i]);
+      for (int v = 0; v < VCS; v++) begin
+        first[i][v] = 1'b1;
+        for (int u = 0; u < VCS; u++) begin
+          first[i][v] = first[i][v] & ~(candidate_eligible[i][u] & order[u][v]);
+        end
+      end
+      pick[i] = candidate_eligible[i] & first[i];
       request_target[i] = 8'd0;
       pick_sop[i] = 1'b0;
       pick_eop[i] = 1'b0;
       pick_poison[i] = 1'b0;
       for (int v = 0; v < VCS; v++) begin
-        request_target[i] = request_target[i] | ({8{pick[i][v]}} & candidate_target[i][v]);
+        request_target[i] = request_target[i] | ({8{first[i][v]}} & candidate_ready[i][v]);
         pick_sop[i] = pick_sop[i] | (pick[i][v] & candidate_sop[i][v]);
         pick_eop[i] = pick_eop[i] | (pick[i][v] & candidate_eop[i][v]);
         pick_poison[i] = pick_poison[i] | (pick[i][v] & candidate_poison[i][v]);
@@ -581,25 +558,44 @@ module tile_alloc #(
   end
 
   // STAGE G: ONE REQUESTER PER OUTPUT
-  // The null sink takes every requester that picked it, so it needs no arbiter.
+  // A candidate's grant waits only for whether a requester before it asked for the same output, not for the
+  // winner itself. The null sink takes every requester that picked it, so it needs no arbiter.
   logic [7:0][7:0]        target_request;
   logic [6:0][7:0]        win;
+  logic [7:0][3:0]        granted;                    // the grant of requester i is for VC v
+  logic [6:0][7:0]        behind;                     // a requester before i asked for output o
   logic [7:0]             gnt;
   logic [7:0]             transfer;
   logic [3:0]             null_count;
 
   always_comb begin
+    logic [7:0][7:0] order;
+    logic            lose;
     for (int t = 0; t < TARGETS; t++) begin
       for (int i = 0; i < REQUESTERS; i++) begin
         target_request[t][i] = request_target[i][t];
       end
     end
     for (int o = 0; o < OUTPUTS; o++) begin
-      win[o] = arbitrate(target_request[o], order_after(target_last_q[o]));
+      order = order_after(target_last[o]);
+      for (int i = 0; i < REQUESTERS; i++) begin
+        behind[o][i] = 1'b0;
+        for (int k = 0; k < REQUESTERS; k++) begin
+          behind[o][i] = behind[o][i] | (target_request[o][k] & order[k][i]);
+        end
+        win[o][i] = target_request[o][i] & ~behind[o][i];
+      end
     end
-    gnt = target_request[NULL_SINK];
-    for (int o = 0; o < OUTPUTS; o++) begin
-      gnt = gnt | win[o];
+    for (int i = 0; i < REQUESTERS; i++) begin
+      for (int v = 0; v < VCS; v++) begin
+        lose = 1'b0;
+        for (int o = 0; o < OUTPUTS; o++) begin
+          lose = lose | (candidate_ready[i][v][o] & behind[o][i]);
+        end
+        granted[i][v] = first[i][v] & candidate_eligible[i][v] & ~lose;
+      end
+      gnt[i] = granted[i] != 4'd0;
+      transfer[i] = (granted[i] & ~candidate_poison[i]) != 4'd0;
     end
     null_count = 4'd0;
     for (int i = 0; i < REQUESTERS; i++) begin
@@ -607,10 +603,9 @@ module tile_alloc #(
     end
   end
 
-  assign transfer = gnt & ~pick_poison;
-
   // Effects of this grant for the next grant cycle and the state update
   logic [6:0][3:0]        out_taken;
+  logic [6:0][3:0]        out_plain;
   logic [6:0][3:0]        out_opening;
   logic [6:0][3:0]        out_closing;
   logic [7:0][3:0]        in_shift;
@@ -619,24 +614,38 @@ module tile_alloc #(
   logic [7:0][3:0]        in_closing;
 
   always_comb begin
+    logic [7:0][3:0] opens;
+    logic [7:0][3:0] closes;
+    for (int i = 0; i < REQUESTERS; i++) begin
+      opens[i] = pick[i] & candidate_sop[i] & ~candidate_eop[i];
+      closes[i] = pick[i] & candidate_eop[i] & ~candidate_sop[i];
+    end
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int v = 0; v < VCS; v++) begin
         out_taken[o][v] = 1'b0;
+        out_plain[o][v] = 1'b0;
         out_opening[o][v] = 1'b0;
         out_closing[o][v] = 1'b0;
         for (int i = 0; i < REQUESTERS; i++) begin
           out_taken[o][v] = out_taken[o][v] | (win[o][i] & pick[i][v]);
-          out_opening[o][v] = out_opening[o][v] | (win[o][i] & pick[i][v] & pick_sop[i] & ~pick_eop[i]);
-          out_closing[o][v] = out_closing[o][v] | (win[o][i] & pick[i][v] & pick_eop[i] & ~pick_sop[i]);
+          out_opening[o][v] = out_opening[o][v] | (win[o][i] & opens[i][v]);
+          out_closing[o][v] = out_closing[o][v] | (win[o][i] & closes[i][v]);
+
+          // On output 6 every VC shares the slots
+          if (o == UPLINK) begin
+            out_plain[o][v] = out_plain[o][v] | (win[o][i] & ~opens[i][v] & ~closes[i][v]);
+          end else begin
+            out_plain[o][v] = out_plain[o][v] | (win[o][i] & pick[i][v] & ~opens[i][v] & ~closes[i][v]);
+          end
         end
       end
     end
     for (int i = 0; i < REQUESTERS; i++) begin
       for (int v = 0; v < VCS; v++) begin
-        in_shift[i][v] = (i == UPLINK || i == REGNODE) ? transfer[i] : transfer[i] & pick[i][v];
-        in_opening_real[i][v] = gnt[i] & pick[i][v] & pick_sop[i] & ~pick_eop[i] & ~request_target[i][7];
-        in_opening_null[i][v] = gnt[i] & pick[i][v] & pick_sop[i] & ~pick_eop[i] & request_target[i][7];
-        in_closing[i][v] = gnt[i] & pick[i][v] & pick_eop[i];
+        in_shift[i][v] = (i == UPLINK || i == REGNODE) ? transfer[i] : granted[i][v] & ~candidate_poison[i][v];
+        in_opening_real[i][v] = granted[i][v] & opens[i][v] & ~candidate_ready[i][v][7];
+        in_opening_null[i][v] = granted[i][v] & opens[i][v] & candidate_ready[i][v][7];
+        in_closing[i][v] = granted[i][v] & candidate_eop[i][v];
       end
     end
   end
@@ -646,6 +655,7 @@ module tile_alloc #(
       gnt_q <= 8'd0;
       transfer_q <= 8'd0;
       transfer_d_q <= 8'd0;
+      pick_q <= '0;
       pick_vc_q <= '0;
       pick_sop_q <= 8'd0;
       pick_eop_q <= 8'd0;
@@ -654,9 +664,6 @@ module tile_alloc #(
       win_q <= '0;
       out_opening_q <= '0;
       out_closing_q <= '0;
-      in_opening_real_q <= '0;
-      in_opening_null_q <= '0;
-      in_closing_q <= '0;
       vc_last_q <= '0;
       target_last_q <= '0;
       in_pending <= 8'd0;
@@ -665,6 +672,7 @@ module tile_alloc #(
       gnt_q <= gnt;
       transfer_q <= transfer;
       transfer_d_q <= transfer_q;
+      pick_q <= pick;
       pick_vc_q <= pick_vc;
       pick_sop_q <= pick_sop;
       pick_eop_q <= pick_eop;
@@ -673,19 +681,8 @@ module tile_alloc #(
       win_q <= win;
       out_opening_q <= out_opening;
       out_closing_q <= out_closing;
-      in_opening_real_q <= in_opening_real;
-      in_opening_null_q <= in_opening_null;
-      in_closing_q <= in_closing;
-      for (int i = 0; i < REQUESTERS; i++) begin
-        if (gnt[i]) begin
-          vc_last_q[i] <= pick[i];
-        end
-      end
-      for (int o = 0; o < OUTPUTS; o++) begin
-        if (win[o] != 8'd0) begin
-          target_last_q[o] <= win[o];
-        end
-      end
+      vc_last_q <= vc_last;
+      target_last_q <= target_last;
       in_pending <= transfer | transfer_q | transfer_d_q;
       null_beat <= null_count;
     end
@@ -699,17 +696,21 @@ module tile_alloc #(
     if (!rst_n_q) begin
       out_taken_q <= '0;
       in_shift_q <= '0;
-      in_skip_q <= '0;
       credit_taken_q <= '0;
+      out_plain_q <= '0;
+      out_freed_q <= '0;
     end else begin
       out_taken_q <= out_taken;
       in_shift_q <= in_shift;
-      in_skip_q <= in_shift;
       for (int o = 0; o < OUTPUTS; o++) begin
         for (int v = 0; v < VCS; v++) begin
-          credit_taken_q[o][v] <= (o == UPLINK) ? win[o] != 8'd0 : out_taken[o][v];
+          for (int g = 0; g < GROUPS; g++) begin
+            credit_taken_q[g][o][v] <= (o == UPLINK) ? win[o] != 8'd0 : out_taken[o][v];
+            out_plain_q[g][o][v] <= out_plain[o][v];
+          end
         end
       end
+      out_freed_q <= {GROUPS{out_closing}};
     end
   end
 
@@ -813,6 +814,46 @@ module tile_alloc #(
     end
   end
 
+  // ENTRY AND OWNER SELECTS
+  // Each is the present state with the grant of this cycle applied, selected by the grant bit last. A head
+  // granted now clears a discard bit left by a cut only at the next edge, so its grant overrides the bit;
+  // otherwise the first body of the new cell would go to the null sink.
+  always_ff @(posedge clk) begin
+    logic       shift;
+    logic       owed;
+    logic       owned;
+    logic       body_null;
+    if (!rst_n_q) begin
+      for (int i = 0; i < REQUESTERS; i++) begin
+        for (int v = 0; v < VCS; v++) begin
+          keep_head_q[i][v] <= 2'b01;
+        end
+      end
+      keep_body_q <= '0;
+      keep_null_q <= '0;
+      owed_tail_q <= '0;
+      body_credit_one_q <= '0;
+      body_credit_two_q <= '0;
+    end else begin
+      for (int i = 0; i < REQUESTERS; i++) begin
+        for (int v = 0; v < VCS; v++) begin
+          shift = in_shift[i][v];
+          owed = owed_next[i][v] & ~in_closing[i][v];
+          owned = own_next[i][v] | in_opening_real[i][v];
+          body_null = (discard_next[i][v] & ~in_opening_real[i][v]) | in_opening_null[i][v];
+          keep_head_q[i][v] <= {shift, ~shift} & {2{~owed}};
+          keep_body_q[i][v] <= {shift, ~shift} & {2{~owed & owned & ~body_null}};
+          keep_null_q[i][v] <= {shift, ~shift} & {2{~owed & body_null}};
+          owed_tail_q[i][v] <= owed;
+        end
+      end
+      for (int o = 0; o < OUTPUTS; o++) begin
+        body_credit_one_q[o] <= credit_one_next[o] & {VCS{~body_block[o]}};
+        body_credit_two_q[o] <= credit_two_next[o] & {VCS{~body_block[o]}};
+      end
+    end
+  end
+
   // STATE REGISTERS
   logic [2:0] cut_count;
 
@@ -827,6 +868,11 @@ module tile_alloc #(
     if (!rst_n_q) begin
       own_q <= '0;
       own_out_q <= '0;
+      for (int i = 0; i < REQUESTERS; i++) begin
+        for (int v = 0; v < VCS; v++) begin
+          own_at_q[i][v] <= 7'd1;
+        end
+      end
       discard_q <= '0;
       owed_q <= '0;
       open_q <= '0;
@@ -841,6 +887,13 @@ module tile_alloc #(
     end else begin
       own_q <= own_next;
       own_out_q <= own_out_next;
+      for (int i = 0; i < REQUESTERS; i++) begin
+        for (int v = 0; v < VCS; v++) begin
+          for (int o = 0; o < OUTPUTS; o++) begin
+            own_at_q[i][v][o] <= own_out_next[i][v] == 3'(o);
+          end
+        end
+      end
       discard_q <= discard_next;
       owed_q <= owed_next;
       open_q <= open_next;
