@@ -151,33 +151,44 @@ foreach inst $south index {0 1 2} {
     error "no PCS clamp below [$inst getName]"
   }
 
-  # The enable's gate: back from a PCS clamp through the buffers of its tree
-  set root [[lindex $enables 0] getNet]
-  while 1 {
-    set driver NULL
-    foreach pin [$root getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
+  # Each enable input goes back through the buffers of its tree to its source: the close register's gate, or
+  # test_mode where synthesis merged the gate into the clamp (OA21). Every source gets a buffer of its own; one
+  # buffer for all of them tied the close input of ports 4 and 5 to test_mode in tile_cts_1 and tile_cts_2.
+  set pins_of {}
+  foreach pin $enables {
+    set root [$pin getNet]
+    while 1 {
+      set driver NULL
+      foreach other [$root getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
       }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set root [[$driver findITerm A] getNet]
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set root [[$driver findITerm A] getNet]
+    dict lappend pins_of [$root getName] $pin
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master "u_clamp/pcs_enable_buffer_$index"]
-  set branch [odb::dbNet_create $block "u_clamp/pcs_enable_$index"]
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $branch
-  foreach pin $enables {
-    $pin disconnect
-    $pin connect $branch
+  set source_index 0
+  dict for {root_name pins} $pins_of {
+    set suffix "${index}_$source_index"
+    set buffer [odb::dbInst_create $block $buffer_master "u_clamp/pcs_enable_buffer_$suffix"]
+    set branch [odb::dbNet_create $block "u_clamp/pcs_enable_$suffix"]
+    [$buffer findITerm A] connect [$block findNet $root_name]
+    [$buffer findITerm Y] connect $branch
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $branch
+    }
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2 + $source_index * [$buffer_master getWidth]}] \
+      [expr {[$box yMin] - [$buffer_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    puts "[$inst getName]: [llength $pins] PCS clamp inputs on [$branch getName], fed from $root_name"
+    incr source_index
   }
-  $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$buffer_master getWidth]) / 2}] \
-    [expr {[$box yMin] - [$buffer_master getHeight]}]
-  $buffer setPlacementStatus PLACED
-  puts "[$inst getName]: [llength $enables] PCS clamps on [$branch getName], fed from [$root getName]"
 }
 
 # PORT BUFFERS
