@@ -45,6 +45,12 @@ set_input_delay {*}$outside -max 330 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 330 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
+# Scan data in this mode: scan_en is 0, so a partition's scan inputs select nothing inside it, though its
+# views, written for every mode, keep their shift arcs; scan_out carries a chain's last flop and is read only
+# in shift, at 10 ns. Each partition scan input reaches only the SI of its chain's first flop, as the chain
+# trace of the scan shift simulation shows. Hold stays, for shift.
+set_false_path -setup -to [get_pins {u_port*/scan_in*}]
+set_false_path -setup -to [get_ports scan_out*]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Sign-off holds scan_en at 0 in this mode and times it in shift.
   set_case_analysis 0 [get_ports scan_en]

@@ -30,9 +30,10 @@ set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # ASYNCHRONOUS INPUTS
+# These pins keep no relation to the clock tree, and their bound below is the same in every mode.
 set asynchronous [get_ports {rst_n vddp_pgood}]
-set_input_delay {*}$outside -max 3000 $asynchronous
-set_input_delay {*}$outside -min 0 $asynchronous
+set_input_delay -clock clk_core -max 330 $asynchronous
+set_input_delay -clock clk_core -min 0 $asynchronous
 # Both enter through cell_sync2; the bound keeps the wire to the first stage short.
 set_max_delay -ignore_clock_latency 900 -from $asynchronous
 # The first stage may take either value at the edge, so these inputs have no hold check.

@@ -177,8 +177,9 @@ estimate_parasitics -placement
 scan_reorder_by_arrival 8 scan_in 4.0
 estimate_parasitics -placement
 
-# Hold only. Setup repair ran at three iterations a minute on this placement, held at the reset synchronizers'
-# bound and the allocator's grant stage, which need changes to the clock and the RTL (runs/tile_cts_1.rst).
+# Setup first, on the worst tenth of the violating endpoints and in a bounded number of passes: with every
+# endpoint, repair ran at three iterations a minute (runs/tile_cts_1.rst).
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 30 -verbose
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
