@@ -146,21 +146,19 @@ proc register_delay_stage {root_name loads index master x y} {
   return [$next getName]
 }
 
-set before [register_clock_mean]
-set net_name [register_delay_stage [$root getName] $loads 0 $delay_master $port_x $port_y]
-estimate_parasitics -placement
+# Measured after every stage: the first stage, into the whole tree, added less than the later ones, and stages
+# counted from it overshot the target by 119 ps.
 set mean [register_clock_mean]
-set stages 1
-set step [expr {max(10.0, $mean - $before)}]
-set more [expr {int(floor(($target - 10.0 - $mean) / $step))}]
-while {$stages < 60 && ($more > 0 || $mean < $target - 10.0)} {
-  set net_name [register_delay_stage $net_name $loads $stages $delay_master $port_x $port_y]
+set stages 0
+set step 20.0
+while {$stages < 60 && $mean < $target - $step / 2} {
+  set net_name [register_delay_stage [expr {$stages ? $net_name : [$root getName]}] $loads $stages $delay_master \
+    $port_x $port_y]
   incr stages
-  incr more -1
-  if {$more <= 0} {
-    estimate_parasitics -placement
-    set mean [register_clock_mean]
-  }
+  estimate_parasitics -placement
+  set before $mean
+  set mean [register_clock_mean]
+  set step [expr {max(5.0, $mean - $before)}]
 }
 puts [format "clock: partition pins at %.1f ps, their registers at %.1f, the top's registers at %.1f after %d delay stages" \
   [partition_arrival $partition_pins] $target $mean $stages]
