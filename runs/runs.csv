@@ -24,3 +24,6 @@ tile_cts_1,swt_tile,cts,2026-12-20,,,-0.0660,,,,,,runs/tile_cts_1.rst
 port_route_4,swt_port,drt,2026-12-20,,,,,3905,,,,runs/port_route_4.rst
 tile_cts_2,swt_tile,grt,2026-12-20,-0.9911,-290.5174,0.0128,0,,61352,,,runs/tile_cts_2.rst
 tile_place_5,swt_tile,place,2026-12-20,-0.1592,-28.8654,,1140,,55255,,,runs/tile_place_5.rst
+port_route_5,swt_port,grt,2026-12-20,0.0049,,0.0100,0,,42528,53.0,11358,runs/port_route_5.rst
+port_route_5,swt_port,drt,2026-12-20,,,,,3448,,,,runs/port_route_5.rst
+tile_cts_3,swt_tile,cts,2026-12-20,-0.3919,-105.9180,-0.0594,,,,,,runs/tile_cts_3.rst

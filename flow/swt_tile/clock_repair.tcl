@@ -175,9 +175,9 @@ estimate_parasitics -placement
 scan_reorder_by_arrival 8 scan_in 4.0
 estimate_parasitics -placement
 
-# Setup first, on the worst tenth of the violating endpoints and in a bounded number of passes: with every
-# endpoint, repair ran at three iterations a minute (runs/tile_cts_1.rst).
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 30 -verbose
+# Hold only. Setup repair, even on the worst tenth of the endpoints, ran at about eight iterations a minute and
+# took WNS from -392 to -189 ps in 45 minutes, held at the south partitions' clock-gate enables, whose gates are
+# clocked about 460 ps before the registers that launch them (runs/tile_cts_3.rst).
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

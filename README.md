@@ -10,51 +10,51 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 ![Placed top: cells by unit (left) and global-route demand (right), run tile_cts_1](doc/figures/tile_place.png)
 
 **Status: not signed off, and not yet routed.** The RTL of both levels is complete at full size and passes its
-benches. Both levels have constraints in three modes, scan and a flow through the clock tree. The partition is placed,
-has its clock tree and global route (setup +0.2 ps, hold +15.0 ps, no overflow), and its detailed route had not
-finished at this landing (3,905 violations after the first optimization pass, runs/port_route_4.rst). The top is placed with scan on the
-partition's clock-tree views, and its clock tree misses the insertion target (runs/tile_cts_1.rst). No level has a
-GDS or a sign-off run yet. Figures are from the runs that each row names, on the RTL of commit 1805d8d unless the row
-names another. Timing and power
-figures that involve the SRAMs are estimates, since their views are typical only (timed with 10% derates).
+benches. Both levels have constraints in three modes, scan and a flow through the clock tree. The partition has
+its clock tree and global route (setup +4.9 ps, hold +10.0 ps, no overflow) and was in detailed route at this
+landing, converging slowly (3,448 violations after the second optimization pass, runs/port_route_5.rst). The top
+is placed and has its clock tree on the partition's clock-tree views, balanced with the partitions at both
+corners, but misses the setup and insertion targets (runs/tile_place_5.rst, runs/tile_cts_3.rst). No level has a
+GDS or a sign-off run yet. Figures are from the runs that each row names, and the commit of each run is in its
+record. Timing and power figures that involve the SRAMs are estimates, since their views are typical only (timed
+with 10% derates).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench` |
-| Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency` |
-| Cut-through head latency | at most 16 cycles | 12 | bench `test=latency` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 (survivor `port_framer.sv:115`) on commit 7ffc755; 28 / 20 on 5e70136 before the bench's last-credit run | `signoff --only mutants` |
-| Line and branch coverage | 90% | 99.6% / 99.4% (tile), 100% / 100% (partition) | `signoff --only coverage`, commit 30084ac |
-| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -38.9 ps (one path, `xbo_hold`); +0.2 ps after the clock tree; +0.2 ps and hold +15.0 ps at global route | runs/port_route_4.rst |
-| Setup at placement, `swt_tile` (before repair, ideal clocks) | WNS no worse than -47 ps | -287 ps, TNS -95 ns (allocator arbitration, commit 5e70136); -376 ps, TNS -123 ns before that change | runs/tile_cts_1.rst |
-| Global-route overflow | 0 | 0 (partition); 1,179 (top, at placement) | runs/port_route_4.rst, runs/tile_cts_1.rst |
-| Detailed route, partition | no violation | 20,198 after the first pass, 3,905 after the first optimization pass, not finished | runs/port_route_4.rst |
-| SLVT share | at most 28% of cells | 22.5% (partition, placed), 22.5% (top, placed) | `scripts/vt_share.py`, runs/port_route_4.rst, runs/tile_cts_1.rst |
-| Clock insertion and skew | 600 ps, 100 ps | 772 ps at the top's registers (partition pins 306 ps, the views' path inside 410 ps) | runs/tile_cts_1.rst |
-| Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,769 to 5,776 flops), placed netlists | `make scan-shift-tile`, runs/tile_cts_1.rst |
+| Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench`, commit a2cc244 |
+| Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency`, commit a2cc244 |
+| Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit a2cc244 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 (survivor `port_framer.sv:115`) | `signoff --only mutants`, commit a2cc244 with the clamp change |
+| Line and branch coverage | 90% | 99.6% / 99.4% (tile), 100% / 100% (partition) | `signoff --only coverage`, commit 30084ac; not rerun on the allocator and clamp changes |
+| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -38.9 ps (one path, `xbo_hold`); +4.9 ps and hold +10.0 ps at global route | runs/port_route_4.rst, runs/port_route_5.rst |
+| Setup at placement, `swt_tile` (before repair, ideal clocks) | WNS no worse than -47 ps | -159 ps, TNS -28.9 ns (allocator grant stage -157 ps; scan data in func, set false since) | runs/tile_place_5.rst |
+| Global-route overflow | 0 | 0 (partition); 1,140 at the top's placement, 0 after the top's tree (17 extra iterations) | runs/port_route_5.rst, runs/tile_place_5.rst, runs/tile_cts_2.rst |
+| Detailed route, partition | no violation | 21,463 after the first pass, 4,287 and 3,448 after the first two optimization passes, not finished | runs/port_route_5.rst |
+| SLVT share | at most 28% of cells | 22.5% (partition, placed), 21.5% (top, placed) | `scripts/vt_share.py`, runs/port_route_4.rst, runs/tile_place_5.rst |
+| Clock insertion and skew | 600 ps, 100 ps | 769 ps at the top's registers (727 to 921 ps); partition pins 332 to 351 ps, the views' path inside 410 ps | runs/tile_cts_3.rst |
+| Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,783 to 5,790 flops), the top's tree database with its chains restitched by arrival and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_2.rst |
 | Static IR drop, partition, estimate | 0.4% | 0.25% | runs/port_route_3.rst (analyze_power_grid, typical corner, default activity) |
 | Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
 | Sign-off, both levels, three modes | SIGNOFF PASS | not run: no routed database | |
 
 Cell counts after synthesis: `swt_port` 32,629 at `ROUTE_ENTRIES` = 128 (planned 25,000, corrected in the plan),
-`swt_tile` 40,519 of its own before the last RTL change (planned 17,000, corrected to 40,500; locked ceiling 51,000
-logic cells). Placed: 33,047 partition cells and 52,816 top cells, 8,142 of them flops.
+`swt_tile` 43,499 of its own on commit a2cc244 (locked ceiling 51,000 logic cells). Placed: 33,047 partition
+cells and 55,255 top cells, 9,163 of them flops.
 
 ## Open items
 
 Each is a row of `signoff/pending`.
 
-- The partition's detailed route is slow to converge, with most violations on M2 and M3 (runs/port_route_4.rst).
-- The top's allocator misses by 287 ps before repair in its arbitration, after port control, hold and stop were
-  moved out of the grant stage (-376 ps before). Setup repair on the top ran at three iterations a minute, so it
-  is left out of this pass.
-- Hold repair after the top's tree stops at the buffer limit: the partition trunks balance the registers at the
-  slow corner only, and at the fast corner the top's registers are clocked about 200 ps after the partitions'.
-- Clock insertion is 772 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share.
-  The same latency puts the reset synchronizers' 0.9 ns bound out of reach (-494 ps).
-- The top's global route overflows by 1,179 at placement, and the busiest spine cut uses 82% of its usable tracks.
+- The partition's detailed route converges slowly, about an hour a pass, with most violations M3 spacing
+  (runs/port_route_5.rst).
+- The top's allocator misses by 157 ps before repair in its grant stage, whose rules make each grant depend on
+  the last one. Setup repair after the tree runs at about eight iterations a minute and is left out.
+- The south partitions' clock gates stand beside their pins, clocked about 460 ps before the top registers that
+  drive their enables (-392 ps).
+- Clock insertion is 769 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share.
+- The top's global route overflows by 1,140 at placement, and needed 17 extra iterations after the tree.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run.
 - Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
   uplink FIFO (S1), and a drain loses acknowledged cells (S5).
