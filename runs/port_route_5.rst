@@ -63,15 +63,25 @@ Demand on M3, tracks                        195,204             195,748
 Utilization                                 53.5%               53%
 Detailed route, first pass                  20,198 (58 min)     21,463 (45 min)
 Detailed route, first optimization pass     3,905 (85 min)      4,287 (72 min)
+Detailed route, later passes                stopped             3,448, 331, 39, 17, 16, 16
 ==========================================  ==================  ==================
 
 Half the hold buffers went, but M3's demand stayed where it was: the shift links' extra wire took the place of
-the buffers' pins. Detailed route ran about a fifth faster per pass and converges at about the same rate; the
-violations after the first optimization pass are mostly M3 spacing (1,833) and end-of-line keep-outs on M2 and
-M4.
+the buffers' pins. Detailed route ran about a fifth faster per pass. The second to seventh optimization passes
+took 65, 44, 15, 4, 1 and 0.3 minutes; the eighth, the router's first pass on stubborn tiles, had run 40 minutes
+at 16 violations when this record was written:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 16.
+    Viol/Layer          M2     M3
+    Metal Spacing        0     13
+    Recheck              1      0
+    eolKeepOut           0      2
 
 Open
 ----
 
-- Detailed route was in its second optimization pass when this record was written.
+- Detailed route had 16 violations left, in its eighth optimization pass, when this record was written; the
+  router writes no database before it ends.
 - The partition's clock insertion is unchanged (about 410 ps at the slow corner in the views).

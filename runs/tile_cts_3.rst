@@ -54,12 +54,19 @@ Hold repair
 -----------
 
 The rerun without setup repair found 5,547 hold endpoints. Repair reached -59 ps at the scan input of port 5's
-spine-side clamp register, the latest register of the tree, and then went on at about 20 iterations a minute:
+spine-side clamp register, the latest register of the tree, and then went on at about 20 iterations a minute
+with neither the worst slack nor the total moving. It was stopped after 50 minutes, to free the cores for the
+partition's route and the checks:
 
 ::
 
     [INFO RSZ-0046] Found 5547 endpoints with hold violations.
          2160 |       1 |    2841 |            0 |    +0.1% | -59.390 | -501.301 | u_clamp/gen_clamp[2].close_q$_DFF_P_/SI
+         3590 |       1 |    4257 |            0 |    +0.2% | -59.390 | -501.301 | u_clamp/gen_clamp[2].close_q$_DFF_P_/SI
+
+Repair did not mend the scan input of the register that the tree reaches 150 ps after the others, and why was
+not looked into. Either the clamp registers need a place among the other registers, or their branch of the tree
+needs the others' delay.
 
 Open
 ----
@@ -67,4 +74,4 @@ Open
 - Insertion 769 ps against 600 ps; skew 194 ps at the slow corner with the clamp registers, 48 ps from the tenth
   to the ninetieth percentile.
 - The clock-gate enables of ports 3 to 5 (-392 ps before repair).
-- Hold repair after the tree had not ended when this record was written; global route not reached.
+- Hold repair after the tree did not end (stopped at -59 ps, 4,257 buffers); no 4_cts.odb, global route not reached.
