@@ -57,6 +57,11 @@ Each is a row of `signoff/pending`.
 - Hold repair after the top's tree stays at -59 ps at port 5's clamp register, which the tree reaches last.
 - Clock insertion is 769 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share.
 - The top's global route overflows by 1,140 at placement, and needed 17 extra iterations after the tree.
+- `signoff run --early` on the top's netlist with the partition's real views fails `constrained`: 30 read-data
+  registers of the register node take ten bits that the partition's synthesis ties to 0. CI runs the same step on
+  the stand-in views, which have an arc for every pin, and does not show it.
+- The setup false path to the partitions' scan inputs in the functional modes has a written reason but no proof
+  of the project's yet.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run.
 - Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
   uplink FIFO (S1), and a drain loses acknowledged cells (S5).
