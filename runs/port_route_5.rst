@@ -63,13 +63,14 @@ Demand on M3, tracks                        195,204             195,748
 Utilization                                 53.5%               53%
 Detailed route, first pass                  20,198 (58 min)     21,463 (45 min)
 Detailed route, first optimization pass     3,905 (85 min)      4,287 (72 min)
-Detailed route, later passes                stopped             3,448, 331, 39, 17, 16, 16
+Detailed route, later passes                stopped             3,448, 331, 39, 17, 16, 16, 2, 0
+Detailed route, time                        stopped             4 h 46 min
 ==========================================  ==================  ==================
 
 Half the hold buffers went, but M3's demand stayed where it was: the shift links' extra wire took the place of
 the buffers' pins. Detailed route ran about a fifth faster per pass. The second to seventh optimization passes
-took 65, 44, 15, 4, 1 and 0.3 minutes; the eighth, the router's first pass on stubborn tiles, had run 40 minutes
-at 16 violations when this record was written:
+took 65, 44, 15, 4, 1 and 0.3 minutes and left 16 violations, 13 of them M3 spacing. The eighth, the router's
+first pass on stubborn tiles, took 34 minutes for them, and the ninth ended clean:
 
 ::
 
@@ -78,10 +79,37 @@ at 16 violations when this record was written:
     Metal Spacing        0     13
     Recheck              1      0
     eolKeepOut           0      2
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 369743 um.
+    Elapsed time: 4:46:09[h:]min:sec. CPU time: user 168584.14 sys 943.47 (987%). Peak memory: 25110792KB.
+
+Finish
+------
+
+Fill, the final report and the GDS (``make stage-port STAGE=finish``, 12 threads) took about 6 minutes. The
+flow's final report, on the parasitics that it extracts, at the slow corner:
+
+::
+
+    tns max -96.13
+    wns max -43.54
+    Startpoint: u_tx_link/beat_data[7]$_SDFF_PN0_
+    Endpoint: u_tx_link/sel_crc_data[27]$_SDFF_PN0_
+                                    -43.54   slack (VIOLATED)
+    Startpoint: xbo_data[49] (input port clocked by clk_core)
+    Endpoint: u_tx_link/beat_data[49]$_SDFF_PN0_
+                                     -4.32   slack (VIOLATED)
+
+Setup fell from +4.9 ps at global route to -43.5 ps. The worst path runs through three hold buffers
+(``u_tx_link/hold8134``, ``hold12092``, ``hold8135``, 150 ps together) that repair put on it at the tree and at
+global route. The closing notes of this flow expected setup to improve by 20 to 45 ps from global route to the
+extracted layout, so these hold buffers, sized against placement parasitics, are the likely cause; this was not
+checked path by path.
 
 Open
 ----
 
-- Detailed route had 16 violations left, in its eighth optimization pass, when this record was written; the
-  router writes no database before it ends.
+- Setup -43.5 ps and hold -4.3 ps after routing, for an ECO on the routed database.
+
 - The partition's clock insertion is unchanged (about 410 ps at the slow corner in the views).

@@ -9,16 +9,17 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 ![Placed top: cells by unit (left) and global-route demand (right), run tile_cts_1](doc/figures/tile_place.png)
 
-**Status: not signed off, and not yet routed.** The RTL of both levels is complete at full size and passes its
-benches. Both levels have constraints in three modes, scan and a flow through the clock tree. The partition has
-its clock tree and global route (setup +4.9 ps, hold +10.0 ps, no overflow) and was in detailed route at this
-landing, with 16 violations left after seven optimization passes (runs/port_route_5.rst). The top
-is placed and has its clock tree on the partition's clock-tree views, balanced with the partitions at both
-corners, but misses the setup and insertion targets, and its hold repair did not finish (runs/tile_place_5.rst,
-runs/tile_cts_3.rst). No level has a
-GDS or a sign-off run yet. Figures are from the runs that each row names, and the commit of each run is in its
-record. Timing and power figures that involve the SRAMs are estimates, since their views are typical only (timed
-with 10% derates).
+![Routed partition, from the flow's final report image (make stage-port STAGE=finish), run port_route_5](doc/figures/port_final.png)
+
+**Status: not signed off.** The RTL of both levels is complete at full size and passes its benches. Both levels
+have constraints in three modes, scan and a flow through the clock tree. The partition is routed with no
+detailed-route violation and has a GDS (runs/port_route_5.rst); the flow's final report on its extracted
+parasitics reads setup -43.5 ps (TNS -96 ps) and hold -4.3 ps at the slow corner, and its first sign-off run was
+under way at this landing. The top is placed and has its clock tree on the partition's clock-tree views, balanced
+with the partitions at both corners, but misses the setup and insertion targets, and its hold repair did not
+finish (runs/tile_place_5.rst, runs/tile_cts_3.rst). The top has no GDS. Figures are from the runs that each row
+names, and the commit of each run is in its record. Timing and power figures that involve the SRAMs are
+estimates, since their views are typical only (timed with 10% derates).
 
 ## Targets and measured results
 
@@ -29,10 +30,10 @@ with 10% derates).
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit a2cc244 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 (survivor `port_framer.sv:115`) | `signoff --only mutants`, commit a2cc244 with the clamp change |
 | Line and branch coverage | 90% | 99.8% / 99.6% (tile, 1,709 of 1,713 lines, 540 of 542 branches) | `signoff run signoff/swt_tile.toml --only coverage`, commit fb26b2f |
-| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -38.9 ps (one path, `xbo_hold`); +4.9 ps and hold +10.0 ps at global route | runs/port_route_4.rst, runs/port_route_5.rst |
+| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -38.9 ps (one path, `xbo_hold`); +4.9 ps and hold +10.0 ps at global route; -43.5 ps, TNS -96 ps and hold -4.3 ps in the flow's final report (extracted) | runs/port_route_4.rst, runs/port_route_5.rst |
 | Setup at placement, `swt_tile` (before repair, ideal clocks) | WNS no worse than -47 ps | -159 ps, TNS -28.9 ns (allocator grant stage -157 ps; scan data in func, set false since) | runs/tile_place_5.rst |
 | Global-route overflow | 0 | 0 (partition); 1,140 at the top's placement, 0 after the top's tree (17 extra iterations) | runs/port_route_5.rst, runs/tile_place_5.rst, runs/tile_cts_2.rst |
-| Detailed route, partition | no violation | 21,463 after the first pass, then 4,287, 3,448, 331, 39, 17, 16 and 16; not finished | runs/port_route_5.rst |
+| Detailed route, partition | no violation | 0 after nine optimization passes (21,463 after the first pass), 4 h 46 min on 11 threads | runs/port_route_5.rst |
 | SLVT share | at most 28% of cells | 22.5% (partition, placed), 21.5% (top, placed) | `scripts/vt_share.py`, runs/port_route_4.rst, runs/tile_place_5.rst |
 | Clock insertion and skew | 600 ps, 100 ps | 769 ps at the top's registers (727 to 921 ps); partition pins 332 to 351 ps, the views' path inside 410 ps | runs/tile_cts_3.rst |
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,783 to 5,790 flops), the top's tree database with its chains restitched by arrival and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_2.rst |
@@ -48,8 +49,8 @@ cells and 55,255 top cells, 9,163 of them flops.
 
 Each is a row of `signoff/pending`.
 
-- The partition's detailed route took about an hour a pass at first and had 16 violations left, 13 of them M3
-  spacing, after seven optimization passes (runs/port_route_5.rst).
+- The partition's detailed route takes nearly five hours, an hour a pass at first (runs/port_route_5.rst). Its
+  final setup (-43.5 ps) runs through hold buffers that global route's repair put on setup paths.
 - The top's allocator misses by 157 ps before repair in its grant stage, whose rules make each grant depend on
   the last one. Setup repair after the tree runs at about eight iterations a minute and is left out.
 - The south partitions' clock gates stand beside their pins, clocked about 460 ps before the top registers that
