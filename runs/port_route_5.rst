@@ -103,9 +103,9 @@ flow's final report, on the parasitics that it extracts, at the slow corner:
 
 Setup fell from +4.9 ps at global route to -43.5 ps. The worst path runs through three hold buffers
 (``u_tx_link/hold8134``, ``hold12092``, ``hold8135``, 150 ps together) that repair put on it at the tree and at
-global route. The closing notes of this flow expected setup to improve by 20 to 45 ps from global route to the
-extracted layout, so these hold buffers, sized against placement parasitics, are the likely cause; this was not
-checked path by path.
+global route. The sign-off command's notes on closing (``signoff help closing``, ASAP7 at 20,000 cells and more)
+report setup 20 to 45 ps better after routing than at global route, so these hold buffers are the likely cause;
+this was not checked path by path.
 
 Open
 ----
