@@ -28,3 +28,4 @@ port_route_5,swt_port,grt,2026-12-20,0.0049,,0.0100,0,,42528,53.0,11358,runs/por
 port_route_5,swt_port,drt,2026-12-20,,,,,3448,,,,runs/port_route_5.rst
 tile_cts_3,swt_tile,cts,2026-12-20,-0.3919,-105.9180,-0.0594,,,,,,runs/tile_cts_3.rst
 port_route_5,swt_port,finish,2026-12-21,-0.0435,-0.0961,-0.0043,0,0,,,,runs/port_route_5.rst
+port_signoff_1,swt_port,signoff,2026-12-21,-0.0435,-0.0961,-0.0031,0,0,,,22698,runs/port_signoff_1.rst

@@ -14,8 +14,9 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 **Status: not signed off.** The RTL of both levels is complete at full size and passes its benches. Both levels
 have constraints in three modes, scan and a flow through the clock tree. The partition is routed with no
 detailed-route violation and has a GDS (runs/port_route_5.rst); the flow's final report on its extracted
-parasitics reads setup -43.5 ps (TNS -96 ps) and hold -4.3 ps at the slow corner, and its first sign-off run was
-under way at this landing. The top is placed and has its clock tree on the partition's clock-tree views, balanced
+parasitics reads setup -43.5 ps (TNS -96 ps) and hold -4.3 ps at the slow corner. Its first whole sign-off run
+fails seven checks, among them gate-level simulation from the first cycle, whose cause is not yet known
+(runs/port_signoff_1.rst). The top is placed and has its clock tree on the partition's clock-tree views, balanced
 with the partitions at both corners, but misses the setup and insertion targets, and its hold repair did not
 finish (runs/tile_place_5.rst, runs/tile_cts_3.rst). The top has no GDS. Figures are from the runs that each row
 names, and the commit of each run is in its record. Timing and power figures that involve the SRAMs are
@@ -39,7 +40,7 @@ estimates, since their views are typical only (timed with 10% derates).
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,783 to 5,790 flops), the top's tree database with its chains restitched by arrival and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_2.rst |
 | Static IR drop, partition, estimate | 0.4% | 0.25% | runs/port_route_3.rst (analyze_power_grid, typical corner, default activity) |
 | Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | not run: no routed database | |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF FAIL, 21 checks pass (drc, lvs, equiv, routing, ir, power, crossings, coverage, mutants among them), fails gatesim, rtl, structure, slack, clocks, electrical, record; `swt_tile`: not run, no routed database | runs/port_signoff_1.rst |
 
 Cell counts after synthesis: `swt_port` 32,629 at `ROUTE_ENTRIES` = 128 (planned 25,000, corrected in the plan),
 `swt_tile` 43,499 of its own on commit a2cc244 (locked ceiling 51,000 logic cells). Placed: 33,047 partition
