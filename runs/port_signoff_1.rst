@@ -34,10 +34,22 @@ at another endpoint). Equivalence passes while gate-level simulation fails on bo
 cycle, and rtl names the register block's read data; neither was looked into at this landing, and no cause is
 claimed here. Die 150.66 x 150.66 um (22,698 um2), core 21,415 um2.
 
+First reading of the two functional failures
+---------------------------------------------
+
+- gatesim: every test on both netlists logs exactly four errors, all at cycle 1 (partners 1 to 3 read a bad CRC
+  from the tile, and output 6 an unknown head), and then runs clean to its end (workload: 99.98%, 14,254 cells
+  delivered). The synthesized and the final netlist fail alike, so the layout is not the cause; an initial state
+  that the RTL and the netlist resolve differently in the first cycle is the lead, not yet confirmed.
+- rtl: all 702 outputs, every register's clock and reset, and all 1,446 macro inputs are proved equal to the RTL;
+  the registers that differ are the error counters of u_regs and the read data that shows them. The counters are
+  an unpacked array (``logic [15:0] counter [NUM_COUNTERS]``), and the netlist names 16 registers
+  ``counter[0][16]`` to ``counter[0][31]`` that have no partner in the RTL, so the pairing of names is the lead.
+
 Open
 ----
 
-- gatesim and rtl: the cause is not known yet.
+- gatesim and rtl: the causes above are leads, not yet confirmed.
 - structure: the ten read-data bits that no register drives and the sixteen write-data bits that none reads need
   either an entry under [[allow]] with a reason or a register map that uses them; the same ten bits leave the
   top's read-data registers unconstrained (tile_constrained).
