@@ -308,8 +308,11 @@ All flops use synchronous reset, since ASAP7 scan flops have none. ``rst_n`` and
 partition does with its pin, so that each reset tree has a whole cycle. All units leave reset at the same edge, and
 no handshake between them opens while the logic behind it is still in reset.
 
-- Tile reset (``rst_n``): everything resets at once and needs no drain. Ports 3 to 5 then power up through the
-  sequencer (see `Power sequencer`_).
+- Tile reset (``rst_n``): everything resets at once and needs no drain. The sequencer's clock enable resets to 1,
+  so ports 3 to 5 are clocked and reset too, and their clocks stop when the sequencer leaves reset in OFF. Ports 3
+  to 5 then power up through the sequencer (see `Power sequencer`_). The enable is one register, which the flow
+  places beside the south partitions' clock gates, since those gates are clocked about 550 ps before the top's
+  registers.
 - Reset of one port alone (configuration, or loss of its link): the drain runs first. No new heads are granted to or
   from the port (heads for it go to the null sink), and its open cells keep being granted until it has none or the
   drain limit expires. The allocator then closes what is still open with poisoned tails, the pipeline empties

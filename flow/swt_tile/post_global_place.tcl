@@ -228,6 +228,26 @@ foreach {port unit} {rst_n u_reset_sync vddp_pgood u_pgood_sync} {
 }
 puts "synchronizer cells beside their pins: $synchronizers"
 
+# SWITCHED CLOCK ENABLE
+# The south partitions' clock gates stand beside their clock pins and are clocked about 550 ps before the top's
+# registers, so the register that drives their enables goes beside the middle gate.
+set enables {}
+foreach cell [$block getInsts] {
+  if {[string match {u_pwrseq/clock_on_q*} [$cell getName]]} {
+    lappend enables $cell
+  }
+}
+if {[llength $enables] != 1} {
+  error "expected one clock enable register in u_pwrseq, found [llength $enables]"
+}
+set partition [$block findInst u_port4]
+lassign [[$partition findITerm clk_core] getAvgXY] found x y
+set box [$partition getBBox]
+set height [[[lindex $enables 0] getMaster] getHeight]
+set y [expr {[$partition getOrient] eq "MX" ? [$box yMax] + 2 * $height : [$box yMin] - 3 * $height}]
+[lindex $enables 0] setLocation $x $y
+puts "clock enable register beside u_port4's clock pin: [[lindex $enables 0] getName]"
+
 # SCAN
 # Each of the top's eight segments ends on the first partition's scan input; the RTL chains the partitions.
 scan_stitch 8 scan_in u_port0/scan_in

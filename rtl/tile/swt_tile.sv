@@ -103,21 +103,21 @@ module swt_tile (
 
   cell_icg u_clock_gate3 (
     .clk         (clk_core),
-    .enable      (clock_on || !tile_rst_n),
+    .enable      (clock_on),
     .test_enable (scan_en),
     .gated_clk   (switched_clk[3])
   );
 
   cell_icg u_clock_gate4 (
     .clk         (clk_core),
-    .enable      (clock_on || !tile_rst_n),
+    .enable      (clock_on),
     .test_enable (scan_en),
     .gated_clk   (switched_clk[4])
   );
 
   cell_icg u_clock_gate5 (
     .clk         (clk_core),
-    .enable      (clock_on || !tile_rst_n),
+    .enable      (clock_on),
     .test_enable (scan_en),
     .gated_clk   (switched_clk[5])
   );

@@ -208,7 +208,7 @@ module tile_pwrseq (
       faulted_q <= 1'b0;
       request_q <= 1'b1;
       vddp_en_q <= 1'b0;
-      clock_on_q <= 1'b0;
+      clock_on_q <= 1'b1;                  // switched ports reset with the tile
       clamps_closed_q <= 1'b1;
       switch_down_q <= 1'b1;
       switch_ready_q <= 1'b0;

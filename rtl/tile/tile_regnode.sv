@@ -56,6 +56,8 @@ module tile_regnode (
   localparam logic [2:0] OPCODE_ERROR = 3'd4;
   localparam logic [3:0] TARGET_TOP   = 4'd7;
 
+  localparam logic [31:0] PORT_RDATA_BITS = 32'h5350_FFFF;
+
   localparam logic [11:0] TILE_ID     = 12'h000;
   localparam logic [11:0] PWR_CTRL    = 12'h001;
   localparam logic [11:0] PWR_STATUS  = 12'h002;
@@ -192,8 +194,10 @@ module tile_regnode (
     .gated_clk   (rdata_gated_clk)
   );
 
+  // Above bit 15 a port's read data carries only the fixed 0x5350 of PORT_ID, so the bits that are 0 there
+  // get no register. The partition ties them off, and its timing view has no arc that could time them here.
   always_ff @(posedge rdata_gated_clk) begin
-    cfg_rdata_q <= cfg_rdata;
+    cfg_rdata_q <= cfg_rdata & {6{PORT_RDATA_BITS}};
   end
 
   // PORT ACCESS
