@@ -104,6 +104,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in by the flow after synthesis; the RTL ties scan_out low"
 
+# Register map: every writable register is 16 bits wide, and above bit 15 only PORT_ID's fixed 0x5350 reads as 1
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "read data above bit 15 carries only PORT_ID's fixed 0x5350; the bits that are 0 there are 0 for every register"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every writable register is 16 bits wide, so write data above bit 15 has no register to go to"
+
 # A bench of the partition alone, for the link and egress cases that the tile's bench cannot reach at the pins
 [[extra_bench]]
 top = "swt_port_tb"
