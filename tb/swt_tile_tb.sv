@@ -240,20 +240,26 @@ module swt_tile_tb;
   end
 
   // EDGE LOOP
+  // Outputs keep their power-on state until the reset, low from time zero, reaches the port flops: two
+  // synchronizer edges, the top's unit register, port control, the partition's register, then the flop.
+  localparam int RESET_EDGES = 6;
+  bit settled;
+
   always @(posedge clk_core) begin
     if (bench_ready) begin
       cycle++;
       model.cycle = cycle;
+      settled = cycle > RESET_EDGES;
 
       // link partners
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (dark_check[p] && !transmit_clamped(p))
           model.fail($sformatf("port %0d transmits while clamped", p));
-        if (pcs_tx_valid[p] === 1'b1 && pcs_tx_hdr[p][1:0] == 2'd1) begin
+        if (settled && pcs_tx_valid[p] === 1'b1 && pcs_tx_hdr[p][1:0] == 2'd1) begin
           beat_count[p]++;
           first_beat_seen[p] = 1;
         end
-        partner[p].step(cycle, pcs_tx_valid[p] === 1'b1, pcs_tx_data[p], pcs_tx_hdr[p], pcs_tx_crc[p]);
+        partner[p].step(cycle, settled && pcs_tx_valid[p] === 1'b1, pcs_tx_data[p], pcs_tx_hdr[p], pcs_tx_crc[p]);
         pcs_rx_valid[p] <= partner[p].out_valid;
         pcs_rx_data[p] <= partner[p].out_data;
         pcs_rx_hdr[p] <= partner[p].out_header;
@@ -261,11 +267,11 @@ module swt_tile_tb;
       end
 
       // uplink
-      if (up_tx_valid === 1'b1 && up_tx_ready) begin
+      if (settled && up_tx_valid === 1'b1 && up_tx_ready) begin
         beat_count[UPLINK]++;
         first_beat_seen[UPLINK] = 1;
       end
-      uplink.step(cycle, up_rx_ready === 1'b1, up_tx_valid === 1'b1, up_tx_data, up_tx_vc, up_tx_sop, up_tx_eop,
+      uplink.step(cycle, up_rx_ready === 1'b1, settled && up_tx_valid === 1'b1, up_tx_data, up_tx_vc, up_tx_sop, up_tx_eop,
                   up_tx_err);
       up_rx_valid <= uplink.rx_valid;
       up_rx_data <= uplink.rx_data;
