@@ -196,3 +196,163 @@ proc macro_clocks_attach {detached buffer_master {tolerance 20.0}} {
       [macro_clock_arrival $iterms] $target]
   }
 }
+
+# A chain of clock buffers from a net to a point, one at least every spacing, along x first and then y.
+proc clock_chain {name root from to spacing master} {
+  set block [ord::get_db_block]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  set net $root
+  set heads {}
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr {$length * $index / $count}]
+    if {$distance <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 >= $x0 ? $distance : -$distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($distance - abs($x1 - $x0))}]
+    }
+    set buffer [odb::dbInst_create $block $master "clkbuf_trunk_${name}_$index"]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    if {$index == 0} {
+      lappend heads [$buffer findITerm A]
+    }
+    set net [odb::dbNet_create $block "clknet_trunk_${name}_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  return [list $net [lindex $heads 0]]
+}
+
+# Registers that the tree reaches far later than the rest. A leaf whose registers are late as a whole moves up one
+# level, kept only where that brings them nearer the mean. A register late on an otherwise timely leaf (the clamp
+# registers, placed at the partitions' pins away from every other register, came 100 to 270 ps after the mean) gets a
+# chain of buffers of its own from the net above the nearest timely register's leaf, moved up while still late.
+proc leaf_arrivals {net} {
+  set arrivals {}
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend arrivals [list $sink [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
+    }
+  }
+  return $arrivals
+}
+
+proc late_registers_rebranch {root buffer_master threshold spacing} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set mean [register_clock_mean]
+
+  # Late leaves
+  set leaves [clock_leaf_nets $root]
+  set moved_leaves 0
+  foreach net $leaves {
+    set arrivals [lmap entry [leaf_arrivals $net] { lindex $entry 1 }]
+    if {[llength $arrivals] < 3} {
+      continue
+    }
+    set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    if {$median - $mean <= $threshold} {
+      continue
+    }
+    set parent [clock_parent_net $net]
+    set up [expr {$parent eq "NULL" ? "NULL" : [clock_parent_net $parent]}]
+    if {$up eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+      }
+    }
+    $input disconnect
+    $input connect $up
+    estimate_parasitics -placement
+    set after [lmap entry [leaf_arrivals $net] { lindex $entry 1 }]
+    set after_median [lindex [lsort -real $after] [expr {[llength $after] / 2}]]
+    if {abs($after_median - $mean) < abs($median - $mean)} {
+      incr moved_leaves
+    } else {
+      $input disconnect
+      $input connect $parent
+      estimate_parasitics -placement
+    }
+  }
+
+  # Late registers on timely leaves
+  set late {}
+  set on_time {}
+  foreach net $leaves {
+    foreach entry [leaf_arrivals $net] {
+      lassign $entry sink arrival
+      if {$arrival > $mean + $threshold} {
+        lappend late $sink
+      } elseif {abs($arrival - $mean) < $threshold / 2.0} {
+        lappend on_time [list $sink $net]
+      }
+    }
+  }
+  set chains {}
+  foreach sink $late {
+    lassign [[$sink getInst] getLocation] x y
+    set best_leaf NULL
+    set best_distance inf
+    foreach entry $on_time {
+      lassign $entry other leaf
+      lassign [[$other getInst] getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_leaf $leaf
+        set best_distance $distance
+        set from [list $other_x $other_y]
+      }
+    }
+    if {$best_leaf eq "NULL"} {
+      error "clock: no timely register for [[$sink getInst] getName]"
+    }
+    set parent [clock_parent_net $best_leaf]
+    if {$parent eq "NULL"} {
+      set parent $best_leaf
+    }
+    set name "late_[llength $chains]"
+    lassign [clock_chain $name $parent $from [list $x $y] $spacing $master] end head
+    $sink disconnect
+    $sink connect $end
+    lappend chains [list $sink $head]
+  }
+  estimate_parasitics -placement
+
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach pair $chains {
+      lassign $pair sink head
+      set arrival [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise]
+      if {$arrival - $mean > $threshold / 2.0} {
+        set up [clock_parent_net [$head getNet]]
+        if {$up ne "NULL"} {
+          $head disconnect
+          $head connect $up
+          incr moved
+        }
+      }
+    }
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+
+  foreach pair $chains {
+    lassign $pair sink head
+    puts [format "clock: %s on a chain from %s, %.1f ps against the registers' mean %.1f" \
+      [[$sink getInst] getName] [[$head getNet] getName] \
+      [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise] $mean]
+  }
+  puts "clock: $moved_leaves late leaves moved up, [llength $chains] late registers rebranched"
+}

@@ -24,37 +24,6 @@ set port_x [expr {max($port_x, [$core xMin])}]
 # PARTITION TRUNKS
 # From the clock pin east along the spine's middle and then up or down to each partition's clock pin, or its
 # clock gate, with a buffer at least every trunk spacing.
-proc clock_chain {name root from to spacing master} {
-  set block [ord::get_db_block]
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil(double($length) / $spacing)))}]
-  set net $root
-  set heads {}
-  for {set index 0} {$index < $count} {incr index} {
-    set distance [expr {$length * $index / $count}]
-    if {$distance <= abs($x1 - $x0)} {
-      set x [expr {$x0 + ($x1 >= $x0 ? $distance : -$distance)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($distance - abs($x1 - $x0))}]
-    }
-    set buffer [odb::dbInst_create $block $master "clkbuf_trunk_${name}_$index"]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    if {$index == 0} {
-      lappend heads [$buffer findITerm A]
-    }
-    set net [odb::dbNet_create $block "clknet_trunk_${name}_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
-  return [list $net [lindex $heads 0]]
-}
-
 set spacing [expr {round($::tile_trunk_spacing * $dbu)}]
 set heads {}
 set partition_pins {}
@@ -162,6 +131,9 @@ while {$stages < 60 && $mean < $target - $step / 2} {
 }
 puts [format "clock: partition pins at %.1f ps, their registers at %.1f, the top's registers at %.1f after %d delay stages" \
   [partition_arrival $partition_pins] $target $mean $stages]
+
+# LATE REGISTERS
+late_registers_rebranch $root BUFx12_ASAP7_75t_L 40.0 [expr {round(60.0 * $dbu)}]
 
 # Saved ahead of repair, for the analysis of the built tree
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

@@ -230,23 +230,32 @@ puts "synchronizer cells beside their pins: $synchronizers"
 
 # SWITCHED CLOCK ENABLE
 # The south partitions' clock gates stand beside their clock pins and are clocked about 550 ps before the top's
-# registers, so the register that drives their enables goes beside the middle gate.
+# registers, so the register that drives their enables goes beside the middle gate, with the inverter after it.
 set enables {}
 foreach cell [$block getInsts] {
-  if {[string match {u_pwrseq/clock_on_q*} [$cell getName]]} {
+  if {[string match {u_pwrseq/clock_on*} [$cell getName]] && [string match *DF* [[$cell getMaster] getName]]} {
     lappend enables $cell
   }
 }
 if {[llength $enables] != 1} {
   error "expected one clock enable register in u_pwrseq, found [llength $enables]"
 }
+set enable [lindex $enables 0]
 set partition [$block findInst u_port4]
 lassign [[$partition findITerm clk_core] getAvgXY] found x y
 set box [$partition getBBox]
-set height [[[lindex $enables 0] getMaster] getHeight]
+set height [[$enable getMaster] getHeight]
 set y [expr {[$partition getOrient] eq "MX" ? [$box yMax] + 2 * $height : [$box yMin] - 3 * $height}]
-[lindex $enables 0] setLocation $x $y
-puts "clock enable register beside u_port4's clock pin: [[lindex $enables 0] getName]"
+$enable setLocation $x $y
+set moved 1
+foreach iterm [[[$enable findITerm QN] getNet] getITerms] {
+  set load [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+    $load setLocation $x $y
+    incr moved
+  }
+}
+puts "clock enable register [$enable getName] and its inverter beside u_port4's clock pin: $moved cells"
 
 # SCAN
 # Each of the top's eight segments ends on the first partition's scan input; the RTL chains the partitions.
