@@ -3,8 +3,8 @@
 SIGNOFF_RUNS := $(BUILD)/signoff
 PORT_INSTANCES := u_port0 u_port1 u_port2 u_port3 u_port4 u_port5
 
-.PHONY: flat-timing flat-timing-port ir-maps test-own-checks
-own-checks: flat-timing ir-maps scan-shift-tile tile-check
+.PHONY: flat-timing flat-timing-port ir-maps check-scan-inputs test-own-checks
+own-checks: flat-timing ir-maps check-scan-inputs scan-shift-tile tile-check
 
 flat-timing:
 	scripts/flat_timing.sh --instances '$(PORT_INSTANCES)' --work $(BUILD)/flat_timing/swt_tile \
@@ -20,6 +20,11 @@ ir-maps:
 	python3 scripts/ir_map.py --out $(BUILD)/ir_maps $(SIGNOFF_RUNS)/swt_port VDD VSS || status=1; \
 	python3 scripts/ir_map.py --out $(BUILD)/ir_maps $(SIGNOFF_RUNS)/swt_tile VDD VDD_P VSS || status=1; \
 	exit $$status
+
+# SCAN INPUTS
+# Backs the top's setup false path to the partitions' scan inputs, from both final netlists
+check-scan-inputs:
+	python3 scripts/check_scan_inputs.py --top $(call results,tile)/6_final.v $(call results,port)/6_final.v
 
 test-own-checks:
 	scripts/test_own_checks.sh $(BUILD)/test_own_checks

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Flat timing and the IR maps must each fail on a bad input; a good one of the same kind must pass first.
+# Flat timing, the IR maps and the scan input check must each fail on a bad input; a good one of the same kind
+# must pass first.
 set -u
 out=${1:-build/test_own_checks}
 cases=tests/cases
@@ -78,5 +79,73 @@ expect "ir_map" pass "$out/ir_map/good.log" ${results[0]}
 grep -q "worst drop 2.07 mV" "$out/ir_map/good.log" || { echo "FAIL  ir_map gave a wrong worst drop"; failed=1; }
 expect "ir_map with an unparsed row" fail "$out/ir_map/unparsed.log" ${results[1]} "1 rows unparsed, first at line 58"
 expect "ir_map with an empty file" fail "$out/ir_map/empty.log" ${results[2]} "is missing or empty"
+
+# SCAN INPUTS
+# Each bad netlist is the good one with a single edit.
+mkdir -p "$out/scan_inputs"
+scan_case() {
+  local name=$1 port=$2 top=$3
+  python3 scripts/check_scan_inputs.py --module tiny_port --chains 2 --top-module tiny_top ${top:+--top "$top"} \
+    "$port" > "$out/scan_inputs/$name.log" 2>&1
+}
+scan_mutant() {
+  local name=$1 file=$2 edit=$3
+  local good=$cases/scan_inputs/$file.v bad=$out/scan_inputs/$name.v
+  sed "$edit" "$good" > "$bad"
+  cmp -s "$good" "$bad" && { echo "FAIL  the edit for $name changed nothing"; failed=1; }
+}
+port=$cases/scan_inputs/tiny_port.v
+top=$cases/scan_inputs/tiny_top.v
+
+scan_case good "$port" "$top"
+expect "check_scan_inputs" pass "$out/scan_inputs/good.log" $?
+grep -qF "u_leaf1/scan_in[1]      from u_leaf0/scan_out[1], clamp clamp1/B" "$out/scan_inputs/good.log" ||
+  { echo "FAIL  check_scan_inputs did not follow the clamp"; failed=1; }
+
+scan_mutant nand tiny_port 's/\.B(ram_out\[0\])/.B(si0)/'
+scan_case nand "$out/scan_inputs/nand.v" ""
+expect "check_scan_inputs with a scan input into a NAND" fail "$out/scan_inputs/nand.log" $? \
+  "check_scan_inputs: FAIL" "scan_in[0] reaches merge/B (NAND2xp33_ASAP7_75t_R)"
+scan_mutant data tiny_port 's/\.D(d_in)/.D(si0)/'
+scan_case data "$out/scan_inputs/data.v" ""
+expect "check_scan_inputs with a scan input into a D pin" fail "$out/scan_inputs/data.log" $? \
+  "scan_in[0] reaches first0/D (SDFHx1_ASAP7_75t_R)"
+scan_mutant macro tiny_port 's/address\[0\]})/si1})/'
+scan_case macro "$out/scan_inputs/macro.v" ""
+expect "check_scan_inputs with a scan input into a macro" fail "$out/scan_inputs/macro.log" $? \
+  "scan_in[1] reaches ram/addr_in[0] (fakeram_4x2)"
+scan_mutant tied tiny_port "s/\.SE(se1)/.SE(1'b0)/"
+scan_case tied "$out/scan_inputs/tied.v" ""
+expect "check_scan_inputs with a tied scan enable" fail "$out/scan_inputs/tied.log" $? \
+  "scan_in[1] reaches first1 (SDFHx1_ASAP7_75t_R), whose SE is tied to 1'b0"
+scan_mutant inverted tiny_port 's/BUFx2_ASAP7_75t_R enbuf0/INVx1_ASAP7_75t_R enbuf0/'
+scan_case inverted "$out/scan_inputs/inverted.v" ""
+expect "check_scan_inputs with an inverted scan enable" fail "$out/scan_inputs/inverted.log" $? \
+  "first0 (SDFHx1_ASAP7_75t_R), whose SE is driven by enbuf0 (INVx1_ASAP7_75t_R)"
+scan_mutant unused tiny_port 's/\.A(scan_in\[1\])/.A(d)/'
+scan_case unused "$out/scan_inputs/unused.v" ""
+expect "check_scan_inputs with an unused scan input" fail "$out/scan_inputs/unused.log" $? \
+  "scan_in[1] reaches no scan flop"
+head -n 25 "$port" > "$out/scan_inputs/truncated.v"
+scan_case truncated "$out/scan_inputs/truncated.v" ""
+expect "check_scan_inputs with a truncated netlist" fail "$out/scan_inputs/truncated.log" $? \
+  "check_scan_inputs: FAIL: cannot parse" "unexpected end"
+scan_case missing "$out/scan_inputs/absent.v" ""
+expect "check_scan_inputs without a netlist" fail "$out/scan_inputs/missing.log" $? "cannot read"
+
+scan_mutant gate tiny_top 's/OA21x2_ASAP7_75t_R clamp1 (.A1(open), .A2(scan_en)/XOR2xp5_ASAP7_75t_R clamp1 (.A(open)/'
+scan_case gate "$port" "$out/scan_inputs/gate.v"
+expect "check_scan_inputs with a gate before a scan input" fail "$out/scan_inputs/gate.log" $? \
+  "u_leaf1/scan_in[1] is driven by clamp1/Y (XOR2xp5_ASAP7_75t_R)"
+scan_mutant ored tiny_top 's/(.A1(open), .A2(scan_en), .B(raw_out\[1\])/(.A1(raw_out[1]), .A2(scan_en), .B(open)/'
+scan_case ored "$port" "$out/scan_inputs/ored.v"
+expect "check_scan_inputs with scan data through an OR" fail "$out/scan_inputs/ored.log" $? \
+  "with scan data on A1, which is not alone in an AND term"
+scan_mutant enable tiny_top 's/u_leaf1 (.clk(clk), .scan_en(scan_en)/u_leaf1 (.clk(clk), .scan_en(middle)/'
+scan_case enable "$port" "$out/scan_inputs/enable.v"
+expect "check_scan_inputs with a partition's scan enable from logic" fail "$out/scan_inputs/enable.log" $? \
+  "u_leaf1/scan_en is driven by u_leaf0/q"
+scan_case top_missing "$port" "$out/scan_inputs/absent_top.v"
+expect "check_scan_inputs without the top's netlist" fail "$out/scan_inputs/top_missing.log" $? "cannot read"
 
 exit $failed

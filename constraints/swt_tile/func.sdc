@@ -47,8 +47,8 @@ set_output_delay {*}$outside -max 330 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 # Scan data in this mode: scan_en is 0, so a partition's scan inputs select nothing inside it, though its
 # views, written for every mode, keep their shift arcs; scan_out carries a chain's last flop and is read only
-# in shift, at 10 ns. Each partition scan input reaches only the SI of its chain's first flop, as the chain
-# trace of the scan shift simulation shows. Hold stays, for shift.
+# in shift, at 10 ns. Each partition scan input reaches only SI pins of scan flops whose SE follows scan_en,
+# as 'make check-scan-inputs' proves on the final netlists. Hold stays, for shift.
 set_false_path -setup -to [get_pins {u_port*/scan_in*}]
 set_false_path -setup -to [get_ports scan_out*]
 if {[info exists ::env(SIGNOFF_MODE)]} {

@@ -1,0 +1,35 @@
+module tiny_port (clk, scan_en, d, q, scan_in, scan_out, address);
+  input clk;
+  input scan_en;
+  input d;
+  output q;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input [1:0] address;
+  wire si0;
+  wire si1;
+  wire si1_n;
+  wire se;
+  wire se0;
+  wire se1;
+  wire d_in;
+  wire q0_n;
+  wire q1_n;
+  wire q_n;
+  wire [1:0] ram_out;
+
+  BUFx2_ASAP7_75t_R inbuf0 (.A(scan_in[0]), .Y(si0));
+  INVx1_ASAP7_75t_R ininv1 (.A(scan_in[1]), .Y(si1_n));
+  INVx1_ASAP7_75t_R ininv2 (.A(si1_n), .Y(si1));
+  BUFx2_ASAP7_75t_R enbuf (.A(scan_en), .Y(se));
+  BUFx2_ASAP7_75t_R enbuf0 (.A(se), .Y(se0));
+  HB1xp67_ASAP7_75t_R enbuf1 (.A(se), .Y(se1));
+  BUFx2_ASAP7_75t_R databuf (.A(d), .Y(d_in));
+  SDFHx1_ASAP7_75t_R first0 (.CLK(clk), .D(d_in), .SE(se0), .SI(si0), .QN(q0_n));
+  SDFHx1_ASAP7_75t_R first1 (.CLK(clk), .D(q0_n), .SE(se1), .SI(si1), .QN(q1_n));
+  fakeram_4x2 ram (.clk(clk), .addr_in({address[1], address[0]}), .rd_out(ram_out));
+  NAND2xp33_ASAP7_75t_R merge (.A(q1_n), .B(ram_out[0]), .Y(q_n));
+  INVx1_ASAP7_75t_R outinv (.A(q_n), .Y(q));
+  assign scan_out[0] = q0_n;
+  assign scan_out[1] = q1_n;
+endmodule
