@@ -147,9 +147,10 @@ estimate_parasitics -placement
 scan_reorder_by_arrival 8 scan_in 4.0
 estimate_parasitics -placement
 
-# Hold only. Setup repair, even on the worst tenth of the endpoints, ran at about eight iterations a minute and
-# took WNS from -392 to -189 ps in 45 minutes, held at the south partitions' clock-gate enables, whose gates are
-# clocked about 460 ps before the registers that launch them (runs/tile_cts_3.rst).
+# Setup repair is bounded: unbounded, on tile_cts_3's tree, it ran at about eight iterations a minute and was held at
+# the south partitions' clock-gate enables (-392 ps), which now have a register of their own. The placed allocator
+# paths carry x1 gates with 150 to 210 ps of slew, which sizing mends.
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 200 -verbose
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
