@@ -249,9 +249,9 @@ proc late_registers_rebranch {root buffer_master threshold spacing} {
   set master [[ord::get_db] findMaster $buffer_master]
   set mean [register_clock_mean]
 
-  # Late leaves
+  # Late leaves, all moved at once and measured together: one at a time took 13 s a leaf
   set leaves [clock_leaf_nets $root]
-  set moved_leaves 0
+  set candidates {}
   foreach net $leaves {
     set arrivals [lmap entry [leaf_arrivals $net] { lindex $entry 1 }]
     if {[llength $arrivals] < 3} {
@@ -273,7 +273,13 @@ proc late_registers_rebranch {root buffer_master threshold spacing} {
     }
     $input disconnect
     $input connect $up
-    estimate_parasitics -placement
+    lappend candidates [list $net $input $parent $median]
+  }
+  estimate_parasitics -placement
+  set moved_leaves 0
+  set reverted 0
+  foreach candidate $candidates {
+    lassign $candidate net input parent median
     set after [lmap entry [leaf_arrivals $net] { lindex $entry 1 }]
     set after_median [lindex [lsort -real $after] [expr {[llength $after] / 2}]]
     if {abs($after_median - $mean) < abs($median - $mean)} {
@@ -281,22 +287,34 @@ proc late_registers_rebranch {root buffer_master threshold spacing} {
     } else {
       $input disconnect
       $input connect $parent
-      estimate_parasitics -placement
+      incr reverted
     }
+  }
+  if {$reverted} {
+    estimate_parasitics -placement
   }
 
   # Late registers on timely leaves
   set late {}
   set on_time {}
   foreach net $leaves {
-    foreach entry [leaf_arrivals $net] {
+    set entries [leaf_arrivals $net]
+    set arrivals [lsort -real [lmap entry $entries { lindex $entry 1 }]]
+    if {![llength $arrivals]} {
+      continue
+    }
+    set timely_leaf [expr {[llength $arrivals] < 3 || [lindex $arrivals [expr {[llength $arrivals] / 2}]] - $mean <= $threshold}]
+    foreach entry $entries {
       lassign $entry sink arrival
-      if {$arrival > $mean + $threshold} {
+      if {$arrival > $mean + $threshold && $timely_leaf} {
         lappend late $sink
       } elseif {abs($arrival - $mean) < $threshold / 2.0} {
         lappend on_time [list $sink $net]
       }
     }
+  }
+  if {[llength $late] > 50} {
+    error "clock: [llength $late] late registers on timely leaves, more than a chain each can serve"
   }
   set chains {}
   foreach sink $late {
@@ -354,5 +372,5 @@ proc late_registers_rebranch {root buffer_master threshold spacing} {
       [[$sink getInst] getName] [[$head getNet] getName] \
       [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise] $mean]
   }
-  puts "clock: $moved_leaves late leaves moved up, [llength $chains] late registers rebranched"
+  puts "clock: $moved_leaves of [llength $candidates] late leaves moved up, [llength $chains] late registers rebranched"
 }

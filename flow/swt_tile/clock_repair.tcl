@@ -149,8 +149,9 @@ estimate_parasitics -placement
 
 # Setup repair is bounded: unbounded, on tile_cts_3's tree, it ran at about eight iterations a minute and was held at
 # the south partitions' clock-gate enables (-392 ps), which now have a register of their own. The placed allocator
-# paths carry x1 gates with 150 to 210 ps of slew, which sizing mends.
-repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 200 -verbose
+# paths carry x1 gates with 150 to 210 ps of slew, which sizing mends. At about three iterations a minute here
+# (tile_cts_4), 40 iterations take the worst endpoint from -342 to about -190 ps.
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 40 -verbose
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
