@@ -61,16 +61,18 @@ reasons=()
 first_mode=${modes%% *}
 for mode in $modes; do
   for corner in $corners; do
+    # Sign-off names its parasitics by the kit's corner.
     case $corner in
-      slow) libs=$(cell_libs SS) ;;
-      fast) libs=$(cell_libs FF) ;;
+      slow) kit_corner=SS ;;
+      fast) kit_corner=FF ;;
       *) echo "flat_timing: FAIL, unknown corner $corner"; exit 1 ;;
     esac
+    libs=$(cell_libs $kit_corner)
     netlists="$top_run/layout/final.v"
-    spefs="$top_run/parasitics/$corner.spef"
+    spefs="$top_run/parasitics/$kit_corner.spef"
     if [ -n "$partition_run" ]; then
       netlists="$netlists $partition_run/layout/final.v"
-      spefs="$spefs $partition_run/parasitics/$corner.spef"
+      spefs="$spefs $partition_run/parasitics/$kit_corner.spef"
     fi
     measure=0
     [ "$mode" = "$first_mode" ] && [ "$corner" = slow ] && measure=1

@@ -65,13 +65,45 @@ foreach name $::env(FLAT_INSTANCES) {
   if {[catch {read_spef -path $name [lindex $spefs 1]} message]} { stop "cannot read [lindex $spefs 1] at $name: $message" }
 }
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "unparsed annotation report: $annotation"
 }
-if {$unannotated || $partial} { problem "$unannotated nets unannotated and $partial partly annotated by the SPEF" }
+# A driver whose net has no load, such as an unread input, has no wire to annotate.
+proc net_loads {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    set net [get_nets -quiet -of_objects $pins]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    return -1
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+                + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]}]
+}
+if {$unannotated || $partial} {
+  set loaded {}
+  set listing 0
+  foreach line [split $annotation \n] {
+    set line [string trim $line]
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set listing 1
+    } elseif {[string match {Found *} $line]} {
+      set listing 0
+    } elseif {$listing && $line ne "" && [net_loads $line] != 0} {
+      lappend loaded $line
+    }
+  }
+  if {[llength $loaded] || $partial} {
+    problem "[llength $loaded] loaded nets unannotated and $partial partly annotated by the SPEF, such as [join [lrange $loaded 0 4] {, }]"
+  }
+}
 
 progress "parasitics read"
 

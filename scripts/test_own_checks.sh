@@ -40,12 +40,12 @@ flat_case() {
   local name=$1 top_netlist=$2 part_spef=$3 runs=$out/flat_timing/$1
   mkdir -p "$runs/tiny_top/layout" "$runs/tiny_top/parasitics" "$runs/tiny_part/layout" "$runs/tiny_part/parasitics"
   cp "$cases/flat_timing/$top_netlist" "$runs/tiny_top/layout/final.v"
-  cp "$cases/flat_timing/tiny_top.spef" "$runs/tiny_top/parasitics/slow.spef"
+  cp "$cases/flat_timing/tiny_top.spef" "$runs/tiny_top/parasitics/SS.spef"
   cp "$cases/flat_timing/tiny_part.v" "$runs/tiny_part/layout/final.v"
   if [ -n "$part_spef" ]; then
-    cp "$cases/flat_timing/$part_spef" "$runs/tiny_part/parasitics/slow.spef"
+    cp "$cases/flat_timing/$part_spef" "$runs/tiny_part/parasitics/SS.spef"
   else
-    : > "$runs/tiny_part/parasitics/slow.spef"
+    : > "$runs/tiny_part/parasitics/SS.spef"
   fi
   scripts/flat_timing.sh --modes func --corners slow --instances "u_leaf0 u_leaf1" \
     --constraints "$cases/flat_timing/constraints" --work "$runs/work" "$runs/tiny_top" "$runs/tiny_part" \
@@ -58,7 +58,7 @@ flat_case truncated tiny_top.v tiny_part_truncated.spef
 expect "flat_timing with a truncated SPEF" fail "$out/flat_timing/truncated.log" $? "flat_timing: FAIL" "syntax error"
 flat_case short tiny_top.v tiny_part_short.spef
 expect "flat_timing with nets missing from the SPEF" fail "$out/flat_timing/short.log" $? \
-  "flat_timing: FAIL" "2 nets unannotated"
+  "flat_timing: FAIL" "2 loaded nets unannotated"
 flat_case empty tiny_top.v ""
 expect "flat_timing with an empty SPEF" fail "$out/flat_timing/empty.log" $? "flat_timing: FAIL" "missing or empty"
 flat_case missing tiny_top_missing_instance.v tiny_part.spef
