@@ -147,11 +147,9 @@ estimate_parasitics -placement
 scan_reorder_by_arrival 8 scan_in 4.0
 estimate_parasitics -placement
 
-# Setup repair is bounded: unbounded, on tile_cts_3's tree, it ran at about eight iterations a minute and was held at
-# the south partitions' clock-gate enables (-392 ps), which now have a register of their own. The placed allocator
-# paths carry x1 gates with 150 to 210 ps of slew, which sizing mends. At about three iterations a minute here
-# (tile_cts_4), 40 iterations take the worst endpoint from -342 to about -190 ps.
-repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 40 -verbose
+# Hold only. Setup repair after the tree ran at about three iterations a minute: on tile_place_6's tree it took the
+# worst endpoint from -342 to -167 ps in 70 iterations (25 minutes), then held at a partition's configuration input,
+# and its iteration limit did not bound it (runs/tile_cts_4.rst). Setup is left to an ECO on the routed database.
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
