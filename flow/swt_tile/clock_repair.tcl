@@ -150,6 +150,9 @@ estimate_parasitics -placement
 # Hold only. Setup repair after the tree ran at about three iterations a minute: on tile_place_6's tree it took the
 # worst endpoint from -342 to -167 ps in 70 iterations (25 minutes), then held at a partition's configuration input,
 # and its iteration limit did not bound it (runs/tile_cts_4.rst). Setup is left to an ECO on the routed database.
-repair_timing_helper -hold
+# No hold repair here either. On that tree it mended 3,822 endpoints down to -5.5 ns of TNS with about 1,300
+# buffers, and then added one buffer an iteration at one endpoint with no gain, past any buffer limit: first at
+# u_alloc/xbo_credit_inc_q[7] (-72 ps with the margin), fed straight from a partition's output, and, with paths from
+# the partitions hidden from it, at u_uplink/u_rx/in_data_q[235]/SI (-45 ps). Hold goes to the ECO.
 detailed_placement
 check_placement -verbose

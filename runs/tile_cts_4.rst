@@ -1,0 +1,60 @@
+tile_cts_4: the top's tree on tile_place_6, late registers rebranched, repairs bounded
+=====================================================================================
+
+The clock tree of the top was built on the placement of tile_place_6 with the trunks, gates and delay stages of
+tile_cts_3. The tree stage ran once in full (8 threads) and was then resumed four times from the raw tree that
+``clock_repair.tcl`` saves before its own structure (``4_1_cts_raw.odb``), by a session script that finds the
+partition clock targets again and sources the same ``clock_repair.tcl`` (8 to 10 threads). Each resume was
+stopped for a reason given below and the script changed.
+
+Clock
+-----
+
+::
+
+    clock: partition pins from 348.3 to 367.5 ps after 31 padding buffers
+    clock: partition pins at 340.3 ps, their registers at 771.1, the top's registers at 769.6 after 14 delay stages
+    clock: 5 of 6 late leaves moved up, 21 late registers rebranched
+    clock: u_clamp/gen_clamp\[2\].close_pcs_q$_DFF_P_ on a chain from clknet_1_1_1_clk_core_regs, 807.2 ps ...
+    clock: u_clamp/gen_clamp\[2\].close_q$_DFF_P_ on a chain from clknet_3_5_0_clk_core_regs, 812.8 ps ...
+
+The 21 rebranched registers now lie at 750 to 824 ps against a mean of 770 ps at the slow corner; port 5's clamp
+registers, at 957 and 1,039 ps on tile_cts_3's tree, are at 813 and 807 ps. The first version of the step moved
+and measured one late leaf at a time (13 s of parasitics estimate each) and gave each register of a leaf that
+could not move a chain of its own; it did not end in 25 minutes and was stopped. The leaves now move together,
+and only a register late on an otherwise timely leaf gets a chain.
+
+Repairs
+-------
+
+- Setup repair on the worst 5% of the 967 violating endpoints took the worst from -342 to -167 ps in 70 iterations
+  (about three a minute), then held at ``u_port2/cfg_addr[0]``. Its ``-max_iterations 40`` did not bound it. It was
+  stopped and is left out; setup goes to an ECO on the routed database.
+- Hold repair found 3,822 endpoints and mended all but -5.5 ns of TNS with about 1,300 buffers by its 900th
+  iteration. It then added one buffer an iteration at ``u_alloc/xbo_credit_inc_q[7]`` (-71.8 ps with the 15 ps
+  margin), TNS unchanged, past 2,500 buffers and past ``-max_buffer_percent 4``. It was stopped.
+
+A session with the fast corner alone on the saved tree (``4_1_cts_tree.odb``, placement parasitics) shows that
+endpoint's path: the partition's output leaves at 510 ps (pin 230.7 ps, view 279.6 ps), and the register is clocked
+at 618 ps, with 803 ps of setup slack at the slow corner:
+
+::
+
+    230.7  u_port1/clk_core (swt_port)
+    510.3  u_port1/xbo_credit_inc[0] (swt_port)
+    626.4  u_alloc/xbo_credit_inc_q[7]$_DFF_P_/CLK, with uncertainty
+    -121.2 slack (VIOLATED)
+
+The top's registers and the partitions' registers are balanced at the slow corner (769.6 against 771.1 ps) but
+this register is about 120 ps after the partitions' at the fast one. The path has 803 ps of setup slack, so delay
+would mend it, yet each iteration's buffer left it as it was.
+
+Two more resumes tried to keep repair off those paths. With the nets that the partitions drive marked do-not-touch,
+repair stalled on the same endpoint (-96.9 ps, TNS -6.30 ns from iteration 1,310 on). With the paths from the
+partitions set false for hold during repair (checked first in a session on the saved tree: the endpoint's path
+disappears and comes back after ``unset_path_exceptions``), it went further and stalled at
+``u_uplink/u_rx/in_data_q[235]$_DFF_P_/SI`` (-45.1 ps, TNS -3.88 ns, from about iteration 1,600, 1,983 buffers at
+iteration 1,730). Every stall adds one buffer an iteration with neither the worst slack nor the total moving, and no
+limit that the command offers ended it. The tree stage now leaves hold repair out; the top's hold goes to an ECO
+on the routed database, where the stall itself is to be looked into (the kit's notes mend the last endpoints with
+insert_buffer -load_pins and a delay cell).

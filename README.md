@@ -13,14 +13,18 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 **Status: not signed off.** The RTL of both levels is complete at full size and passes its benches. Both levels
 have constraints in three modes, scan and a flow through the clock tree. The partition is routed with no
-detailed-route violation and has a GDS (runs/port_route_5.rst); the flow's final report on its extracted
-parasitics reads setup -43.5 ps (TNS -96 ps) and hold -4.3 ps at the slow corner. Its first whole sign-off run
-fails seven checks, among them gate-level simulation from the first cycle, whose cause is not yet known
-(runs/port_signoff_1.rst). The top is placed and has its clock tree on the partition's clock-tree views, balanced
-with the partitions at both corners, but misses the setup and insertion targets, and its hold repair did not
-finish (runs/tile_place_5.rst, runs/tile_cts_3.rst). The top has no GDS. Figures are from the runs that each row
-names, and the commit of each run is in its record. Timing and power figures that involve the SRAMs are
-estimates, since their views are typical only (timed with 10% derates).
+detailed-route violation and has a GDS (runs/port_route_5.rst). Its first whole sign-off run failed seven checks
+(runs/port_signoff_1.rst); since then gate-level simulation passes on both netlists (the bench judged outputs
+before the reset had reached them) and `structure` passes with the reserved register bits listed, in runs of
+those checks alone. Its `rtl` failure comes from synthesis widening the error-counter array; the RTL that fixes
+it is in a rebuild of the partition whose global route is 700 ps slower than the routed one, for a reason not yet
+found (runs/port_route_6.rst), so the routed partition is still that of port_route_5. The top is placed on the
+routed partition's views (runs/tile_place_6.rst) and has its clock tree with the south clock-gate enables on a
+register of their own and its late registers rebranched, with setup and hold repair left to an ECO, since
+neither ended on this tree (runs/tile_cts_4.rst).
+The top has no GDS. Figures are from the runs that each row names, and the commit of each run is in its record.
+Timing and power figures that involve the SRAMs are estimates, since their views are typical only (timed with 10%
+derates).
 
 ## Targets and measured results
 
@@ -32,39 +36,39 @@ estimates, since their views are typical only (timed with 10% derates).
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 (survivor `port_framer.sv:115`) | `signoff --only mutants`, commit a2cc244 with the clamp change |
 | Line and branch coverage | 90% | 99.8% / 99.6% (tile, 1,709 of 1,713 lines, 540 of 542 branches) | `signoff run signoff/swt_tile.toml --only coverage`, commit fb26b2f |
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -38.9 ps (one path, `xbo_hold`); +4.9 ps and hold +10.0 ps at global route; -43.5 ps, TNS -96 ps and hold -4.3 ps in the flow's final report (extracted) | runs/port_route_4.rst, runs/port_route_5.rst |
-| Setup at placement, `swt_tile` (before repair, ideal clocks) | WNS no worse than -47 ps | -159 ps, TNS -28.9 ns (allocator grant stage -157 ps; scan data in func, set false since) | runs/tile_place_5.rst |
-| Global-route overflow | 0 | 0 (partition); 1,140 at the top's placement, 0 after the top's tree (17 extra iterations) | runs/port_route_5.rst, runs/tile_place_5.rst, runs/tile_cts_2.rst |
+| Setup at placement, `swt_tile` (before repair, ideal clocks) | WNS no worse than -47 ps | -243 ps, TNS -36.2 ns (allocator, 498 of the 500 worst endpoints); -159 ps on tile_place_5 | runs/tile_place_6.rst, runs/tile_place_5.rst |
+| Global-route overflow | 0 | 0 (partition); 1,629 at the top's placement (M3 1,060), 0 after tile_cts_2's tree (17 extra iterations) | runs/port_route_5.rst, runs/tile_place_6.rst, runs/tile_cts_2.rst |
 | Detailed route, partition | no violation | 0 after nine optimization passes (21,463 after the first pass), 4 h 46 min on 11 threads | runs/port_route_5.rst |
-| SLVT share | at most 28% of cells | 22.5% (partition, placed), 21.5% (top, placed) | `scripts/vt_share.py`, runs/port_route_4.rst, runs/tile_place_5.rst |
-| Clock insertion and skew | 600 ps, 100 ps | 769 ps at the top's registers (727 to 921 ps); partition pins 332 to 351 ps, the views' path inside 410 ps | runs/tile_cts_3.rst |
+| SLVT share | at most 28% of cells | 22.5% (partition, placed), 21.4% (top, placed) | `scripts/vt_share.py`, runs/port_route_4.rst, runs/tile_place_6.rst |
+| Clock insertion and skew | 600 ps, 100 ps | 770 ps at the top's registers, rebranched registers 750 to 824 ps; partition pins 340 ps, the views' path inside 410 ps (top, slow corner, placement parasitics); partition alone 463.3 ps and 100.3 ps | runs/tile_cts_4.rst; `make flat-timing-port` on port_signoff_1 |
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,783 to 5,790 flops), the top's tree database with its chains restitched by arrival and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_2.rst |
-| Static IR drop, partition, estimate | 0.4% | 0.25% | runs/port_route_3.rst (analyze_power_grid, typical corner, default activity) |
+| Static IR drop, partition | 0.4% | 0.121% VDD, 0.151% VSS (sign-off `ir`, maps in doc/figures/ir_swt_port_*.png) | port_signoff_1, `make ir-maps` |
 | Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF FAIL, 21 checks pass (drc, lvs, equiv, routing, ir, power, crossings, coverage, mutants among them), fails gatesim, rtl, structure, slack, clocks, electrical, record; `swt_tile`: not run, no routed database | runs/port_signoff_1.rst |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF FAIL, 21 checks pass (drc, lvs, equiv, routing, ir, power, crossings, coverage, mutants among them), fails gatesim, rtl, structure, slack, clocks, electrical, record; since then gatesim (22 of 22) and structure pass alone on the same layout; `swt_tile`: not run, no routed database | runs/port_signoff_1.rst; `signoff run signoff/swt_port.toml --only bench,gatesim` and `--only structure`, commits 3f3216f and 8aca454 |
+| Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -43.5 ps (TNS -96.1 ps), func fast hold -3.1 ps, as sign-off | `make flat-timing-port` on port_signoff_1 |
 
 Cell counts after synthesis: `swt_port` 32,629 at `ROUTE_ENTRIES` = 128 (planned 25,000, corrected in the plan),
-`swt_tile` 43,499 of its own on commit a2cc244 (locked ceiling 51,000 logic cells). Placed: 33,047 partition
-cells and 55,255 top cells, 9,163 of them flops.
+`swt_tile` 43,590 of its own on commit 9b2e812 (locked ceiling 51,000 logic cells). Placed: 33,047 partition
+cells and 55,332 top cells, 9,098 of them flops (tile_place_6).
 
 ## Open items
 
 Each is a row of `signoff/pending`.
 
 - The partition's detailed route takes nearly five hours, an hour a pass at first (runs/port_route_5.rst). Its
-  final setup (-43.5 ps) runs through hold buffers that global route's repair put on setup paths.
-- The top's allocator misses by 157 ps before repair in its grant stage, whose rules make each grant depend on
-  the last one. Setup repair after the tree runs at about eight iterations a minute and is left out.
-- The south partitions' clock gates stand beside their pins, clocked about 460 ps before the top registers that
-  drive their enables (-392 ps).
-- Hold repair after the top's tree stays at -59 ps at port 5's clamp register, which the tree reaches last.
-- Clock insertion is 769 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share.
-- The top's global route overflows by 1,140 at placement, and needed 17 extra iterations after the tree.
-- `signoff run --early` on the top's netlist with the partition's real views fails `constrained`: 30 read-data
-  registers of the register node take ten bits that the partition's synthesis ties to 0. CI runs the same step on
-  the stand-in views, which have an arc for every pin, and does not show it.
-- The setup false path to the partitions' scan inputs in the functional modes has a written reason but no proof
-  of the project's yet.
-- The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run.
+  final setup (-43.5 ps) runs through hold buffers that global route's repair put on setup paths. A scripted ECO
+  on the routed database is the next step for its setup, hold and slew misses and its scan output buffers.
+- The partition's `rtl` check needs the partition rebuilt on the packed error counters; the rebuild's global route
+  came out 700 ps slower than the routed partition's, cause not found (runs/port_route_6.rst).
+- The top's allocator misses by about 170 ps after 70 iterations of setup repair, which runs at three iterations a
+  minute and is left to an ECO on the routed database.
+- Hold repair after the top's tree does not end: after about 1,300 buffers it adds a buffer an iteration at one
+  endpoint with no gain, first on a path fed straight from a partition's output, so the tree stage leaves hold
+  to an ECO. At the fast corner some top registers are clocked about 120 ps after the partitions' registers.
+- Clock insertion is 770 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share.
+- The top's global route overflows by 1,629 at placement, in the spine under the allocator and three crossbar
+  slices.
+- The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
 - Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
   uplink FIFO (S1), and a drain loses acknowledged cells (S5).
 
