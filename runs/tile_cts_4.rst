@@ -58,3 +58,30 @@ iteration 1,730). Every stall adds one buffer an iteration with neither the wors
 limit that the command offers ended it. The tree stage now leaves hold repair out; the top's hold goes to an ECO
 on the routed database, where the stall itself is to be looked into (the kit's notes mend the last endpoints with
 insert_buffer -load_pins and a delay cell).
+
+The tree database
+-----------------
+
+The last resume, without hold repair, wrote ``4_cts.odb``. Sessions with one corner each on it (placement
+parasitics, the tree's constraints):
+
+=====================================  ==================  ==================
+Figure (top registers, 9,098)          slow                fast
+=====================================  ==================  ==================
+Clock arrival, mean                    779.4 ps            481.3 ps
+Clock arrival, min / p10 / p90 / max   722 / 729 / 829 / 912 ps   446 / 451 / 516 / 577 ps
+Setup WNS, TNS (no repair)             -341.9 ps, -85.9 ns  +62.1 ps
+Hold WNS (no repair)                   -109.2 ps           -84.0 ps
+=====================================  ==================  ==================
+
+The south partitions' clock-gate enables now meet setup at the slow corner, where tile_cts_3's tree missed by
+436 ps:
+
+::
+
+    u_clock_gate3/u_icg/ENA (ICGx8DC_ASAP7_75t_L) 1073.72 1046.21   27.51 (MET)
+    u_clock_gate4/u_icg/ENA (ICGx8DC_ASAP7_75t_L) 1088.97  989.57   99.40 (MET)
+    u_clock_gate5/u_icg/ENA (ICGx8DC_ASAP7_75t_L) 1088.49 1047.61   40.88 (MET)
+
+With the partitions' registers at about 771 ps (slow) and 498 ps (fast), the top's mean is within 10 and 20 ps of
+them; the spread of the top's registers, 190 ps at the slow corner, is over the 100 ps skew target.

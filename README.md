@@ -40,7 +40,9 @@ derates).
 | Global-route overflow | 0 | 0 (partition); 1,629 at the top's placement (M3 1,060), 0 after tile_cts_2's tree (17 extra iterations) | runs/port_route_5.rst, runs/tile_place_6.rst, runs/tile_cts_2.rst |
 | Detailed route, partition | no violation | 0 after nine optimization passes (21,463 after the first pass), 4 h 46 min on 11 threads | runs/port_route_5.rst |
 | SLVT share | at most 28% of cells | 22.5% (partition, placed), 21.4% (top, placed) | `scripts/vt_share.py`, runs/port_route_4.rst, runs/tile_place_6.rst |
-| Clock insertion and skew | 600 ps, 100 ps | 770 ps at the top's registers, rebranched registers 750 to 824 ps; partition pins 340 ps, the views' path inside 410 ps (top, slow corner, placement parasitics); partition alone 463.3 ps and 100.3 ps | runs/tile_cts_4.rst; `make flat-timing-port` on port_signoff_1 |
+| Clock insertion and skew | 600 ps, 100 ps | top registers 722 to 912 ps, mean 779 ps (slow), 446 to 577 ps (fast); partition pins 340 ps, the views' path inside 410 ps (placement parasitics); partition alone 463.3 ps and 100.3 ps | runs/tile_cts_4.rst; `make flat-timing-port` on port_signoff_1 |
+| Timing after the top's tree (placement parasitics, no repair) | setup and hold met | setup -341.9 ps, TNS -85.9 ns (slow); hold -109.2 ps (slow), -84.0 ps (fast) | runs/tile_cts_4.rst |
+| South clock-gate enables, top (slow) | met | +27.5, +99.4 and +40.9 ps (-436 ps on tile_cts_3's tree) | runs/tile_cts_4.rst |
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,783 to 5,790 flops), the top's tree database with its chains restitched by arrival and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_2.rst |
 | Static IR drop, partition | 0.4% | 0.121% VDD, 0.151% VSS (sign-off `ir`, maps in doc/figures/ir_swt_port_*.png) | port_signoff_1, `make ir-maps` |
 | Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
