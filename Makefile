@@ -100,6 +100,22 @@ early-%: place-%
 signoff-%: final-%
 	signoff run signoff/$(call level,$*).toml -j $(NUM_CORES) --out $(call work,$*)/signoff
 
+# ECO on a routed database, with sign-off's parasitics: every output port that shares its net with logic gets a
+# buffer of its own, then slew, setup and hold are repaired. Only new and resized cells move, and only the nets
+# that they touch are routed again. The result is a variant of its own, carried to the final report and GDS.
+# The parasitics must come from a sign-off run on the source database, since their net names are matched.
+ECO_SOURCE ?= 6_final
+ECO_VARIANT ?= eco
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/$(call level,$*)/parasitics
+eco_results = $(call work,$(1))/results/asap7/$(call level,$(1))/$(ECO_VARIANT)
+
+eco-%:
+	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_VARIANT=$(ECO_VARIANT) \
+		ECO_DB=$(call results,$*)/$(ECO_SOURCE).odb ECO_PARASITICS=$(ECO_PARASITICS))
+	$(call orfs,$*,do-6_report FLOW_VARIANT=$(ECO_VARIANT))
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+	$(call orfs,$*,do-gds FLOW_VARIANT=$(ECO_VARIANT))
+
 clean-%:
 	rm -rf $(call work,$*)
 
