@@ -29,3 +29,6 @@ port_route_5,swt_port,drt,2026-12-20,,,,,3448,,,,runs/port_route_5.rst
 tile_cts_3,swt_tile,cts,2026-12-20,-0.3919,-105.9180,-0.0594,,,,,,runs/tile_cts_3.rst
 port_route_5,swt_port,finish,2026-12-21,-0.0435,-0.0961,-0.0043,0,0,,,,runs/port_route_5.rst
 port_signoff_1,swt_port,signoff,2026-12-21,-0.0435,-0.0961,-0.0031,0,0,,,22698,runs/port_signoff_1.rst
+tile_place_6,swt_tile,place,2026-12-21,-0.2426,-36.1627,,1629,,55332,,,runs/tile_place_6.rst
+tile_cts_4,swt_tile,cts,2026-12-21,-0.3419,-85.9191,-0.1092,,,,,,runs/tile_cts_4.rst
+port_route_6,swt_port,grt,2026-12-21,-0.7140,-20.4843,-0.0710,0,,,54.0,11562,runs/port_route_6.rst
