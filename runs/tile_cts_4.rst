@@ -85,3 +85,21 @@ The south partitions' clock-gate enables now meet setup at the slow corner, wher
 
 With the partitions' registers at about 771 ps (slow) and 498 ps (fast), the top's mean is within 10 and 20 ps of
 them; the spread of the top's registers, 190 ps at the slow corner, is over the 100 ps skew target.
+
+Global route
+------------
+
+Global route on the tree database (``make stage-tile STAGE=do-grt``, 12 threads, 32 minutes) ended with no
+overflow after extra iterations (24 minutes of routing), where placement had left 1,629:
+
+::
+
+    Total         12093142       2874529           23.77%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1793238 um
+
+The stage has no timing repair (``SKIP_INCREMENTAL_REPAIR``) and writes no timing report. Sessions with one corner
+each on ``5_1_grt.odb`` could not use the guides for parasitics (GRT-0008) and so read placement estimates: setup
+-239.1 ps (TNS -58.6 ns) at the slow corner, with port 4's PCS outputs (``pcs4_tx_valid``, ``pcs4_tx_hdr[33]``,
+``pcs4_tx_data[57]``) now the worst, and hold -257.5 ps (slow) and -252.6 ps (fast). These differ from the tree
+database's figures above (-341.9 ps setup, -109.2 ps hold) on the same kind of estimate, and why was not looked
+into in this session. Detailed route was started on this database after the landing of these figures.

@@ -21,7 +21,7 @@ it is in a rebuild of the partition whose global route is 700 ps slower than the
 found (runs/port_route_6.rst), so the routed partition is still that of port_route_5. The top is placed on the
 routed partition's views (runs/tile_place_6.rst) and has its clock tree with the south clock-gate enables on a
 register of their own and its late registers rebranched, with setup and hold repair left to an ECO, since
-neither ended on this tree (runs/tile_cts_4.rst).
+neither ended on this tree; its global route has no overflow (runs/tile_cts_4.rst).
 The top has no GDS. Figures are from the runs that each row names, and the commit of each run is in its record.
 Timing and power figures that involve the SRAMs are estimates, since their views are typical only (timed with 10%
 derates).
@@ -37,7 +37,7 @@ derates).
 | Line and branch coverage | 90% | 99.8% / 99.6% (tile, 1,709 of 1,713 lines, 540 of 542 branches) | `signoff run signoff/swt_tile.toml --only coverage`, commit fb26b2f |
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -38.9 ps (one path, `xbo_hold`); +4.9 ps and hold +10.0 ps at global route; -43.5 ps, TNS -96 ps and hold -4.3 ps in the flow's final report (extracted) | runs/port_route_4.rst, runs/port_route_5.rst |
 | Setup at placement, `swt_tile` (before repair, ideal clocks) | WNS no worse than -47 ps | -243 ps, TNS -36.2 ns (allocator, 498 of the 500 worst endpoints); -159 ps on tile_place_5 | runs/tile_place_6.rst, runs/tile_place_5.rst |
-| Global-route overflow | 0 | 0 (partition); 1,629 at the top's placement (M3 1,060), 0 after tile_cts_2's tree (17 extra iterations) | runs/port_route_5.rst, runs/tile_place_6.rst, runs/tile_cts_2.rst |
+| Global-route overflow | 0 | 0 (partition); 1,629 at the top's placement (M3 1,060), 0 at global route after tile_cts_4's tree (1.79 m of wire) | runs/port_route_5.rst, runs/tile_place_6.rst, runs/tile_cts_4.rst |
 | Detailed route, partition | no violation | 0 after nine optimization passes (21,463 after the first pass), 4 h 46 min on 11 threads | runs/port_route_5.rst |
 | SLVT share | at most 28% of cells | 22.5% (partition, placed), 21.4% (top, placed) | `scripts/vt_share.py`, runs/port_route_4.rst, runs/tile_place_6.rst |
 | Clock insertion and skew | 600 ps, 100 ps | top registers 722 to 912 ps, mean 779 ps (slow), 446 to 577 ps (fast); partition pins 340 ps, the views' path inside 410 ps (placement parasitics); partition alone 463.3 ps and 100.3 ps | runs/tile_cts_4.rst; `make flat-timing-port` on port_signoff_1 |
@@ -69,7 +69,7 @@ Each is a row of `signoff/pending`.
   to an ECO. At the fast corner some top registers are clocked about 120 ps after the partitions' registers.
 - Clock insertion is 770 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share.
 - The top's global route overflows by 1,629 at placement, in the spine under the allocator and three crossbar
-  slices.
+  slices, and reaches 0 after the tree only with extra iterations. Its detailed route had not ended at this landing.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
 - Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
   uplink FIFO (S1), and a drain loses acknowledged cells (S5).
