@@ -102,4 +102,5 @@ each on ``5_1_grt.odb`` could not use the guides for parasitics (GRT-0008) and s
 -239.1 ps (TNS -58.6 ns) at the slow corner, with port 4's PCS outputs (``pcs4_tx_valid``, ``pcs4_tx_hdr[33]``,
 ``pcs4_tx_data[57]``) now the worst, and hold -257.5 ps (slow) and -252.6 ps (fast). These differ from the tree
 database's figures above (-341.9 ps setup, -109.2 ps hold) on the same kind of estimate, and why was not looked
-into in this session. Detailed route was started on this database after the landing of these figures.
+into in this session. Detailed route was started on this database at the end of the session and stopped with it,
+before its first pass ended.
