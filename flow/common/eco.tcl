@@ -224,45 +224,6 @@ puts "ECO nets rerouted: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 report_step global_route $start
 
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of an untouched net, one pin a run. That net's wire is then destroyed
-# too and the route run again. Pin access takes 20 minutes on two threads, so it runs once, ahead of the attempts.
-set start [clock seconds]
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-report_step pin_access $start
-
-set start [clock seconds]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -no_pin_access -verbose 1 {*}$access_args]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-for {set attempt 1} {true} {incr attempt} {
-  set route_log $::env(LOG_DIR)/eco_route_$attempt.log
-  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]}]} {
-    break
-  }
-  set file [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$pins eq {} || $attempt == 5} {
-    error "detailed route failed, see $route_log"
-  }
-  foreach {match pin} $pins {
-    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-    puts "ECO: wire of [$net getName] destroyed for $pin"
-    destroy_wire $net
-  }
-}
-report_step detailed_route $start
-
-# FILL AND WRITE
-set start [clock seconds]
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-report_step write $start
+# The routed database with the ECO's cells and guides; flow/common/eco_route.tcl routes it.
+write_db $::env(RESULTS_DIR)/eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_grt.sdc
