@@ -104,8 +104,8 @@ signoff-%: final-%
 # buffer of its own, then slew, setup and hold are repaired. Only new and resized cells move, and only the nets
 # that they touch are routed again. The result is a variant of its own, carried to the final report and GDS.
 # The parasitics must come from a sign-off run on the source database, since their net names are matched.
-# Detailed route runs in a session of its own, at most four times: a run that stops on DRT-1231 (a pin without
-# access point) adds that pin to eco_route_pins.txt, whose nets the next run routes again too.
+# Detailed route runs in a session of its own, at most four times (scripts/eco_route.sh): a run that meets DRT-1231
+# (a pin without access point) is stopped and its pin's cell mirrored in the next.
 ECO_SOURCE ?= 6_final
 ECO_VARIANT ?= eco
 ECO_PARASITICS ?= $(CURDIR)/build/signoff/$(call level,$*)/parasitics
@@ -115,17 +115,12 @@ eco_logs = $(call work,$(1))/logs/asap7/$(call level,$(1))/$(ECO_VARIANT)
 eco-%:
 	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_VARIANT=$(ECO_VARIANT) \
 		ECO_DB=$(call results,$*)/$(ECO_SOURCE).odb ECO_PARASITICS=$(ECO_PARASITICS))
+	rm -f $(call eco_results,$*)/eco_route_pins.txt
 	$(MAKE) eco-route-$*
 
 eco-route-%:
-	pins=$(call eco_results,$*)/eco_route_pins.txt; rm -f $$pins; \
-	for attempt in 1 2 3 4; do \
-		$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt \
-			FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_PINS=$$pins) && break; \
-		log=$(call eco_logs,$*)/eco_route_$$attempt.log; \
-		grep -o 'Pin [^ ]* does not have access point' $$log | cut -d' ' -f2 >> $$pins || exit 1; \
-		[ $$attempt -lt 4 ] || exit 1; \
-	done
+	scripts/eco_route.sh $(call eco_results,$*)/eco_route_pins.txt $(call eco_logs,$*) -- \
+		$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl FLOW_VARIANT=$(ECO_VARIANT))
 	$(call orfs,$*,do-6_report FLOW_VARIANT=$(ECO_VARIANT))
 	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
 	$(call orfs,$*,do-gds FLOW_VARIANT=$(ECO_VARIANT))

@@ -1,5 +1,7 @@
 include = "signoff/swt_tile.limits.toml"
 design = "designs/swt_tile.json"
+# The top is read flat with its six partitions, about 255,000 cells: each tool gets four times its time-out.
+patience = 4
 
 [vars]
 port = "build/swt_port/results/asap7/swt_port/base"

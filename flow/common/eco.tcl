@@ -150,13 +150,40 @@ report_check_types -max_slew -violators
 report_step repair_design $start
 
 # TIMING
-# Passes are bounded, since -max_iterations did not end a run on another block.
+# Each level names its repairs in its config.mk: ECO_SETUP is rsz (the resizer, bounded by passes) or vt (cells on
+# failing paths to their SLVT twins, flow/common/setup.tcl); ECO_HOLD is rsz or chains (delay chains at the failing
+# register inputs, flow/common/hold.tcl). The top uses its own for both, since the resizer's did not end there.
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+source $::env(PROJECT_DIR)/flow/common/hold.tcl
+set eco_setup [expr {[info exists ::env(ECO_SETUP)] ? $::env(ECO_SETUP) : "rsz"}]
+set eco_hold [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : "rsz"}]
+
 set start [clock seconds]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 20 -verbose
+switch $eco_setup {
+  rsz {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 20 -verbose
+  }
+  vt {
+    setup_vt_swap 8 2000 0.27
+  }
+  default {
+    error "ECO_SETUP: $eco_setup is neither rsz nor vt"
+  }
+}
 report_step repair_setup $start
 
 set start [clock seconds]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -max_passes 20 -verbose
+switch $eco_hold {
+  rsz {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -max_passes 20 -verbose
+  }
+  chains {
+    hold_chains $::env(HOLD_SLACK_MARGIN) 10 $::env(ECO_HOLD_CELL) 4 10
+  }
+  default {
+    error "ECO_HOLD: $eco_hold is neither rsz nor chains"
+  }
+}
 report_step repair_hold $start
 report_slack "after repair"
 

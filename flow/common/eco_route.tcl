@@ -1,7 +1,9 @@
 # Detailed route of an ECO database (eco_grt.odb, written by flow/common/eco.tcl), then fill.
-# The router can stop with DRT-1231 (a pin without an access point) on a pin of a net that the ECO did not touch.
-# make then runs this script again in a new session, with each such pin of the earlier attempts in ECO_ROUTE_PINS:
-# the wires of those pins' nets are destroyed, so that they are routed again with the touched nets.
+# In the ECO's route the router can stop with DRT-1231 on a pin of a cell that the ECO did not touch (an SDFHx1's SE
+# on the partition): the pin has its one access point, but a worker whose box holds the pin's net and not that point
+# finds none. scripts/eco_route.sh then stops the run and starts this script again with each such pin in
+# ECO_ROUTE_PINS: the pin's cell is mirrored in its site (R0 and MY, MX and R180 share a row), which moves its pins
+# and their access points, and every net of the cell is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/eco_grt.odb
@@ -11,27 +13,31 @@ set block [ord::get_db_block]
 set pins {}
 if {[file exists $::env(ECO_ROUTE_PINS)]} {
   set file [open $::env(ECO_ROUTE_PINS)]
-  set pins [split [string trim [read $file]] "\n"]
+  set pins [lsort -unique [split [string trim [read $file]] "\n"]]
   close $file
 }
+set mirror {R0 MY MY R0 MX R180 R180 MX}
 foreach pin $pins {
   if {$pin eq ""} {
     continue
   }
-  # The log names a pin as instance/terminal, with the instance's brackets escaped.
-  set name [string map {\\ ""} $pin]
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  # The log names a pin as instance/terminal, as the database spells the instance.
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} {
     error "ECO route: no instance for pin $pin"
   }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  set net [$iterm getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set box [$inst getBBox]
+  set orient [dict get $mirror [$inst getOrient]]
+  $inst setOrient $orient
+  $inst setLocation [$box xMin] [$box yMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  puts "ECO route: wire of [$net getName] destroyed for $name"
+  puts "ECO route: [$inst getName] mirrored to $orient for $pin, its nets routed again"
 }
 
 set start [clock seconds]

@@ -89,6 +89,14 @@ export SKIP_REPORT_METRICS = 1
 # No setup repair after global route either, for the reason given in clock_repair.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ECO ON THE ROUTED TOP (make eco-tile)
+# The resizer's setup and hold repair did not end on the top's tree (runs/tile_cts_4.rst). The ECO moves cells on
+# failing paths to their SLVT twins for setup and puts delay chains of the kit's hold cell at the failing register
+# inputs for hold (flow/common/setup.tcl, flow/common/hold.tcl); both are bounded by their rounds.
+export ECO_SETUP = vt
+export ECO_HOLD = chains
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+
 # FINISHING
 export ADDITIONAL_GDS = $(PORT_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*

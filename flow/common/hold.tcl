@@ -1,0 +1,109 @@
+# HOLD CHAINS
+# Hold repair by delay chains at the failing register inputs. The resizer's own hold repair stalls on the top: at
+# a register fed straight from a partition's output (u_alloc/xbo_credit_inc_q[7], -71 ps) it adds a buffer an
+# iteration without changing the slack, and none of its limits ends it. Here each register input whose hold slack
+# is under the margin gets a chain of delay cells of its own, in front of that pin alone, as long as the setup
+# slack at the pin leaves room for it. A few rounds, each measured again; the count of rounds bounds the run.
+#
+# margin_ps: hold slack to reach; setup_keep_ps: setup slack that a chain must leave at the pin;
+# cell: the delay cell; rounds: passes over the failing pins; max_cells: cells a pin may get in all.
+proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "hold_chains: no cell $cell"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  # Slacks come in the timer's user unit; the limits are in ps.
+  set unit [expr {1e-12 / [sta::unit_scale time]}]
+  set margin [expr {$margin_ps * $unit}]
+  set setup_keep [expr {$setup_keep_ps * $unit}]
+  set counts [dict create]
+  set added 0
+  set skipped_setup 0
+  set skipped_other 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    if {![llength $paths]} {
+      break
+    }
+    # Path objects go stale at the first edit or timing query, so the pins and their slacks are read first.
+    set failing {}
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} {
+        incr skipped_other
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      # Register data and scan inputs only: ports and macro pins are left to the budgets.
+      if {[[$inst getMaster] isBlock] || ![string match SDF* [[$inst getMaster] getName]]} {
+        incr skipped_other
+        continue
+      }
+      lappend failing [list [get_full_name $pin] $inst [get_property $path slack]]
+    }
+    # A pin's setup slack is read only after the paths, since reading it also drops them.
+    set failing [lmap entry $failing {
+      concat $entry [get_property [get_pins [lindex $entry 0]] slack_max]
+    }]
+    set inserted 0
+    foreach entry $failing {
+      lassign $entry name inst hold setup
+      set have [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+      # The first cell of a pin is measured; later rounds use what the pin's chain gave so far.
+      set count 1
+      if {$have > 0 && [dict exists $counts $name,gain]} {
+        set gain [dict get $counts $name,gain]
+        if {$gain > 1.0 * $unit} {
+          set count [expr {int(ceil(($margin - $hold) / $gain))}]
+        }
+      } elseif {$round > 1} {
+        set count 2
+      }
+      set count [expr {min($count, $max_cells - $have)}]
+      if {$count <= 0} {
+        incr skipped_other
+        continue
+      }
+      # A cell's delay at the slow corner is taken as 1.7 times what it gave at the fast one, and as 30 ps before
+      # it was measured.
+      set room [expr {$setup_keep + ($have > 0 && [dict exists $counts $name,gain] ?
+        $count * [dict get $counts $name,gain] * 1.7 : 30.0 * $unit * $count)}]
+      if {$setup < $room} {
+        incr skipped_setup
+        continue
+      }
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set id [expr {$added + 1}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name hold_chain_$id -net_name hold_chain_net_$id
+        incr added
+        incr inserted
+      }
+      dict set counts $name [expr {$have + $count}]
+      if {$have == 0} {
+        dict set counts $name,hold $hold
+      }
+    }
+    # Measure what each pin's chain gave in all, for the next round
+    foreach key [dict keys $counts] {
+      if {[string match *,* $key]} {
+        continue
+      }
+      set after [get_property [get_pins $key] slack_min]
+      set before [dict get $counts $key,hold]
+      dict set counts $key,gain [expr {($after - $before) / max(1, [dict get $counts $key])}]
+    }
+    set gains [lmap key [dict keys $counts *,gain] { dict get $counts $key }]
+    set mean_gain [expr {[llength $gains] ? [tcl::mathop::+ {*}$gains] / [llength $gains] / $unit : 0}]
+    puts [format "hold_chains: round %d, %d pins under %s ps, %d cells added, %.1f ps a cell on average" \
+      $round [llength $paths] $margin_ps $inserted $mean_gain]
+  }
+  puts "hold_chains: $added cells on [llength [lsearch -all -inline -not [dict keys $counts] *,*]] pins,\
+    $skipped_setup pins skipped for setup, $skipped_other ports, macro pins or full chains skipped"
+  return $added
+}
