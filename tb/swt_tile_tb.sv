@@ -1853,6 +1853,9 @@ module swt_tile_tb;
       cut_round(round);
     end
     cfg_write(TARGET_TOP, DRAIN_LIMIT, 32'd256);
+
+    phase("every port reset with beats of every VC queued behind an output out of credits");
+    reset_behind_stall();
   endtask
 
   // Cut at outputs 3 then 4, 4 then 3, or 5 then 6 from ports 0 to 2, and at 1 then 6, 6 then 1, or 0 then 2 from
@@ -1899,6 +1902,84 @@ module swt_tile_tb;
     program_routes(reset_ports);
     expect_counter(TARGET_TOP, CUT_CELLS, 12, "CUT_CELLS");
     expect_counter(TARGET_TOP, NULL_BEATS, 12, "NULL_BEATS");
+  endtask
+
+  // Each port fills every VC's credits at its output with whole cells, so no cell is open there, and then queues
+  // two more cells and the first three beats of a third behind them. The drain has nothing to wait for. The reset
+  // must discard the queued beats, so none of them may arrive later, and the tails sent after it are framing
+  // errors.
+  task automatic reset_behind_stall();
+    ref_cell waiting[NUM_PORTS][NUM_VC][3];
+    config_request item;
+    logic [31:0] value;
+    int output_port;
+    int start;
+    bit queued;
+    settle();
+    cfg_take(TARGET_TOP, CUT_CELLS, value);
+    cfg_take(TARGET_TOP, NULL_BEATS, value);
+
+    // fill each output, then queue behind it
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      output_port = (p + 1) % NUM_PORTS;
+      partner[output_port].withhold = 1;
+      for (int v = 0; v < NUM_VC; v++) begin
+        for (int i = 0; i < CREDITS_PER_VC / 4; i++)
+          void'(send_cell(p, v, output_port, 4));
+        for (int i = 0; i < 2; i++)
+          waiting[p][v][i] = send_cell(p, v, output_port, 4);
+        waiting[p][v][2] = model.create(p, v, 16'(output_port), 4);
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      start = cycle;
+      do begin
+        @(posedge clk_core);
+        queued = 1;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (partner[p].queued_cells() > 0)
+            queued = 0;
+          for (int v = 0; v < NUM_VC; v++)
+            if (partner[p].receive_count[v] != CREDITS_PER_VC)
+              queued = 0;
+        end
+        if (cycle - start > 3000) begin
+          model.fail("outputs not filled or cells not queued behind them in 3000 cycles");
+          break;
+        end
+      end while (!queued);
+      if (round == 0)
+        for (int p = 0; p < NUM_PORTS; p++)
+          for (int v = 0; v < NUM_VC; v++)
+            script_cell(p, waiting[p][v][2], 0, 3);
+    end
+    wait_cycles(40);
+    foreach (waiting[p, v, i])
+      waiting[p][v][i].state = CELL_FORBIDDEN;
+
+    item = uplink.request(OPCODE_WRITE, TARGET_TOP, 12'(PORT_RESET), 32'h3F);
+    for (int p = 0; p < NUM_PORTS; p++)
+      model.port_down(p);
+    expect_restart('h3F);
+    wait_request(item);
+    wait_ports_restart('h3F, 60);
+    for (int p = 0; p < NUM_PORTS; p++)
+      partner[p].withhold = 0;
+    wait_links();
+
+    // the rest of each cut cell arrives after the reset
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        partner[p].script_beat(waiting[p][v][2], 3);
+    program_routes();
+    for (int p = 0; p < NUM_PORTS; p++)
+      expect_counter(p, FRAME_ERRORS, NUM_VC, "FRAME_ERRORS");
+    expect_counter(TARGET_TOP, CUT_CELLS, 0, "CUT_CELLS");
+    expect_counter(TARGET_TOP, NULL_BEATS, 0, "NULL_BEATS");
+
+    traffic(PATTERN_UNIFORM, 100);
+    wait_cycles(300);
+    settle();
   endtask
 
 endmodule
