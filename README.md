@@ -14,17 +14,20 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 **Status: not signed off.** The RTL of both levels is complete at full size and passes its benches. Both levels
 have constraints in three modes, scan and a flow through the clock tree. The partition is routed with no
 detailed-route violation and has a GDS (runs/port_route_5.rst). Its first whole sign-off run failed seven checks
-(runs/port_signoff_1.rst); since then gate-level simulation passes on both netlists (the bench judged outputs
-before the reset had reached them) and `structure` passes with the reserved register bits listed, in runs of
-those checks alone. Its `rtl` failure comes from synthesis widening the error-counter array; the RTL that fixes
-it is in a rebuild of the partition whose global route is 700 ps slower than the routed one, for a reason not yet
-found (runs/port_route_6.rst), so the routed partition is still that of port_route_5. The top is placed on the
-routed partition's views (runs/tile_place_6.rst) and has its clock tree with the south clock-gate enables on a
-register of their own and its late registers rebranched, with setup and hold repair left to an ECO, since
-neither ended on this tree; its global route has no overflow (runs/tile_cts_4.rst).
-The top has no GDS. Figures are from the runs that each row names, and the commit of each run is in its record.
-Timing and power figures that involve the SRAMs are estimates, since their views are typical only (timed with 10%
-derates).
+(runs/port_signoff_1.rst); gate-level simulation and `structure` have passed since, in runs of those checks alone.
+Its `rtl` failure comes from synthesis widening the error-counter array; the RTL that fixes it is in a rebuild of
+the partition whose global route came out 700 ps slower than the routed one (runs/port_route_6.rst), so the
+routed partition is still that of port_route_5. An ECO on the routed partition mends its setup, hold and slew
+misses and buffers its scan outputs in the ECO's own session; its incremental detailed route stopped on a router
+error at an untouched flop and is not finished (runs/port_eco_1.rst).
+
+The top is placed on the routed partition's views (runs/tile_place_6.rst), has its clock tree and a global route
+with no overflow (runs/tile_cts_4.rst), and its detailed route is running. Setup and hold repair on the top are
+left to an ECO on the routed database, since the resizer's repairs did not end on the top; bounded repairs of our
+own (an SLVT swap for setup, delay chains for hold) ended on the tree database in minutes, taking setup from -342
+to -174 ps and hold from -109 to -42 ps there (runs/tile_repair_trial.rst). The top has no GDS yet.
+Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
+figures that involve the SRAMs are estimates, since their views are typical only (timed with 10% derates).
 
 ## Targets and measured results
 
@@ -33,8 +36,8 @@ derates).
 | Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench`, commit a2cc244 |
 | Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency`, commit a2cc244 |
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit a2cc244 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 20 (survivor `port_framer.sv:115`) | `signoff --only mutants`, commit a2cc244 with the clamp change |
-| Line and branch coverage | 90% | 99.8% / 99.6% (tile, 1,709 of 1,713 lines, 540 of 542 branches) | `signoff run signoff/swt_tile.toml --only coverage`, commit fb26b2f |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20; survivors `port_framer.sv:115` and `port_ingress.sv:92`, both unobservable at the pins (signoff/pending) | `signoff run signoff/swt_tile.toml --only mutants`, commit 7b2292c (same verdicts on 243e4dd) |
+| Line and branch coverage | 90% | 99.8% / 99.6% (tile, 1,709 of 1,713 lines, 540 of 542 branches) | `signoff run signoff/swt_tile.toml --only coverage`, commit 243e4dd |
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -38.9 ps (one path, `xbo_hold`); +4.9 ps and hold +10.0 ps at global route; -43.5 ps, TNS -96 ps and hold -4.3 ps in the flow's final report (extracted) | runs/port_route_4.rst, runs/port_route_5.rst |
 | Setup at placement, `swt_tile` (before repair, ideal clocks) | WNS no worse than -47 ps | -243 ps, TNS -36.2 ns (allocator, 498 of the 500 worst endpoints); -159 ps on tile_place_5 | runs/tile_place_6.rst, runs/tile_place_5.rst |
 | Global-route overflow | 0 | 0 (partition); 1,629 at the top's placement (M3 1,060), 0 at global route after tile_cts_4's tree (1.79 m of wire) | runs/port_route_5.rst, runs/tile_place_6.rst, runs/tile_cts_4.rst |
@@ -58,21 +61,29 @@ cells and 55,332 top cells, 9,098 of them flops (tile_place_6).
 Each is a row of `signoff/pending`.
 
 - The partition's detailed route takes nearly five hours, an hour a pass at first (runs/port_route_5.rst). Its
-  final setup (-43.5 ps) runs through hold buffers that global route's repair put on setup paths. A scripted ECO
-  on the routed database is the next step for its setup, hold and slew misses and its scan output buffers.
+  final setup (-43.5 ps) runs through hold buffers that global route's repair put on setup paths. The ECO that
+  mends it, with its slew misses and scan output buffers, has no routed database yet: its incremental route
+  stopped on DRT-1231 at an untouched flop, went past it with that flop mirrored in its site, and was stopped to
+  leave memory for the top's route (runs/port_eco_1.rst).
 - The partition's `rtl` check needs the partition rebuilt on the packed error counters; the rebuild's global route
-  came out 700 ps slower than the routed partition's, cause not found (runs/port_route_6.rst).
-- The top's allocator misses by about 170 ps after 70 iterations of setup repair, which runs at three iterations a
-  minute and is left to an ECO on the routed database.
-- Hold repair after the top's tree does not end: after about 1,300 buffers it adds a buffer an iteration at one
-  endpoint with no gain, first on a path fed straight from a partition's output, so the tree stage leaves hold
-  to an ECO. At the fast corner some top registers are clocked about 120 ps after the partitions' registers.
-- Clock insertion is 770 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share.
+  came out 700 ps slower than the routed partition's (runs/port_route_6.rst). There, global route needed 8% more
+  wire and slew repair buffered 188 nets where port_route_5 buffered 62; its timing repair ended at -84 ps and the
+  reroute after it at -714 ps.
+- The partition misses the port skew limit by 3 ps at the slow corner (50.1 against 47.15 ps): the registers of
+  `pcs_tx_*` sit on eight leaves about 60 ps after the mean.
+- The top's setup: an SLVT swap on the tree database leaves -174 ps, on `u_port5/xbo_valid` (an INVx1 drives the
+  partition pin) and on the partitions' `cfg_addr`, which one register drives across the die. A register for each
+  partition is prepared apart from this RTL and not built.
+- The top's hold: the resizer's repair stalls; delay chains leave -42 ps on registers whose setup leaves no room,
+  where the top's clock reaches the register early at one corner and late at the other.
+- Clock insertion is 770 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share,
+  and the top's registers spread over 190 ps at the slow corner against the 100 ps skew target.
 - The top's global route overflows by 1,629 at placement, in the spine under the allocator and three crossbar
-  slices, and reaches 0 after the tree only with extra iterations. Its detailed route had not ended at this landing.
+  slices, and reaches 0 after the tree only with extra iterations.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
 - Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
   uplink FIFO (S1), and a drain loses acknowledged cells (S5).
+- Two mutants survive that no stimulus at the pins can show (a register that is rewritten before it is read).
 
 ## Building
 
