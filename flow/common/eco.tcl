@@ -64,8 +64,11 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
-# The routing layers and adjustments of the global route stage
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+# The routing layers and adjustments of the global route stage: the floorplan's are kept in the database, and a
+# level may add its own
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -start_incremental
 
 # PORT BUFFERS
