@@ -39,12 +39,6 @@ name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "vddp_pgood"]
-modes = ["shift"]
-reason = "in shift the synchronizers' flops are scan flops, and their first stages shift scan data"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "vddp_pgood"]
 modes = ["func", "func_pdoff"]

@@ -101,6 +101,33 @@ foreach bterm [$block getBTerms] {
     -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
   incr port_buffers
 }
+# An input port that reaches logic other than buffers (scan inputs that the stitch tied to a chain's first flop)
+# gets a buffer for all its loads. Clock inputs are left to the tree.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set logic 0
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      incr clock
+    } elseif {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {$logic == 0 || $clock > 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  incr port_buffers
+}
 puts "ECO port buffers: $port_buffers"
 report_step port_buffers $start
 
