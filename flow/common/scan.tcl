@@ -145,7 +145,21 @@ proc scan_drive_port {block port net} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
+
+  # The flow buffers its ports before the chains exist, and a chain's last flop also drives logic, so the port gets
+  # a buffer of its own beside its pin.
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_[regsub -all {[^A-Za-z0-9]+} $port _]"]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "scan_port_net_[regsub -all {[^A-Za-z0-9]+} $port _]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
 }
 
 # REORDER BY CLOCK ARRIVAL

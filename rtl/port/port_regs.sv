@@ -128,7 +128,7 @@ module port_regs
   // ERROR COUNTERS
   // A write clears a counter whatever its data; an event in the same cycle is lost
   logic [NUM_COUNTERS-1:0] counter_event;
-  logic [15:0]             counter [NUM_COUNTERS];
+  logic [NUM_COUNTERS-1:0][15:0] counter;        // packed, so that synthesis keeps one register per bit
 
   assign counter_event = {tx_retry_sent, tx_replay_start, frame_error, route_miss, seq_error, crc_error};
 

@@ -117,9 +117,14 @@ module port_tx_link
 
   // SELECTION
   // The choice is registered next to the beat so that the wide multiplexer and the CRC tree start from flops
+  localparam int SEL_COPIES = 16;
+  localparam int SEL_SLICE = BEAT_BITS / SEL_COPIES;
+
   logic         send_replay;
   logic         send_beat;
   logic         send_data;
+  logic [SEL_COPIES-1:0] send_replay_copy;   // one copy of the choice for each 16 data bits
+  logic [SEL_COPIES-1:0] send_beat_copy;
   logic [255:0] next_data;
   logic [1:0]   next_kind;
   logic [1:0]   next_vc;
@@ -129,20 +134,33 @@ module port_tx_link
   logic [7:0]   next_seq;
   logic [1:0]   next_credit_vc;
 
+  // The data multiplexer takes the choice from copies of its registers, one copy for each 16 bits: a single
+  // register drove 512 gates through a buffer tree ahead of the CRC tree. All copies are kept, since synthesis
+  // would merge equal registers.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_replay <= 1'b0;
       send_beat <= 1'b0;
+      send_replay_copy <= '0;
+      send_beat_copy <= '0;
     end else begin
       send_replay <= (rx_link_state == LINK_UP) && replay_valid_next;
       send_beat <= (rx_link_state == LINK_UP) && xbo_valid && beat_send_next && !replay_valid_next;
+      send_replay_copy <= {SEL_COPIES{(rx_link_state == LINK_UP) && replay_valid_next}};
+      send_beat_copy <= {SEL_COPIES{(rx_link_state == LINK_UP) && xbo_valid && beat_send_next && !replay_valid_next}};
     end
   end
 
   assign send_data = send_replay || send_beat;
 
   // At most one source is picked, so the data needs no priority
-  assign next_data = ({BEAT_BITS{send_replay}} & replay_data) | ({BEAT_BITS{send_beat}} & beat_data);
+  always_comb begin
+    for (int slice = 0; slice < SEL_COPIES; slice++)
+      next_data[SEL_SLICE * slice +: SEL_SLICE] =
+        ({SEL_SLICE{send_replay_copy[slice]}} & replay_data[SEL_SLICE * slice +: SEL_SLICE]) |
+        ({SEL_SLICE{send_beat_copy[slice]}} & beat_data[SEL_SLICE * slice +: SEL_SLICE]);
+  end
 
   always_comb begin
     next_kind = KIND_IDLE;
