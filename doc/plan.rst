@@ -122,7 +122,8 @@ Top units
      - Uplink input FIFO (``dport`` 7 diverted to the register node, 6 dropped and counted) and uplink output FIFO
    * - ``tile_regnode``
      - Decodes configuration cells, reads and writes top registers and each port over ``cfg_*``, returns
-       responses on the uplink through output 6
+       responses on the uplink through output 6. Each port has its own copy of the address, write data and write
+       flag registers
    * - ``tile_pwrseq``
      - Always-on sequencer for ``VDD_P``
    * - ``tile_portctl``

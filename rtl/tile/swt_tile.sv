@@ -193,9 +193,9 @@ module swt_tile (
   logic [5:0]              xbo_eop;
   logic [5:0]              xbo_err;
   logic [5:0]              cfg_valid;
-  logic                    cfg_write;
-  logic [11:0]             cfg_addr;
-  logic [31:0]             cfg_wdata;
+  logic [5:0]              cfg_write;
+  logic [5:0][11:0]        cfg_addr;
+  logic [5:0][31:0]        cfg_wdata;
 
   // PORT PARTITIONS
   swt_port u_port0 (
@@ -241,9 +241,9 @@ module swt_tile (
     .xbo_credit_vc    (raw_xbo_credit_vc[0]),
     .xbo_credit_inc   (raw_xbo_credit_inc[0]),
     .cfg_valid        (cfg_valid[0]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[0]),
+    .cfg_addr         (cfg_addr[0]),
+    .cfg_wdata        (cfg_wdata[0]),
     .cfg_rvalid       (raw_cfg_rvalid[0]),
     .cfg_rdata        (raw_cfg_rdata[0]),
     .scan_en          (scan_en),
@@ -294,9 +294,9 @@ module swt_tile (
     .xbo_credit_vc    (raw_xbo_credit_vc[1]),
     .xbo_credit_inc   (raw_xbo_credit_inc[1]),
     .cfg_valid        (cfg_valid[1]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[1]),
+    .cfg_addr         (cfg_addr[1]),
+    .cfg_wdata        (cfg_wdata[1]),
     .cfg_rvalid       (raw_cfg_rvalid[1]),
     .cfg_rdata        (raw_cfg_rdata[1]),
     .scan_en          (scan_en),
@@ -347,9 +347,9 @@ module swt_tile (
     .xbo_credit_vc    (raw_xbo_credit_vc[2]),
     .xbo_credit_inc   (raw_xbo_credit_inc[2]),
     .cfg_valid        (cfg_valid[2]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[2]),
+    .cfg_addr         (cfg_addr[2]),
+    .cfg_wdata        (cfg_wdata[2]),
     .cfg_rvalid       (raw_cfg_rvalid[2]),
     .cfg_rdata        (raw_cfg_rdata[2]),
     .scan_en          (scan_en),
@@ -400,9 +400,9 @@ module swt_tile (
     .xbo_credit_vc    (raw_xbo_credit_vc[3]),
     .xbo_credit_inc   (raw_xbo_credit_inc[3]),
     .cfg_valid        (cfg_valid[3]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[3]),
+    .cfg_addr         (cfg_addr[3]),
+    .cfg_wdata        (cfg_wdata[3]),
     .cfg_rvalid       (raw_cfg_rvalid[3]),
     .cfg_rdata        (raw_cfg_rdata[3]),
     .scan_en          (scan_en),
@@ -453,9 +453,9 @@ module swt_tile (
     .xbo_credit_vc    (raw_xbo_credit_vc[4]),
     .xbo_credit_inc   (raw_xbo_credit_inc[4]),
     .cfg_valid        (cfg_valid[4]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[4]),
+    .cfg_addr         (cfg_addr[4]),
+    .cfg_wdata        (cfg_wdata[4]),
     .cfg_rvalid       (raw_cfg_rvalid[4]),
     .cfg_rdata        (raw_cfg_rdata[4]),
     .scan_en          (scan_en),
@@ -506,9 +506,9 @@ module swt_tile (
     .xbo_credit_vc    (raw_xbo_credit_vc[5]),
     .xbo_credit_inc   (raw_xbo_credit_inc[5]),
     .cfg_valid        (cfg_valid[5]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[5]),
+    .cfg_addr         (cfg_addr[5]),
+    .cfg_wdata        (cfg_wdata[5]),
     .cfg_rvalid       (raw_cfg_rvalid[5]),
     .cfg_rdata        (raw_cfg_rdata[5]),
     .scan_en          (scan_en),

@@ -18,9 +18,9 @@ module tile_regnode (
   output logic [1:0]      rn_vc,
 
   output logic [5:0]      cfg_valid,
-  output logic            cfg_write,
-  output logic [11:0]     cfg_addr,
-  output logic [31:0]     cfg_wdata,
+  output logic [5:0]      cfg_write,
+  output logic [5:0][11:0] cfg_addr,
+  output logic [5:0][31:0] cfg_wdata,
   input  logic [5:0]      cfg_rvalid,
   input  logic [5:0][31:0] cfg_rdata,
 
@@ -88,6 +88,9 @@ module tile_regnode (
   logic             request_read_q;
   logic             request_top_q;
   logic [5:0]       request_port_q;
+  logic [5:0][11:0] port_address_q;    // one copy per port
+  logic [5:0][31:0] port_wdata_q;
+  logic [5:0]       port_write_q;
 
   logic             bad_request;
   logic             port_unavailable;
@@ -148,6 +151,10 @@ module tile_regnode (
     .gated_clk   (request_gated_clk)
   );
 
+  // Each port takes the address, write data and write flag from its own copy, loaded with the shared registers,
+  // because one register for all six crossed the die to the far partitions. Every copy and the shared original are
+  // kept, since synthesis would merge equal registers.
+  (* keep *)
   always_ff @(posedge request_gated_clk) begin
     if (!rst_n_q) begin
       request_vc_q <= 2'd0;
@@ -158,6 +165,9 @@ module tile_regnode (
       request_read_q <= 1'b0;
       request_top_q <= 1'b0;
       request_port_q <= 6'd0;
+      port_address_q <= '0;
+      port_wdata_q <= '0;
+      port_write_q <= 6'd0;
     end else begin
       request_vc_q <= cfg_cell_vc;
       request_tag_q <= cfg_cell_data[233:218];
@@ -168,6 +178,9 @@ module tile_regnode (
       request_top_q <= cfg_cell_data[217:214] == TARGET_TOP;
       for (int port = 0; port < 6; port++) begin
         request_port_q[port] <= cfg_cell_data[217:214] == 4'(port);
+        port_address_q[port] <= cfg_cell_data[213:202];
+        port_wdata_q[port] <= cfg_cell_data[201:170];
+        port_write_q[port] <= cfg_cell_data[239:236] == OPCODE_WRITE;
       end
     end
   end
@@ -417,9 +430,9 @@ module tile_regnode (
   assign rn_data = {16'd0, 1'b0, response_opcode_q, 2'd0, request_tag_q, 16'd0, response_rdata_q, 170'd0};
 
   assign cfg_valid = cfg_valid_q;
-  assign cfg_write = request_write_q;
-  assign cfg_addr = request_address_q;
-  assign cfg_wdata = request_wdata_q;
+  assign cfg_write = port_write_q;
+  assign cfg_addr = port_address_q;
+  assign cfg_wdata = port_wdata_q;
 
   assign port_reset_request = port_reset_q;
   assign drain_limit = drain_limit_q;
