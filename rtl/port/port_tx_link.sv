@@ -134,21 +134,29 @@ module port_tx_link
   logic [7:0]   next_seq;
   logic [1:0]   next_credit_vc;
 
-  // The data multiplexer takes the choice from copies of its registers, one copy for each 16 bits: a single
-  // register drove 512 gates through a buffer tree ahead of the CRC tree. All copies are kept, since synthesis
-  // would merge equal registers.
-  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_replay <= 1'b0;
       send_beat <= 1'b0;
-      send_replay_copy <= '0;
-      send_beat_copy <= '0;
     end else begin
       send_replay <= (rx_link_state == LINK_UP) && replay_valid_next;
       send_beat <= (rx_link_state == LINK_UP) && xbo_valid && beat_send_next && !replay_valid_next;
-      send_replay_copy <= {SEL_COPIES{(rx_link_state == LINK_UP) && replay_valid_next}};
-      send_beat_copy <= {SEL_COPIES{(rx_link_state == LINK_UP) && xbo_valid && beat_send_next && !replay_valid_next}};
+    end
+  end
+
+  // The data multiplexer takes the choice from copies of its registers, one copy for each 16 bits: a single
+  // register drove 512 gates through a buffer tree ahead of the CRC tree. Each copy has a kept process of its own,
+  // since synthesis merges equal registers, and equal bits of one register even when kept.
+  for (genvar slice = 0; slice < SEL_COPIES; slice++) begin : gen_send_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        send_replay_copy[slice] <= 1'b0;
+        send_beat_copy[slice] <= 1'b0;
+      end else begin
+        send_replay_copy[slice] <= (rx_link_state == LINK_UP) && replay_valid_next;
+        send_beat_copy[slice] <= (rx_link_state == LINK_UP) && xbo_valid && beat_send_next && !replay_valid_next;
+      end
     end
   end
 

@@ -72,6 +72,8 @@ module tile_portctl (
   for (genvar port = 0; port < 6; port++) begin : gen_port
     localparam logic SWITCHED = port >= FIRST_SWITCHED;
 
+    // Kept in its own encoding: synthesis would recode it one-hot under new register names.
+    (* fsm_encoding = "none" *)
     logic [2:0]  state_q;
     logic [2:0]  state_next;
     logic [15:0] count_q;

@@ -73,6 +73,8 @@ module tile_regnode (
   localparam logic [1:0]  PORT_WAIT     = 2'd3;   // cfg_rvalid two edges after cfg_valid, then the read register
 
   logic             rst_n_q;
+  // Kept in its own encoding: synthesis would recode it one-hot under new register names.
+  (* fsm_encoding = "none" *)
   logic [2:0]       state_q;
   logic             ready_q;
   logic             accept;
@@ -167,7 +169,6 @@ module tile_regnode (
       request_port_q <= 6'd0;
       port_address_q <= '0;
       port_wdata_q <= '0;
-      port_write_q <= 6'd0;
     end else begin
       request_vc_q <= cfg_cell_vc;
       request_tag_q <= cfg_cell_data[233:218];
@@ -180,8 +181,19 @@ module tile_regnode (
         request_port_q[port] <= cfg_cell_data[217:214] == 4'(port);
         port_address_q[port] <= cfg_cell_data[213:202];
         port_wdata_q[port] <= cfg_cell_data[201:170];
-        port_write_q[port] <= cfg_cell_data[239:236] == OPCODE_WRITE;
       end
+    end
+  end
+
+  // The write flag copies have a process each: as bits of one register with equal inputs, synthesis merged them
+  // into one flop despite the keep.
+  for (genvar port = 0; port < 6; port++) begin : gen_write_copy
+    (* keep *)
+    always_ff @(posedge request_gated_clk) begin
+      if (!rst_n_q)
+        port_write_q[port] <= 1'b0;
+      else
+        port_write_q[port] <= cfg_cell_data[239:236] == OPCODE_WRITE;
     end
   end
 
