@@ -11,8 +11,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST
-# Functional modes run with test mode off, a static pin on the board; it would hold the clamps open.
-set_case_analysis 0 [get_ports test_mode]
+# Functional modes run with test mode off, a static pin on the board; it would hold the clamps open. The flow
+# leaves it free and untimed, so that its net across the die to every clamp gets a port buffer and slew repair,
+# which a constant net does not get.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -58,6 +62,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # The flow leaves scan_en free so that shift paths get hold repair. Its setup counts only in shift, at 10 ns:
   # in this mode its 330 ps budget into each partition's own 330 ps leaves nothing for the wire across the die.
   set_false_path -setup -from [get_ports scan_en]
+  # Static in every mode (see TEST above), so it has no timed path here.
+  set_false_path -from [get_ports test_mode]
 }
 
 # ASYNCHRONOUS INPUTS

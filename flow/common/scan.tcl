@@ -40,6 +40,8 @@ proc scan_swap_flops {scan_en} {
 # Chain the scan flops by location: the core is cut into strips of equal flop count from west to east, and each
 # chain runs up the west half of its strip and down the east half, so it starts and ends near the south edge.
 # A scan_out of the form INST/PIN ends chain k on that instance's input PIN[k], which is taken off its net first.
+# With scan_in equal to scan_out, chain k starts from the net that drives output port scan_out[k] (a level below's
+# chain) through a buffer scan_entry_k, and its last flop then drives the port.
 proc scan_stitch {chains scan_in scan_out {not_last {}}} {
   set block [ord::get_db_block]
   set flops {}
@@ -76,7 +78,24 @@ proc scan_stitch {chains scan_in scan_out {not_last {}}} {
       $end_pin disconnect
     }
 
-    set net [[$block findBTerm "$scan_in\[$k\]"] getNet]
+    set start [$block findBTerm "$scan_in\[$k\]"]
+    if {$start eq "NULL"} {
+      error "scan: no port $scan_in\[$k\]"
+    }
+    set net [$start getNet]
+    if {$scan_in eq $scan_out} {
+      if {$net eq "NULL"} {
+        error "scan: nothing drives port $scan_out\[$k\]"
+      }
+      $start disconnect
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+      set entry [odb::dbInst_create $block $master "scan_entry_$k"]
+      $entry setLocation {*}[[lindex $order 0] getLocation]
+      $entry setPlacementStatus PLACED
+      [$entry findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_entry_net_$k"]
+      [$entry findITerm Y] connect $net
+    }
     set index 0
     foreach inst $order {
       [$inst findITerm SI] connect $net
@@ -200,15 +219,25 @@ proc scan_next_flop {net} {
   return NULL
 }
 
-# Flops of chain k in shift order, from the scan input port.
+# Flops of chain k in shift order, from the scan input port, or from the entry buffer where the chain starts
+# inside (scan_in "scan_entry", as scan_stitch names it).
 proc scan_chain_flops {scan_in k} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm "$scan_in\[$k\]"]
-  if {$bterm eq "NULL"} {
-    error "scan: no port $scan_in\[$k\]"
+  if {$scan_in eq "scan_entry"} {
+    set entry [$block findInst "scan_entry_$k"]
+    if {$entry eq "NULL"} {
+      error "scan: no entry buffer scan_entry_$k"
+    }
+    set start [[$entry findITerm Y] getNet]
+  } else {
+    set bterm [$block findBTerm "$scan_in\[$k\]"]
+    if {$bterm eq "NULL"} {
+      error "scan: no port $scan_in\[$k\]"
+    }
+    set start [$bterm getNet]
   }
   set flops {}
-  set inst [scan_next_flop [$bterm getNet]]
+  set inst [scan_next_flop $start]
   while {$inst ne "NULL"} {
     lappend flops $inst
     if {[llength $flops] > 100000} {

@@ -258,5 +258,7 @@ foreach iterm [[[$enable findITerm QN] getNet] getITerms] {
 puts "clock enable register [$enable getName] and its inverter beside u_port4's clock pin: $moved cells"
 
 # SCAN
-# Each of the top's eight segments ends on the first partition's scan input; the RTL chains the partitions.
-scan_stitch 8 scan_in u_port0/scan_in
+# The RTL chains the partitions from scan_in to scan_out. Each of the top's eight segments follows the last
+# partition's chain (after its clamp) and drives scan_out, so that every partition scan input keeps the net that
+# synthesis gave it. No segment ends on a synchronizer's first stage.
+scan_stitch 8 scan_out scan_out {*sync*}

@@ -650,6 +650,8 @@ module tile_alloc #(
     end
   end
 
+  // Kept: out_closing_q is the original of the grant stage's out_freed_q copies, with which synthesis merged it.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       gnt_q <= 8'd0;
