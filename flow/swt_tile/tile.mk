@@ -57,3 +57,9 @@ tile-ir: tile-bumps
 tile-early-synth: synth-tile
 	signoff run signoff/swt_tile.toml -j $(NUM_CORES) --early $(call results,tile)/1_2_yosys.v \
 		--out $(call work,tile)/early_synth
+
+# The tree stage's timing repair again, on the tree that clock_repair.tcl saved (4_1_cts_tree.odb)
+.PHONY: tile-cts-repair
+tile-cts-repair:
+	$(call orfs,tile,run RUN_SCRIPT=$(CURDIR)/flow/swt_tile/tile_cts_repair.tcl RUN_LOG_NAME_STEM=4_1_cts_repair)
+	$(call orfs,tile,do-4_cts)
