@@ -37,12 +37,22 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      # Register data and scan inputs only: ports and macro pins are left to the budgets.
-      if {[[$inst getMaster] isBlock] || ![string match SDF* [[$inst getMaster] getName]]} {
+      # Register data and scan inputs, and a partition's inputs, whose hold the partition's view states; output
+      # ports are left to their budgets.
+      if {![[$inst getMaster] isBlock] && ![string match SDF* [[$inst getMaster] getName]]} {
         incr skipped_other
         continue
       }
-      lappend failing [list [get_full_name $pin] $inst [get_property $path slack]]
+      # Chains go beside the pin: a partition's origin is its corner, not its pin.
+      lassign [$inst getLocation] x y
+      if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm [file tail [get_full_name $pin]]]
+        if {$iterm eq "NULL"} {
+          error "hold_chains: no pin [get_full_name $pin] in the database"
+        }
+        lassign [$iterm getAvgXY] found x y
+      }
+      lappend failing [list [get_full_name $pin] $inst [get_property $path slack] $x $y]
     }
     # A pin's setup slack is read only after the paths, since reading it also drops them.
     set failing [lmap entry $failing {
@@ -50,7 +60,7 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
     }]
     set inserted 0
     foreach entry $failing {
-      lassign $entry name inst hold setup
+      lassign $entry name inst hold x y setup
       set have [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
       # The first cell of a pin is measured; later rounds use what the pin's chain gave so far.
       set count 1
@@ -75,7 +85,6 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
         incr skipped_setup
         continue
       }
-      lassign [$inst getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
         set id [expr {$added + 1}]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
@@ -104,6 +113,6 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
       $round [llength $paths] $margin_ps $inserted $mean_gain]
   }
   puts "hold_chains: $added cells on [llength [lsearch -all -inline -not [dict keys $counts] *,*]] pins,\
-    $skipped_setup pins skipped for setup, $skipped_other ports, macro pins or full chains skipped"
+    $skipped_setup pins skipped for setup, $skipped_other ports, other cells' pins or full chains skipped"
   return $added
 }

@@ -12,6 +12,12 @@ estimate_parasitics -placement
 scan_reorder_by_arrival 8 scan_entry 4.0
 estimate_parasitics -placement
 
+# The restitched links join registers of one arrival band wherever they stand, and the reorder takes the old
+# links' buffers out. Unbuffered, such links reached 1.7 ns of slew at global route, and one loaded a clamp
+# register's output that also drives the PCS clamps (-364 ps at pcs3_tx_data, tile_cts_5's first global route).
+repair_design -verbose
+estimate_parasitics -placement
+
 # No resizer repair. Its setup repair after the tree ran at about three iterations a minute: on tile_place_6's tree
 # it took the worst endpoint from -342 to -167 ps in 70 iterations (25 minutes), then held at a partition's
 # configuration input, and its iteration limit did not bound it (runs/tile_cts_4.rst). Its hold repair mended 3,822

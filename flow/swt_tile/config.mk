@@ -86,8 +86,10 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
-# No setup repair after global route either, for the reason given in clock_repair.tcl.
+# No resizer setup or hold repair after global route either, for the reason given in clock_repair_timing.tcl; slew
+# and the bounded hold chains are repaired again with the global route's parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_repair.tcl
 
 # ECO ON THE ROUTED TOP (make eco-tile)
 # The resizer's setup and hold repair did not end on the top's tree (runs/tile_cts_4.rst). The ECO moves cells on

@@ -63,3 +63,9 @@ tile-early-synth: synth-tile
 tile-cts-repair:
 	$(call orfs,tile,run RUN_SCRIPT=$(CURDIR)/flow/swt_tile/tile_cts_repair.tcl RUN_LOG_NAME_STEM=4_1_cts_repair)
 	$(call orfs,tile,do-4_cts)
+
+# Timing of the top's global route, one corner a session, as sign-off's func mode sees it
+.PHONY: tile-grt-report
+tile-grt-report:
+	$(call orfs,tile,run RUN_SCRIPT=$(CURDIR)/flow/swt_tile/grt_report.tcl RUN_LOG_NAME_STEM=grt_report_slow GRT_CORNER=slow)
+	$(call orfs,tile,run RUN_SCRIPT=$(CURDIR)/flow/swt_tile/grt_report.tcl RUN_LOG_NAME_STEM=grt_report_fast GRT_CORNER=fast)
