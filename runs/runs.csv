@@ -36,3 +36,5 @@ port_route_6,swt_port,grt,2026-12-21,-0.7140,-20.4843,-0.0710,0,,,54.0,11562,run
 port_signoff_2,swt_port,signoff,2026-12-21,-0.0435,-0.0961,-0.0031,0,0,,,22698,runs/port_signoff_2.rst
 port_route_7,swt_port,place,2026-12-21,-0.0097,-0.2085,,,,31646,47.0,10120,runs/port_route_7.rst
 port_route_7,swt_port,grt,2026-12-21,0.0000,0.0000,0.0100,0,,40424,52.0,11142,runs/port_route_7.rst
+tile_route_1,swt_tile,drt,2026-12-21,,,,,0,,,,runs/tile_route_1.rst
+tile_eco_1,swt_tile,eco,2026-12-21,-0.3375,-165.1097,-0.0797,,,,,,runs/tile_eco_1.rst

@@ -88,6 +88,9 @@ proc scan_stitch {chains scan_in scan_out {not_last {}}} {
         error "scan: nothing drives port $scan_out\[$k\]"
       }
       $start disconnect
+      # The net keeps the port's name unless renamed, and a netlist written from the database then joins it to the
+      # port again (seen in the scan shift simulation of tile_cts_5's tree).
+      $net rename "scan_entry_in_$k"
       set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
       set entry [odb::dbInst_create $block $master "scan_entry_$k"]
       $entry setLocation {*}[[lindex $order 0] getLocation]

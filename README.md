@@ -9,23 +9,28 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 ![Placed top: cells by unit (left) and global-route demand (right), run tile_cts_1](doc/figures/tile_place.png)
 
-![Routed partition, from the flow's final report image (make stage-port STAGE=finish), run port_route_5](doc/figures/port_final.png)
+![Routed top, run tile_route_1 (commit 377aca6), a layout that no longer exists: see below](doc/figures/tile_final.png)
+
+![Routed partition, from the flow's final report image, run port_route_5](doc/figures/port_final.png)
 
 **Status: not signed off.** The RTL of both levels is complete at full size and passes its benches. Both levels
-have constraints in three modes, scan and a flow through the clock tree. The partition is routed with no
-detailed-route violation and has a GDS (runs/port_route_5.rst). Its first whole sign-off run failed seven checks
-(runs/port_signoff_1.rst); gate-level simulation and `structure` have passed since, in runs of those checks alone.
-Its `rtl` failure comes from synthesis widening the error-counter array; the RTL that fixes it is in a rebuild of
-the partition whose global route came out 700 ps slower than the routed one (runs/port_route_6.rst), so the
-routed partition is still that of port_route_5. An ECO on the routed partition mends its setup, hold and slew
-misses and buffers its scan outputs in the ECO's own session; its incremental detailed route stopped on a router
-error at an untouched flop and is not finished (runs/port_eco_1.rst).
+have constraints in three modes, scan, clock trees and global route.
 
-The top is placed on the routed partition's views (runs/tile_place_6.rst), has its clock tree and a global route
-with no overflow (runs/tile_cts_4.rst), and its detailed route is running. Setup and hold repair on the top are
-left to an ECO on the routed database, since the resizer's repairs did not end on the top; bounded repairs of our
-own (an SLVT swap for setup, delay chains for hold) ended on the tree database in minutes, taking setup from -342
-to -174 ps and hold from -109 to -42 ps there (runs/tile_repair_trial.rst). The top has no GDS yet.
+Both levels had been routed with no detailed-route violation and streamed to GDS (runs/port_route_5.rst,
+runs/tile_route_1.rst), and the partition had a whole sign-off run (SIGNOFF OPEN, runs/port_signoff_2.rst). The
+build folder that held those layouts was lost with the machine before the top's whole sign-off run ended, so the
+top has no recorded sign-off verdict, and neither layout can be read again: the pictures above and the figures
+of those runs stand as records only. `make` rebuilds both levels from the committed files.
+
+The rebuild carries the fixes that the sign-off runs asked for (runs/port_route_7.rst, runs/tile_cts_5.rst):
+packed error counters, scan output buffers and sixteen copies of the transmit data choice in the partition; in the
+top, FSM state registers kept in their RTL encoding and copies kept apart for the rtl check, per-partition copies
+of the configuration address, data and write flag, chains that end on `scan_out` after the partitions (so that
+partition scan inputs keep their nets), the test-mode net repaired in the flow, and the bounded SLVT swap and hold
+delay chains in the top's tree stage. The rebuilt partition meets setup (0.0 ps) and hold (+10 ps margin) at
+global route with no overflow. Its detailed route was started and stopped in its second pass to try a placement
+with cell padding (see the open items); neither level is routed in this build.
+
 Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
 figures that involve the SRAMs are estimates, since their views are typical only (timed with 10% derates).
 
@@ -33,28 +38,26 @@ figures that involve the SRAMs are estimates, since their views are typical only
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench`, commit a2cc244 |
-| Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency`, commit a2cc244 |
-| Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit a2cc244 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20; survivors `port_framer.sv:115` and `port_ingress.sv:92`, both unobservable at the pins (signoff/pending) | `signoff run signoff/swt_tile.toml --only mutants`, commit 7b2292c (same verdicts on 243e4dd) |
-| Line and branch coverage | 90% | 99.8% / 99.6% (tile, 1,709 of 1,713 lines, 540 of 542 branches) | `signoff run signoff/swt_tile.toml --only coverage`, commit 243e4dd |
-| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -38.9 ps (one path, `xbo_hold`); +4.9 ps and hold +10.0 ps at global route; -43.5 ps, TNS -96 ps and hold -4.3 ps in the flow's final report (extracted) | runs/port_route_4.rst, runs/port_route_5.rst |
-| Setup at placement, `swt_tile` (before repair, ideal clocks) | WNS no worse than -47 ps | -243 ps, TNS -36.2 ns (allocator, 498 of the 500 worst endpoints); -159 ps on tile_place_5 | runs/tile_place_6.rst, runs/tile_place_5.rst |
-| Global-route overflow | 0 | 0 (partition); 1,629 at the top's placement (M3 1,060), 0 at global route after tile_cts_4's tree (1.79 m of wire) | runs/port_route_5.rst, runs/tile_place_6.rst, runs/tile_cts_4.rst |
-| Detailed route, partition | no violation | 0 after nine optimization passes (21,463 after the first pass), 4 h 46 min on 11 threads | runs/port_route_5.rst |
-| SLVT share | at most 28% of cells | 22.5% (partition, placed), 21.4% (top, placed) | `scripts/vt_share.py`, runs/port_route_4.rst, runs/tile_place_6.rst |
-| Clock insertion and skew | 600 ps, 100 ps | top registers 722 to 912 ps, mean 779 ps (slow), 446 to 577 ps (fast); partition pins 340 ps, the views' path inside 410 ps (placement parasitics); partition alone 463.3 ps and 100.3 ps | runs/tile_cts_4.rst; `make flat-timing-port` on port_signoff_1 |
-| Timing after the top's tree (placement parasitics, no repair) | setup and hold met | setup -341.9 ps, TNS -85.9 ns (slow); hold -109.2 ps (slow), -84.0 ps (fast) | runs/tile_cts_4.rst |
-| South clock-gate enables, top (slow) | met | +27.5, +99.4 and +40.9 ps (-436 ps on tile_cts_3's tree) | runs/tile_cts_4.rst |
-| Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,783 to 5,790 flops), the top's tree database with its chains restitched by arrival and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_2.rst |
+| Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench`, commit 3b19be8 |
+| Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency`, commit 3b19be8 |
+| Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit 3b19be8 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20 (93.3%, 100%); survivors `port_framer.sv:115` and `port_ingress.sv:92`, both unobservable at the pins (signoff/pending) | `signoff run signoff/swt_tile.toml --only coverage,mutants`, commit 3b19be8 |
+| Line and branch coverage | 90% | 99.8% / 99.6% (tile) | same run, commit 3b19be8 |
+| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -9.7 ps, TNS -0.21 ns (worst path scan_en to an SE pin); at global route 0.0 ps and hold +10.0 ps (flow margin) | runs/port_route_7.rst |
+| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | -120.8 ps on functional paths (`u_alloc`, 498 of the worst 500 endpoints); -242.6 ps on a scan link that the flow times at the clock period | runs/tile_cts_5.rst |
+| Global-route overflow | 0 | 0 (partition); top 1,282 at placement, 0 at global route (1.82 m of wire) | runs/port_route_7.rst, runs/tile_cts_5.rst |
+| Detailed route | no violation | partition 19,056 after the first pass (40 min on 12 threads), stopped in the second pass; top not started in this build. Both had routed clean before the build folder was lost: partition 4 h 46 min on 11 threads, top 3 h 13 min on 10 | runs/port_route_7.rst; runs/port_route_5.rst, runs/tile_route_1.rst |
+| SLVT share | at most 28% of cells | 23.0% (partition, placed), 21.2% (top, placed), 22.8% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_5.rst |
+| Clock insertion and skew | 600 ps, 100 ps | top registers mean 780 ps, partition pins 342 ps and the partitions' registers at 790 ps by their tree-stage views (placement parasitics); partition alone 463.3 ps and 100.3 ps | runs/tile_cts_5.rst; `make flat-timing-port` on port_signoff_1 |
+| Top timing at global route (func, sign-off's case analysis) | setup and hold met | first global route: setup -363.8 ps, TNS -203.7 ns (slow); hold -80.7 ps (slow), -102.7 ps (fast) | runs/tile_cts_5.rst |
 | Static IR drop, partition | 0.4% | 0.121% VDD, 0.151% VSS (sign-off `ir`, maps in doc/figures/ir_swt_port_*.png) | port_signoff_1, `make ir-maps` |
 | Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF FAIL, 21 checks pass (drc, lvs, equiv, routing, ir, power, crossings, coverage, mutants among them), fails gatesim, rtl, structure, slack, clocks, electrical, record; since then gatesim (22 of 22) and structure pass alone on the same layout; `swt_tile`: not run, no routed database | runs/port_signoff_1.rst; `signoff run signoff/swt_port.toml --only bench,gatesim` and `--only structure`, commits 3f3216f and 8aca454 |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF OPEN on port_route_5's layout, 23 checks pass, rtl, slack, clocks and electrical pending; `swt_tile`: no recorded verdict (its whole run on tile_route_1 had not ended when the build folder was lost) | runs/port_signoff_2.rst, runs/signoff.csv |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -43.5 ps (TNS -96.1 ps), func fast hold -3.1 ps, as sign-off | `make flat-timing-port` on port_signoff_1 |
 
-Cell counts after synthesis: `swt_port` 32,629 at `ROUTE_ENTRIES` = 128 (planned 25,000, corrected in the plan),
-`swt_tile` 43,590 of its own on commit 9b2e812 (locked ceiling 51,000 logic cells). Placed: 33,047 partition
-cells and 55,332 top cells, 9,098 of them flops (tile_place_6).
+Cell counts after synthesis: `swt_port` 31,019 at `ROUTE_ENTRIES` = 128 (planned 25,000, corrected in the plan),
+`swt_tile` 44,236 of its own (locked ceiling 51,000 logic cells). Placed: 31,646 partition cells (40,424 after
+global route) and 56,106 top cells (runs/port_route_7.rst, runs/tile_cts_5.rst).
 
 ## Open items
 
