@@ -63,26 +63,25 @@ global route) and 56,106 top cells (runs/port_route_7.rst, runs/tile_cts_5.rst).
 
 Each is a row of `signoff/pending`.
 
-- The partition's detailed route takes nearly five hours, an hour a pass at first (runs/port_route_5.rst). Its
-  final setup (-43.5 ps) runs through hold buffers that global route's repair put on setup paths. The ECO that
-  mends it, with its slew misses and scan output buffers, has no routed database yet: its incremental route
-  stopped on DRT-1231 at an untouched flop, went past it with that flop mirrored in its site, and was stopped to
-  leave memory for the top's route (runs/port_eco_1.rst).
-- The partition's `rtl` check needs the partition rebuilt on the packed error counters; the rebuild's global route
-  came out 700 ps slower than the routed partition's (runs/port_route_6.rst). There, global route needed 8% more
-  wire and slew repair buffered 188 nets where port_route_5 buffered 62; its timing repair ended at -84 ps and the
-  reroute after it at -714 ps.
-- The partition misses the port skew limit by 3 ps at the slow corner (50.1 against 47.15 ps): the registers of
-  `pcs_tx_*` sit on eight leaves about 60 ps after the mean.
-- The top's setup: an SLVT swap on the tree database leaves -174 ps, on `u_port5/xbo_valid` (an INVx1 drives the
-  partition pin) and on the partitions' `cfg_addr`, which one register drives across the die. A register for each
-  partition is prepared apart from this RTL and not built.
-- The top's hold: the resizer's repair stalls; delay chains leave -42 ps on registers whose setup leaves no room,
-  where the top's clock reaches the register early at one corner and late at the other.
-- Clock insertion is 770 ps against 600 ps, because the partition's own tree takes 410 ps against its 250 ps share,
-  and the top's registers spread over 190 ps at the slow corner against the 100 ps skew target.
-- The top's global route overflows by 1,629 at placement, in the spine under the allocator and three crossbar
-  slices, and reaches 0 after the tree only with extra iterations.
+- Neither level is routed in the current build, and the top has no recorded whole sign-off run: the layouts that
+  had routed clean, and the partial sign-off run of the top, were lost with the build folder (tile_route,
+  tile_signoff). The partition's sign-off failures (rtl, slack, electrical, clocks) were found on the lost layout;
+  the rebuilt partition carries fixes for rtl, slack and electrical but is not routed, so sign-off has not judged
+  them again.
+- The partition's detailed route takes over four hours and the top's about three (port_route_time): a rebuild
+  from sources to sign-off does not fit one working session. One site of cell padding, tried to ease the router,
+  spread the partition's wire by 11% and overflowed global route (runs/port_route_7.rst).
+- The partition misses the port skew limit by 3 ps (50.1 against 47.15 ps on port_route_5): the `pcs_tx_*`
+  registers sit on leaves about 60 ps after the mean.
+- The top's setup: -120.8 ps at placement in the allocator; after the tree, the SLVT swap and slew repair, the
+  worst paths are the allocator's and the PCS clamp enables (runs/tile_cts_5.rst).
+- The top's hold: the resizer's repair stalls on the top, so bounded delay chains stand in; hold at the crossbar's
+  registers fed from partition outputs misses at the fast corner where setup also misses at the slow one, since
+  the top's clock reaches those registers early at one corner and late at the other (tile_hold).
+- Clock insertion is 780 ps against 600 ps, because the partition's own tree takes about 450 ps against its
+  250 ps share, and the top's registers are delayed to match.
+- The top's global route overflows by 1,282 at placement, in the spine, and reaches 0 after the tree only with
+  extra iterations.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
 - Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
   uplink FIFO (S1), and a drain loses acknowledged cells (S5).
@@ -96,12 +95,13 @@ with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLa
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what CI uses and runs `make ci` |
+| `bash .ci/run` | the test command: installs what CI uses and runs `make ci` (8 of 8 steps passed on commit f4dcd97, run in a clean worktree, 25 minutes with five jobs a side) |
 | `make ci` | tile bench and mutants, partition function checks, the partition through placement with the flow and floorplan checks, early sign-off of both levels |
 | `make place-port`, `make tile-place` | a level through placement |
 | `make model` | the Rumur models of the link and the egress pipeline (outside CI, about 5 minutes) |
 | `make fourstate`, `make scan-shift-port`, `make scan-shift-tile`, `make review` | four-state reset check, scan shift simulations of the partition and of the whole tile, directed cases of the second design review |
 | `make stage-port STAGE=route` | one flow stage on the saved database of the stage before |
+| `make tile-cts-repair`, `make tile-grt-report` | the top's tree-stage repair again on its saved tree; the top's global-route timing as sign-off's func mode sees it, a corner a session |
 | `make signoff` | both levels from sources to GDS, the partition's views, the sign-off command at each level and the project's own checks |
 | `make flat-timing`, `make ir-maps`, `make test-own-checks` | flat timing of the whole tile in `sta` and IR maps, both from the sign-off runs' outputs, and their bad-input tests |
 
