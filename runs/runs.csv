@@ -38,3 +38,7 @@ port_route_7,swt_port,place,2026-12-21,-0.0097,-0.2085,,,,31646,47.0,10120,runs/
 port_route_7,swt_port,grt,2026-12-21,0.0000,0.0000,0.0100,0,,40424,52.0,11142,runs/port_route_7.rst
 tile_route_1,swt_tile,drt,2026-12-21,,,,,0,,,,runs/tile_route_1.rst
 tile_eco_1,swt_tile,eco,2026-12-21,-0.3375,-165.1097,-0.0797,,,,,,runs/tile_eco_1.rst
+tile_cts_5,swt_tile,place,2026-12-21,-0.2426,-26.6036,,1282,,56106,67.0,143397,runs/tile_cts_5.rst
+tile_cts_5,swt_tile,cts,2026-12-21,-0.2392,-16.7698,0.0046,,,,,,runs/tile_cts_5.rst
+tile_cts_5,swt_tile,grt,2026-12-21,-0.3638,-203.7403,-0.1027,0,,,,,runs/tile_cts_5.rst
+port_route_7,swt_port,drt,2026-12-21,,,,,19056,,,,runs/port_route_7.rst

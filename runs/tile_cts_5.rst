@@ -96,3 +96,33 @@ Changes (commit d4b3cd7): slew repair right after the scan reorder in the tree s
 (``flow/swt_tile/global_route_repair.tcl``) that repairs slew again with the global route's parasitics and runs the
 hold chains again; the hold chains also take partition inputs, each chain beside its pin. The tree stage's repair
 was run again on the saved tree (``make tile-cts-repair``), then global route.
+
+::
+
+    [INFO RSZ-0034] Found 31 slew violations.          (after the scan reorder, placement parasitics)
+    [INFO RSZ-0038] Inserted 42 buffers in 28 nets.
+    setup_vt_swap: round 6, 53 failing paths read, 14 cells to SLVT, SLVT 22.6%     (581 paths in the first run)
+    hold_chains: 8330 cells on 5569 pins, 66 pins skipped for setup, 0 ports, other cells' pins or full chains skipped
+    worst slack max -239.2   tns max -16769.8   worst slack min 4.6     (placement parasitics, flow SDC)
+
+    global route: overflow 0 after 22 extra iterations, 1.82 m of wire
+    M2 32.04%  M3 25.52%  M4 32.55%  M5 17.87%  M6 19.38%  M7 4.91%
+    global-route hook, with its parasitics:
+    [INFO RSZ-0034] Found 185 slew violations.
+    [INFO RSZ-0038] Inserted 265 buffers in 178 nets.
+
+=====================================  ==================  ==================
+Figure after the tree stage            first run           second run
+(placement parasitics, flow SDC)
+=====================================  ==================  ==================
+Setup WNS, TNS                         -363.9 ps, -52.8 ns  -239.2 ps, -16.8 ns
+Hold WNS (15 ps margin in the chains)  -19.9 ps            +4.6 ps
+Hold chain cells                       6,049 on 4,072 pins  8,330 on 5,569 pins
+Paths failing after the SLVT swap      581                 53
+=====================================  ==================  ==================
+
+The slew repair after the reorder took the failing setup paths that the swap saw from 1,462 to 841 before its
+first round and its TNS to a third; the chains now reach the partition inputs. The global-route hook's hold
+chains, its detailed placement and incremental route had not ended when these figures landed (its hold repair
+reads every path with the global route's parasitics, over 13 minutes a round), so the second global route has no
+timing report yet; ``make tile-grt-report`` gives it once the stage has written its database.
