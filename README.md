@@ -7,7 +7,7 @@ cells per virtual channel in eight 128x64 register files and looks up their outp
 The top (`swt_tile`) joins the six ports and a 256-bit uplink to the central fabric through a 7x7 crossbar and its
 allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequencer drains, clamps and turns off.
 
-![Placed top: cells by unit (left) and global-route demand (right), run tile_cts_1](doc/figures/tile_place.png)
+![Placed top: cells by unit (left) and global-route demand (right), run tile_cts_5 (drawn by flow/swt_tile/congestion_map.py in make tile-place)](doc/figures/tile_place.png)
 
 ![Routed top, run tile_route_1 (commit 377aca6), a layout that no longer exists: see below](doc/figures/tile_final.png)
 
