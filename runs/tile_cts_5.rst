@@ -123,6 +123,10 @@ Paths failing after the SLVT swap      581                 53
 
 The slew repair after the reorder took the failing setup paths that the swap saw from 1,462 to 841 before its
 first round and its TNS to a third; the chains now reach the partition inputs. The global-route hook's hold
-chains, its detailed placement and incremental route had not ended when these figures landed (its hold repair
-reads every path with the global route's parasitics, over 13 minutes a round), so the second global route has no
+chains, its detailed placement and incremental route had not ended when these figures landed (its first round of
+hold chains, which reads every failing path with the global route's parasitics, had run 25 minutes), so the second global route has no
 timing report yet; ``make tile-grt-report`` gives it once the stage has written its database.
+
+Its first round of hold chains ran 25 minutes and more with the global route's parasitics, against about two
+minutes for all four rounds after the tree; three rounds there would cost over an hour of the stage. Whether that
+round mends the fast-corner hold that the first global route showed is not known yet.
