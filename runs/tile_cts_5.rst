@@ -130,3 +130,22 @@ timing report yet; ``make tile-grt-report`` gives it once the stage has written 
 Its first round of hold chains ran 25 minutes and more with the global route's parasitics, against about two
 minutes for all four rounds after the tree; three rounds there would cost over an hour of the stage. Whether that
 round mends the fast-corner hold that the first global route showed is not known yet.
+
+Scan shift on the tree database
+-------------------------------
+
+``make scan-shift-tile`` on the first tree database (4_cts.odb, with the partition's placed netlist) failed: every
+chain split after ``u_port5``'s last flop into ``scan_out[k]`` and the top's segment. The net into each scan entry
+buffer had kept the name of the ``scan_out`` port that it used to drive, and the netlist written from the
+database joined it to the port again. scan.tcl now renames it when it stitches (commit f4dcd97); on a copy of the
+tree database with those nets renamed by ``flow/swt_tile/scan_entry_names.tcl``
+(``SCAN_ODB_IN=... SCAN_ODB_OUT=... openroad -exit flow/swt_tile/scan_entry_names.tcl``, then
+``make scan-shift-tile TILE_SCAN_ODB=...``):
+
+::
+
+    0    5943      yes  u_port0/u_ingress/xbi_data[45]$_SDFF_PN0_ .. u_uplink/u_rx/in_data_q[211]$_DFF_P_
+    7    5950       no  u_port0/u_tx_link/beat_data[179]$_SDFF_PN0_ .. u_clamp/gen_clamp[2].close_pcs_q$_DFF_P_
+    scan shift: PASS, 8 chains of swt_tile
+
+Each chain now starts in ``u_port0`` and ends in the top's segment (5,943 to 5,950 flops).

@@ -50,6 +50,7 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | SLVT share | at most 28% of cells | 23.0% (partition, placed), 21.2% (top, placed), 22.8% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_5.rst |
 | Clock insertion and skew | 600 ps, 100 ps | top registers mean 780 ps, partition pins 342 ps and the partitions' registers at 790 ps by their tree-stage views (placement parasitics); partition alone 463.3 ps and 100.3 ps | runs/tile_cts_5.rst; `make flat-timing-port` on port_signoff_1 |
 | Top timing at global route (func, sign-off's case analysis) | setup and hold met | first global route: setup -363.8 ps, TNS -203.7 ns (slow); hold -80.7 ps (slow), -102.7 ps (fast) | runs/tile_cts_5.rst |
+| Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,943 to 5,950 flops, each from `u_port0` to the top's segment), the top's tree database with its entry nets renamed and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_5.rst |
 | Static IR drop, partition | 0.4% | 0.121% VDD, 0.151% VSS (sign-off `ir`, maps in doc/figures/ir_swt_port_*.png) | port_signoff_1, `make ir-maps` |
 | Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
 | Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF OPEN on port_route_5's layout, 23 checks pass, rtl, slack, clocks and electrical pending; `swt_tile`: no recorded verdict (its whole run on tile_route_1 had not ended when the build folder was lost) | runs/port_signoff_2.rst, runs/signoff.csv |
