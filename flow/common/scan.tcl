@@ -88,6 +88,18 @@ proc scan_stitch {chains scan_in scan_out {not_last {}}} {
         error "scan: nothing drives port $scan_out\[$k\]"
       }
       $start disconnect
+      # The flow's port buffer stands at the scan_out pin on the die's edge, and the chain would run out to it and
+      # back to its first flop (1.2 ns of wire on tile_cts_5), so it is taken out.
+      set drivers [scan_net_drivers $net]
+      if {[llength [$net getITerms]] == 1 && [llength $drivers] == 1} {
+        set driver [lindex $drivers 0]
+        if {[string first / [$driver getName]] < 0 && [string match BUF* [[$driver getMaster] getName]]} {
+          set input_net [[$driver findITerm A] getNet]
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+          set net $input_net
+        }
+      }
       # The net keeps the port's name unless renamed, and a netlist written from the database then joins it to the
       # port again (seen in the scan shift simulation of tile_cts_5's tree).
       $net rename "scan_entry_in_$k"
@@ -117,6 +129,16 @@ proc scan_stitch {chains scan_in scan_out {not_last {}}} {
     }
     puts "scan: chain $k has [llength $order] flops, ends at [[lindex $order end] getName]"
   }
+}
+
+proc scan_net_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  return $drivers
 }
 
 # Move to the end of the chain the last flop that no pattern names and whose output drives no port.

@@ -59,13 +59,15 @@ module tile_uplink_tx #(
 
   assign write_entry = write ? write_pointer_q : '0;
 
+  // The data of a beat that bypasses the FIFO is also written into the free entry at the write pointer, where it
+  // is never read. The clock gates' enables then leave out up_tx_ready, which arrives after the gates' clock.
   for (genvar j = 0; j < DEPTH; j++) begin : gen_entry
     logic         entry_clk;
     logic [255:0] data_q;
 
     cell_icg u_entry_icg (
       .clk         (clk),
-      .enable      (write_entry[j] | ~rst_n),
+      .enable      ((up_xbo_valid & write_pointer_q[j]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -137,11 +139,12 @@ module tile_uplink_tx #(
   end
 
   // OUTPUT REGISTER
+  // load, which carries up_tx_ready, selects the data registers' inputs rather than gating their clock.
   logic tx_clk;
 
   cell_icg u_tx_icg (
     .clk         (clk),
-    .enable      ((load && (!empty || up_xbo_valid)) || !rst_n),
+    .enable      (!empty || up_xbo_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (tx_clk)
   );
@@ -159,7 +162,9 @@ module tile_uplink_tx #(
   end
 
   always_ff @(posedge tx_clk) begin
-    up_tx_data <= next_data;
+    if (load || !rst_n) begin
+      up_tx_data <= next_data;
+    end
   end
 
   always_ff @(posedge tx_clk) begin
@@ -168,7 +173,7 @@ module tile_uplink_tx #(
       up_tx_sop <= 1'b0;
       up_tx_eop <= 1'b0;
       up_tx_err <= 1'b0;
-    end else begin
+    end else if (load) begin
       up_tx_vc <= next_vc;
       up_tx_sop <= next_sop;
       up_tx_eop <= next_eop;

@@ -119,11 +119,14 @@ module tile_xbar_slice (
   end
 
   // OUTPUT REGISTER
+  // The data registers are clocked on every granted beat, whether its source is present or not, so the gate's
+  // enable comes from a register. A source's valid arrives late, from a partition or through its clamp. The data
+  // of a beat without its source is loaded with out_valid low, and is never read.
   logic beat_clk;
 
   cell_icg u_beat_icg (
     .clk         (clk),
-    .enable      (beat_valid | ~rst_n_q),
+    .enable      (select_valid_q | ~rst_n_q),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
