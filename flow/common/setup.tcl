@@ -67,3 +67,89 @@ proc setup_vt_swap {rounds paths max_share} {
   }
   return $swapped
 }
+
+# SETUP BY DRIVE STRENGTH
+# Synthesis maps without sizing, so cells on failing paths that drive a slow edge take the next stronger cell of
+# their function (same pins, wider footprint; detailed placement follows). Registers, clock gates and the hold
+# cells keep theirs, and no cell of the flow's don't-use list is chosen.
+#
+# rounds: passes; paths: failing paths read a pass; slew_ps: output slew above which a driver is sized up.
+proc setup_size_up {rounds paths slew_ps} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set unit [expr {1e-12 / [sta::unit_scale time]}]
+  set limit [expr {$slew_ps * $unit}]
+  set dont_use [split $::env(DONT_USE_CELLS)]
+
+  # Drive strengths of each function and threshold flavour, weakest first
+  set ladders [dict create]
+  foreach library [$db getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} $name match function drive fast vt]} {
+        continue
+      }
+      set banned 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      if {$banned} {
+        continue
+      }
+      dict lappend ladders ${function}_$vt [list [string map {p .} $drive] $name]
+    }
+  }
+  dict for {key steps} $ladders {
+    dict set ladders $key [lmap step [lsort -real -index 0 $steps] { lindex $step 1 }]
+  }
+
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} {
+      break
+    }
+    # Output pins first, since path objects go stale at the first timing query
+    set pins {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+    }
+    set insts {}
+    foreach name [lsort -unique $pins] {
+      set pin [get_pins $name]
+      if {[get_property $pin slew_max] > $limit} {
+        lappend insts [sta::sta_to_db_inst [$pin instance]]
+      }
+    }
+    set count 0
+    foreach inst [lsort -unique $insts] {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|HB)} $master]
+          || ![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master match function vt]} {
+        continue
+      }
+      set ladder [dict get $ladders ${function}_$vt]
+      set index [lsearch -exact $ladder $master]
+      if {$index < 0 || $index == [llength $ladder] - 1} {
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]]
+      incr count
+    }
+    incr resized $count
+    estimate_parasitics -placement
+    puts [format "setup_size_up: round %d, %d failing paths read, %d cells sized up, worst %.1f ps" $round \
+      [llength $ends] $count [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] / $unit}]]
+    if {$count == 0} {
+      break
+    }
+  }
+  return $resized
+}

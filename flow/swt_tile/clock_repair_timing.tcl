@@ -27,8 +27,11 @@ estimate_parasitics -placement
 # In their place, the bounded repairs that ended on that tree (runs/tile_repair_trial.rst): SLVT twins on failing
 # setup paths (-342 to -174 ps in 462 s), then delay chains of the kit's hold cell at failing register inputs,
 # keeping 20 ps of setup (-109 to -42 ps in 98 s).
+# Drive strength first: synthesis maps without sizing, and on tile_cts_5's tree four rounds of it took the
+# failing endpoints from 526 to 162 and TNS from -17.1 to -4.6 ns in ten minutes, ahead of the swap.
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $::env(PROJECT_DIR)/flow/common/hold.tcl
+setup_size_up 4 2000 60
 setup_vt_swap 6 2000 0.27
 # The swap changes masters in the database, which leaves the placement parasitics stale (EST-0104 in hold repair).
 estimate_parasitics -placement

@@ -75,7 +75,7 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 # Repair puts buffers on the Steiner points of nets that cross a partition, up to 75 um inside it; the stock
 # 27 um search would leave them there.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
