@@ -6,8 +6,11 @@
 # slack at the pin leaves room for it. A few rounds, each measured again; the count of rounds bounds the run.
 #
 # margin_ps: hold slack to reach; setup_keep_ps: setup slack that a chain must leave at the pin;
-# cell: the delay cell; rounds: passes over the failing pins; max_cells: cells a pin may get in all.
-proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
+# cell: the delay cell; rounds: passes over the failing pins; max_cells: cells a pin may get in all;
+# gain_ps: with global-route parasitics, each insertion routes again and a round took over 20 minutes on the top,
+# so a gain per cell given here sets every chain's length from the slacks read once, and the cells go in under
+# placement parasitics (one round).
+proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells {gain_ps 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -58,13 +61,18 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
     set failing [lmap entry $failing {
       concat $entry [get_property [get_pins [lindex $entry 0]] slack_max]
     }]
+    if {$gain_ps > 0} {
+      estimate_parasitics -placement
+    }
     set inserted 0
     foreach entry $failing {
       lassign $entry name inst hold x y setup
       set have [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
       # The first cell of a pin is measured; later rounds use what the pin's chain gave so far.
       set count 1
-      if {$have > 0 && [dict exists $counts $name,gain]} {
+      if {$gain_ps > 0} {
+        set count [expr {max(1, int(ceil(($margin - $hold) / ($gain_ps * $unit))))}]
+      } elseif {$have > 0 && [dict exists $counts $name,gain]} {
         set gain [dict get $counts $name,gain]
         if {$gain > 1.0 * $unit} {
           set count [expr {int(ceil(($margin - $hold) / $gain))}]
@@ -79,8 +87,13 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
       }
       # A cell's delay at the slow corner is taken as 1.7 times what it gave at the fast one, and as 30 ps before
       # it was measured.
-      set room [expr {$setup_keep + ($have > 0 && [dict exists $counts $name,gain] ?
-        $count * [dict get $counts $name,gain] * 1.7 : 30.0 * $unit * $count)}]
+      set per_cell 0
+      if {$gain_ps > 0} {
+        set per_cell [expr {$gain_ps * $unit}]
+      } elseif {$have > 0 && [dict exists $counts $name,gain]} {
+        set per_cell [dict get $counts $name,gain]
+      }
+      set room [expr {$setup_keep + ($per_cell > 0 ? $count * $per_cell * 1.7 : 30.0 * $unit * $count)}]
       if {$setup < $room} {
         incr skipped_setup
         continue
@@ -97,6 +110,11 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells} {
       if {$have == 0} {
         dict set counts $name,hold $hold
       }
+    }
+    if {$gain_ps > 0} {
+      puts [format "hold_chains: %d pins under %s ps, %d cells added at %s ps a cell" \
+        [llength $paths] $margin_ps $inserted $gain_ps]
+      break
     }
     # Measure what each pin's chain gave in all, for the next round
     foreach key [dict keys $counts] {
