@@ -130,7 +130,8 @@ Top units
      - Per-port drain and reset control, shared by configuration resets, link loss and the sequencer
    * - ``tile_clamp``
      - AND clamps, to 0, on every output of ``u_port3`` to ``u_port5``; two enable registers per port, one
-       beside the PCS clamps in the south strip and one beside the others at the spine
+       for the PCS clamps in the south strip and one for the others at the spine, each built as nine copies that
+       stand among their clamps (one for each 32-bit slice of the data, one for the rest)
    * - ``swt_tile``
      - Reset and power-good synchronizers, per-port synchronous resets, one clock gate per switched port
 

@@ -33,30 +33,32 @@ add_pst_state switched_off -pst tile_states -state {ON OFF ON}
 # ISOLATION
 # The clamps are RTL: tile_clamp in the parent ANDs every output of ports 3 to 5 with its open signal, powered by
 # VDD, so no cell is to be added. Each port has two close registers, set together while the port is off: one
-# for the PCS outputs beside their clamps in the south strip, one for the rest at the spine.
+# for the PCS outputs beside their clamps in the south strip, one for the rest at the spine. Each is built as
+# nine copies that load the same input at the same edge (gen_copy[0] to gen_copy[8]), one beside each 32-bit
+# slice of the data clamps and the last for the other clamps; the last copy is named here for all nine.
 set_isolation iso_port3 -domain PD_SW -elements {u_port3} -applies_to outputs -clamp_value 0 \
   -isolation_power_net VDD -isolation_ground_net VSS -location parent
-set_isolation_control iso_port3 -domain PD_SW -isolation_signal {u_clamp/gen_clamp[0].close_q} \
+set_isolation_control iso_port3 -domain PD_SW -isolation_signal {u_clamp/gen_clamp[0].gen_copy[8].close_q} \
   -isolation_sense high -location parent
 set_isolation iso_port3_pcs -domain PD_SW -elements {u_port3/pcs_tx_valid u_port3/pcs_tx_data u_port3/pcs_tx_hdr u_port3/pcs_tx_crc} \
   -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -location parent
-set_isolation_control iso_port3_pcs -domain PD_SW -isolation_signal {u_clamp/gen_clamp[0].close_pcs_q} \
+set_isolation_control iso_port3_pcs -domain PD_SW -isolation_signal {u_clamp/gen_clamp[0].gen_copy[8].close_pcs_q} \
   -isolation_sense high -location parent
 set_isolation iso_port4 -domain PD_SW -elements {u_port4} -applies_to outputs -clamp_value 0 \
   -isolation_power_net VDD -isolation_ground_net VSS -location parent
-set_isolation_control iso_port4 -domain PD_SW -isolation_signal {u_clamp/gen_clamp[1].close_q} \
+set_isolation_control iso_port4 -domain PD_SW -isolation_signal {u_clamp/gen_clamp[1].gen_copy[8].close_q} \
   -isolation_sense high -location parent
 set_isolation iso_port4_pcs -domain PD_SW -elements {u_port4/pcs_tx_valid u_port4/pcs_tx_data u_port4/pcs_tx_hdr u_port4/pcs_tx_crc} \
   -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -location parent
-set_isolation_control iso_port4_pcs -domain PD_SW -isolation_signal {u_clamp/gen_clamp[1].close_pcs_q} \
+set_isolation_control iso_port4_pcs -domain PD_SW -isolation_signal {u_clamp/gen_clamp[1].gen_copy[8].close_pcs_q} \
   -isolation_sense high -location parent
 set_isolation iso_port5 -domain PD_SW -elements {u_port5} -applies_to outputs -clamp_value 0 \
   -isolation_power_net VDD -isolation_ground_net VSS -location parent
-set_isolation_control iso_port5 -domain PD_SW -isolation_signal {u_clamp/gen_clamp[2].close_q} \
+set_isolation_control iso_port5 -domain PD_SW -isolation_signal {u_clamp/gen_clamp[2].gen_copy[8].close_q} \
   -isolation_sense high -location parent
 set_isolation iso_port5_pcs -domain PD_SW -elements {u_port5/pcs_tx_valid u_port5/pcs_tx_data u_port5/pcs_tx_hdr u_port5/pcs_tx_crc} \
   -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -location parent
-set_isolation_control iso_port5_pcs -domain PD_SW -isolation_signal {u_clamp/gen_clamp[2].close_pcs_q} \
+set_isolation_control iso_port5_pcs -domain PD_SW -isolation_signal {u_clamp/gen_clamp[2].gen_copy[8].close_pcs_q} \
   -isolation_sense high -location parent
 
 # LEVEL SHIFTING

@@ -49,10 +49,9 @@ foreach inst [$block getInsts] {
 puts "clamps beside their partition pins: $moved"
 
 # CLAMP ENABLES
-# Each port's spine-side clamp register, its gate and the buffers before the clamps go to the spine's edge at the
-# mouth of the south channel nearest their partition, and its PCS-side register with its own below the middle of
-# the partition. Left where global placement put them, in two channels at once, their nets crossed a partition, where
-# the router has no track.
+# Each copy of a port's close register, with its gate and any buffer before its clamps, goes to the middle of the
+# clamps that it drives. Left where global placement put them, the enables' nets crossed a partition, where the
+# router has no track.
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set south {}
 foreach name [insts_of_master swt_port] {
@@ -61,74 +60,59 @@ foreach name [insts_of_master swt_port] {
     lappend south $inst
   }
 }
-set mouths {}
-foreach left [lrange $south 0 end-1] right [lrange $south 1 end] {
-  lappend mouths [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
-}
-proc nearest_mouth {box mouths} {
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set mouth [lindex $mouths 0]
-  foreach candidate $mouths {
-    if {abs($candidate - $centre) < abs($mouth - $centre)} {
-      set mouth $candidate
-    }
-  }
-  return $mouth
-}
 
+set registers 0
 set tree_cells 0
-foreach inst $south index {0 1 2} {
-  set box [$inst getBBox]
-  set mouth [nearest_mouth $box $mouths]
-  foreach register_name {close_q close_pcs_q} side {mouth foot} {
-    set want [format {u_clamp/gen_clamp[%d].%s$_DFF_P_} $index $register_name]
-    set register NULL
-    foreach cell [$block getInsts] {
-      if {[string map {\\ {}} [$cell getName]] eq $want} {
-        set register $cell
-      }
+foreach register [$block getInsts] {
+  if {![regexp {^u_clamp/gen_clamp\[[0-2]\]\.gen_copy\[[0-9]\]\.close_(pcs_)?q} [string map {\\ {}} [$register getName]]]} {
+    continue
+  }
+  incr registers
+  set tree {}
+  set leaves {}
+  set pending [list $register]
+  while {[llength $pending]} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $tree [$cell getName]]} {
+      continue
     }
-    if {$register eq "NULL"} {
-      error "no clamp register $want for [$inst getName]"
-    }
-    set pending [list $register]
-    set seen {}
-    while {[llength $pending]} {
-      set cell [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      if {[dict exists $seen [$cell getName]]} {
+    dict set tree [$cell getName] $cell
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
         continue
       }
-      dict set seen [$cell getName] 1
-      set height [[$cell getMaster] getHeight]
-      if {$side eq "mouth"} {
-        $cell setLocation $mouth [expr {[$box yMax] + 2 * $height}]
-      } else {
-        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $height}]
-      }
-      incr tree_cells
-      foreach output [$cell getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$output getNet] getITerms] {
-          set next [$load getInst]
-          if {[string match u_clamp/* [$next getName]] && ![dict exists $clamps [$next getName]]} {
-            lappend pending $next
-          }
+      foreach load [[$output getNet] getITerms] {
+        set next [$load getInst]
+        if {[dict exists $clamps [$next getName]]} {
+          lappend leaves [$next getLocation]
+        } elseif {[string match u_clamp/* [$next getName]] && ![string match SDF* [[$next getMaster] getName]]} {
+          lappend pending $next
         }
       }
     }
   }
+  if {![llength $leaves]} {
+    error "clamp register [$register getName] drives no clamp"
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 0 }]] / double([llength $leaves]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / double([llength $leaves]))}]
+  dict for {name cell} $tree {
+    $cell setLocation $x $y
+    incr tree_cells
+  }
 }
-puts "clamp enable cells at the channels' mouths and below the partitions: $tree_cells"
+if {$registers != 54} {
+  error "expected 54 clamp close registers (three ports, nine copies, two sides), found $registers"
+}
+puts "clamp enable cells at the middle of their clamps: $tree_cells, $registers registers"
 
-# The PCS clamps below each partition get a buffer of their own below its middle, fed from the enable's gate, so
-# that repair cannot cut their branch at a Steiner point over the partition.
+# test_mode reaches the PCS clamps below each partition through a buffer of its own below its middle, so that
+# repair cannot cut its branch at a Steiner point over the partition. The close registers' copies stand among
+# their clamps and need none.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 foreach inst $south index {0 1 2} {
   set box [$inst getBBox]
-  set mouth [nearest_mouth $box $mouths]
   set enables {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -151,9 +135,10 @@ foreach inst $south index {0 1 2} {
     error "no PCS clamp below [$inst getName]"
   }
 
-  # Each enable input goes back through the buffers of its tree to its source: the close register's gate, or
-  # test_mode where synthesis merged the gate into the clamp (OA21). Every source gets a buffer of its own; one
-  # buffer for all of them tied the close input of ports 4 and 5 to test_mode in tile_cts_1 and tile_cts_2.
+  # Each enable input goes back through the buffers of its tree to its source: a close register or its gate, or
+  # test_mode where synthesis merged the gate into the clamp (OA21). Only a source outside the clamp unit gets the
+  # buffer; one buffer for every source tied the close input of ports 4 and 5 to test_mode in tile_cts_1 and
+  # tile_cts_2.
   set pins_of {}
   foreach pin $enables {
     set root [$pin getNet]
@@ -169,7 +154,9 @@ foreach inst $south index {0 1 2} {
       }
       set root [[$driver findITerm A] getNet]
     }
-    dict lappend pins_of [$root getName] $pin
+    if {$driver eq "NULL" || ![string match u_clamp/* [$driver getName]]} {
+      dict lappend pins_of [$root getName] $pin
+    }
   }
 
   set source_index 0

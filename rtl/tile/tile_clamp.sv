@@ -75,66 +75,75 @@ module tile_clamp (
   end
 
   // CLAMPS
+  // Each port's close register is copied, one copy beside each 32-bit slice of its data clamps and one for the
+  // rest, on the spine side and on the PCS side. One register for 300 clamps took 470 ps from its clock to the
+  // last clamp through its buffer tree (-186 ps at the crossbar's output register, tile_cts_6).
+  localparam int SLICES = 8;
+
   for (genvar index = 0; index < 3; index++) begin : gen_clamp
-    logic close_q;      // spine side, at the channel's mouth
-    logic close_pcs_q;  // PCS side, at the channel's foot
-    logic open;
-    logic open_pcs;
+    for (genvar copy = 0; copy <= SLICES; copy++) begin : gen_copy
+      logic close_q;      // spine side
+      logic close_pcs_q;  // PCS side
+      logic open;
+      logic open_pcs;
 
-    // Keep the registers apart, since synthesis would merge them. Each belongs beside its own clamps: one register
-    // for both sides crossed the partition's height in the enable's path (-465 ps at the top's clock tree).
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n_q) begin
-        close_q <= 1'b1;
-      end else begin
-        close_q <= clamp_close;
+      // Keep the registers apart, since synthesis would merge them.
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+          close_q <= 1'b1;
+        end else begin
+          close_q <= clamp_close;
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+          close_pcs_q <= 1'b1;
+        end else begin
+          close_pcs_q <= clamp_close;
+        end
+      end
+
+      // Test mode holds the clamps open through scan shift, when the close registers take scan data.
+      assign open = !close_q || test_mode;
+      assign open_pcs = !close_pcs_q || test_mode;
+
+      if (copy < SLICES) begin : gen_slice
+        assign clamped_xbi_data[index][32*copy +: 32] = raw_xbi_data[index][32*copy +: 32] & {32{open}};
+        assign clamped_pcs_tx_data[index][32*copy +: 32] = raw_pcs_tx_data[index][32*copy +: 32] & {32{open_pcs}};
+      end else begin : gen_rest
+        assign clamped_link_up[index] = raw_link_up[index] & open;
+        assign clamped_pcs_tx_valid[index] = raw_pcs_tx_valid[index] & open_pcs;
+        assign clamped_pcs_tx_hdr[index] = raw_pcs_tx_hdr[index] & {34{open_pcs}};
+        assign clamped_pcs_tx_crc[index] = raw_pcs_tx_crc[index] & {32{open_pcs}};
+        assign clamped_xbi_req0_valid[index] = raw_xbi_req0_valid[index] & {4{open}};
+        assign clamped_xbi_req0_sop[index] = raw_xbi_req0_sop[index] & {4{open}};
+        assign clamped_xbi_req0_eop[index] = raw_xbi_req0_eop[index] & {4{open}};
+        assign clamped_xbi_req0_dport[index] = raw_xbi_req0_dport[index] & {12{open}};
+        assign clamped_xbi_req1_valid[index] = raw_xbi_req1_valid[index] & {4{open}};
+        assign clamped_xbi_req1_sop[index] = raw_xbi_req1_sop[index] & {4{open}};
+        assign clamped_xbi_req1_eop[index] = raw_xbi_req1_eop[index] & {4{open}};
+        assign clamped_xbi_req1_dport[index] = raw_xbi_req1_dport[index] & {12{open}};
+        assign clamped_xbi_req2_valid[index] = raw_xbi_req2_valid[index] & {4{open}};
+        assign clamped_xbi_req2_sop[index] = raw_xbi_req2_sop[index] & {4{open}};
+        assign clamped_xbi_req2_eop[index] = raw_xbi_req2_eop[index] & {4{open}};
+        assign clamped_xbi_req2_dport[index] = raw_xbi_req2_dport[index] & {12{open}};
+        assign clamped_xbi_valid[index] = raw_xbi_valid[index] & open;
+        assign clamped_xbi_vc[index] = raw_xbi_vc[index] & {2{open}};
+        assign clamped_xbi_sop[index] = raw_xbi_sop[index] & open;
+        assign clamped_xbi_eop[index] = raw_xbi_eop[index] & open;
+        assign clamped_xbi_err[index] = raw_xbi_err[index] & open;
+        assign clamped_xbo_hold[index] = raw_xbo_hold[index] & open;
+        assign clamped_xbo_credit_valid[index] = raw_xbo_credit_valid[index] & open;
+        assign clamped_xbo_credit_vc[index] = raw_xbo_credit_vc[index] & {2{open}};
+        assign clamped_xbo_credit_inc[index] = raw_xbo_credit_inc[index] & {7{open}};
+        assign clamped_cfg_rvalid[index] = raw_cfg_rvalid[index] & open;
+        assign clamped_cfg_rdata[index] = raw_cfg_rdata[index] & {32{open}};
+        assign clamped_scan_out[index] = raw_scan_out[index] & {8{open}};
       end
     end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n_q) begin
-        close_pcs_q <= 1'b1;
-      end else begin
-        close_pcs_q <= clamp_close;
-      end
-    end
-
-    // Test mode holds the clamps open through scan shift, when the close registers take scan data.
-    assign open = !close_q || test_mode;
-    assign open_pcs = !close_pcs_q || test_mode;
-
-    assign clamped_link_up[index] = raw_link_up[index] & open;
-    assign clamped_pcs_tx_valid[index] = raw_pcs_tx_valid[index] & open_pcs;
-    assign clamped_pcs_tx_data[index] = raw_pcs_tx_data[index] & {256{open_pcs}};
-    assign clamped_pcs_tx_hdr[index] = raw_pcs_tx_hdr[index] & {34{open_pcs}};
-    assign clamped_pcs_tx_crc[index] = raw_pcs_tx_crc[index] & {32{open_pcs}};
-    assign clamped_xbi_req0_valid[index] = raw_xbi_req0_valid[index] & {4{open}};
-    assign clamped_xbi_req0_sop[index] = raw_xbi_req0_sop[index] & {4{open}};
-    assign clamped_xbi_req0_eop[index] = raw_xbi_req0_eop[index] & {4{open}};
-    assign clamped_xbi_req0_dport[index] = raw_xbi_req0_dport[index] & {12{open}};
-    assign clamped_xbi_req1_valid[index] = raw_xbi_req1_valid[index] & {4{open}};
-    assign clamped_xbi_req1_sop[index] = raw_xbi_req1_sop[index] & {4{open}};
-    assign clamped_xbi_req1_eop[index] = raw_xbi_req1_eop[index] & {4{open}};
-    assign clamped_xbi_req1_dport[index] = raw_xbi_req1_dport[index] & {12{open}};
-    assign clamped_xbi_req2_valid[index] = raw_xbi_req2_valid[index] & {4{open}};
-    assign clamped_xbi_req2_sop[index] = raw_xbi_req2_sop[index] & {4{open}};
-    assign clamped_xbi_req2_eop[index] = raw_xbi_req2_eop[index] & {4{open}};
-    assign clamped_xbi_req2_dport[index] = raw_xbi_req2_dport[index] & {12{open}};
-    assign clamped_xbi_valid[index] = raw_xbi_valid[index] & open;
-    assign clamped_xbi_data[index] = raw_xbi_data[index] & {256{open}};
-    assign clamped_xbi_vc[index] = raw_xbi_vc[index] & {2{open}};
-    assign clamped_xbi_sop[index] = raw_xbi_sop[index] & open;
-    assign clamped_xbi_eop[index] = raw_xbi_eop[index] & open;
-    assign clamped_xbi_err[index] = raw_xbi_err[index] & open;
-    assign clamped_xbo_hold[index] = raw_xbo_hold[index] & open;
-    assign clamped_xbo_credit_valid[index] = raw_xbo_credit_valid[index] & open;
-    assign clamped_xbo_credit_vc[index] = raw_xbo_credit_vc[index] & {2{open}};
-    assign clamped_xbo_credit_inc[index] = raw_xbo_credit_inc[index] & {7{open}};
-    assign clamped_cfg_rvalid[index] = raw_cfg_rvalid[index] & open;
-    assign clamped_cfg_rdata[index] = raw_cfg_rdata[index] & {32{open}};
-    assign clamped_scan_out[index] = raw_scan_out[index] & {8{open}};
   end
 
 endmodule
