@@ -42,3 +42,5 @@ tile_cts_5,swt_tile,place,2026-12-21,-0.2426,-26.6036,,1282,,56106,67.0,143397,r
 tile_cts_5,swt_tile,cts,2026-12-21,-0.2392,-16.7698,0.0046,,,,,,runs/tile_cts_5.rst
 tile_cts_5,swt_tile,grt,2026-12-21,-0.3638,-203.7403,-0.1027,0,,,,,runs/tile_cts_5.rst
 port_route_7,swt_port,drt,2026-12-21,,,,,19056,,,,runs/port_route_7.rst
+tile_cts_6,swt_tile,place,2026-12-21,-0.0872,-10.6112,,1968,,58122,,,runs/tile_cts_6.rst
+tile_cts_6,swt_tile,cts,2026-12-21,-0.1855,-29.9915,0.0009,,,,,,runs/tile_cts_6.rst
