@@ -62,6 +62,10 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
 export MAX_ROUTING_LAYER = M7
+# Clock nets on M5 to M7, the layer that the tree stage's estimate takes: on M4 and up, tile_cts_5's global route
+# put the crossbar's registers 116 ps later at the fast corner than the estimate did, and the partition pins
+# 4 to 73 ps later, where M5 to M7 carried under a fifth of their tracks.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # PLACEMENT
 # The guides steer global placement only: post_global_place.tcl drops them before repair and legalization, and puts
