@@ -60,7 +60,20 @@ from the route's slacks at 15 ps a cell and the cells inserted under placement p
     worst slack min -93.9      (from -102.7; fast corner with the slow one, both loaded)
 
 The pins skipped for setup are those that miss setup at the slow corner and hold at the fast one, which no delay
-cell mends.
+cell mends. The worst of them (``u_port1/xbi_data[143]`` to slice 1's output register, -102.7 ps) is clocked late
+by the global route itself. Clock arrivals on that database at the fast corner (func mode), with each estimate:
+
+========================  =====================  =====================
+Clock pins                placement estimate     global-route parasitics
+========================  =====================  =====================
+Partition pins            208 to 247 ps          211 to 320 ps
+u_xbar registers (mean)   482.8 ps               598.7 ps
+u_alloc registers         504.3 ps               541.9 ps
+u_uplink registers        481.2 ps               527.2 ps
+========================  =====================  =====================
+
+The estimate takes clock wires on M5, and the global route may use M4 and up, where the spine's signals crowd
+it. Clock nets now route on M5 to M7 (``MIN_CLK_ROUTING_LAYER``), which carried under a fifth of their tracks.
 
 Results
 -------
