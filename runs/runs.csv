@@ -44,3 +44,5 @@ tile_cts_5,swt_tile,grt,2026-12-21,-0.3638,-203.7403,-0.1027,0,,,,,runs/tile_cts
 port_route_7,swt_port,drt,2026-12-21,,,,,19056,,,,runs/port_route_7.rst
 tile_cts_6,swt_tile,place,2026-12-21,-0.0872,-10.6112,,1968,,58122,,,runs/tile_cts_6.rst
 tile_cts_6,swt_tile,cts,2026-12-21,-0.1855,-29.9915,0.0009,,,,,,runs/tile_cts_6.rst
+tile_cts_7,swt_tile,place,2026-12-21,-0.1221,-24.2308,,1652,,,,,runs/tile_cts_7.rst
+tile_cts_7,swt_tile,cts,2026-12-21,-0.1513,-32.9623,-0.0062,,,,,,runs/tile_cts_7.rst
