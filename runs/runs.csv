@@ -46,3 +46,6 @@ tile_cts_6,swt_tile,place,2026-12-21,-0.0872,-10.6112,,1968,,58122,,,runs/tile_c
 tile_cts_6,swt_tile,cts,2026-12-21,-0.1855,-29.9915,0.0009,,,,,,runs/tile_cts_6.rst
 tile_cts_7,swt_tile,place,2026-12-21,-0.1221,-24.2308,,1652,,,,,runs/tile_cts_7.rst
 tile_cts_7,swt_tile,cts,2026-12-21,-0.1513,-32.9623,-0.0062,,,,,,runs/tile_cts_7.rst
+tile_cts_7,swt_tile,grt,2026-12-21,-0.1991,-63.2645,-0.0443,0,,,,,runs/tile_cts_7.rst
+port_route_8,swt_port,drt,2026-12-21,,,,,0,,,,runs/port_route_8.rst
+port_route_8,swt_port,final,2026-12-21,-0.0102,-0.2836,,0,0,,52.0,11142,runs/port_route_8.rst

@@ -39,3 +39,40 @@ SDFHx1 that drives 21 fF with 207 ps of slew into an OAI21x1, the largest of its
 had nothing to give there; scan flops are now sized too (commit after this run). ``up_tx_ready`` loses 142 ps to
 the clocks: its input delay counts from the registers' mean late arrival (817 ps), and the output register
 behind the uplink's clock gate is clocked at 675 ps with the early derate.
+
+Global route
+------------
+
+Global route on three threads, with clock nets on M5 to M7, ended with no overflow after 12 extra iterations
+(22 on tile_cts_5), in 64 minutes with its hook (23 of them):
+
+::
+
+    M2 32.46%  M3 25.36%  M4 32.98%  M5 17.90%  M6 19.04%  M7 3.77%   overflow 0
+    [INFO GRT-0018] Total wirelength: 1809083 um
+    global-route hook: [INFO RSZ-0038] Inserted 170 buffers in 134 nets.
+    hold_chains: 2037 pins under 15 ps, 2721 cells added at 15 ps a cell
+    hold_chains: 2721 cells on 1886 pins, 151 pins skipped for setup
+
+Timing of the global route as sign-off's func mode sees it (``make tile-grt-report``, one corner a session):
+
+=====================================  ===============================  ===============================
+Figure                                 tile_cts_5 (first global route)  tile_cts_7
+=====================================  ===============================  ===============================
+Setup WNS, TNS (slow)                  -363.8 ps, -203.7 ns             -199.1 ps, -63.3 ns
+Failing setup endpoints (slow)         1,800                            1,017 (u_alloc 574, u_uplink 292,
+                                                                        u_xbar 131, others 20)
+Hold WNS (slow)                        -80.7 ps                         +6.2 ps
+Hold WNS (fast)                        -102.7 ps, 1,994 endpoints       -44.3 ps, 693 endpoints (partition
+                                                                        inputs 422, u_uplink 179, u_xbar 85)
+Slew misses (slow)                     615 pins                         54 pins
+=====================================  ===============================  ===============================
+
+The worst setup path is the allocator's of the tree stage (``body_credit_one_q[1]`` to ``in_shift_q[24]``), 48 ps
+worse with the route's parasitics. The worst hold path runs from ``up_tx_ready`` (input delay 0 at the registers'
+early mean, 441.5 ps) to the uplink's read pointer, clocked at 559 ps with the late derate; its chain got one cell.
+The clock's layers, the global-route hold chains and the copied clamp registers together halved the fast-corner
+hold miss and took 87% of the slew misses away.
+
+Not done: detailed route (the top waits for timing on the routed partition's views, which this run does not
+use); the top on the routed partition's views.

@@ -1,0 +1,59 @@
+port_route_8: the rebuilt partition routed and streamed
+======================================================
+
+Detailed route of port_route_7's global route (commit f6a5f56's partition, unchanged since) on twelve threads
+(``make stage-port STAGE=route NUM_CORES=12``), beside the top's runs on three, then fill, the final report and the
+GDS (``make stage-port STAGE=finish NUM_CORES=12``), the floorplan check on the final database and the views from
+it, one corner a session (``make abstract-port ABSTRACT_SOURCE=6_final``).
+
+Detailed route
+--------------
+
+::
+
+    [INFO DRT-0199]   Number of violations = 19056.    pass 0          53 min
+    [INFO DRT-0199]   Number of violations = 3600.     pass 1          71 min
+    [INFO DRT-0199]   Number of violations = 2655.     pass 2          59 min
+    [INFO DRT-0199]   Number of violations = 207.      pass 3          50 min
+    [INFO DRT-0199]   Number of violations = 39.       pass 4          15 min
+    [INFO DRT-0199]   Number of violations = 13.       pass 5 (guides)  2 min
+    [INFO DRT-0199]   Number of violations = 10.       pass 6 (guides)  1 min
+    [INFO DRT-0199]   Number of violations = 0.        pass 7 (stubborn tiles)  38 min
+    [INFO DRT-0267] cpu time = 53:00:49, elapsed time = 04:49:10, peak = 22256.96 (MB)
+    Total wire length = 340985 um.   Total number of vias = 432812.
+    Elapsed time: 4:54:24 (the route stage with pin access and fill cells)
+
+The route is clean in eight passes, 4 h 54 min for the stage; the first pass was slower than port_route_7's
+(53 against 40 minutes) while timing sessions of the top shared the machine. The passes keep the pace of
+port_route_5 (4 h 46 min on 11 threads), so the time of this route is set by the partition's dense grid (M5 straps
+at 1.2 um with their M2 to M5 via stacks, chosen for the 0.4% drop, runs/port_place_2.rst), not by this run.
+
+Finish
+------
+
+::
+
+    finish report_tns   tns max -283.60
+    finish report_wns   wns max -10.21      rst_n_q to u_replay/g_sideband[119].u_row_icg (clock gate enable)
+    u_tx_link/hold7315/A   limit 320.00   slew 321.84   -1.84 (VIOLATED)
+    Design area 11142 um^2 52% utilization.
+    ok    utilization 52.0% of a 146.3 x 146.3 um core, target 50 to 56% at final
+
+Setup lost 10.2 ps from global route (0.0 ps) to the routed and extracted database in the flow's own report, at
+a reset-to-clock-gate path, and one hold buffer's input is 1.8 ps over the slew limit. Both are sign-off's to
+judge (slack, electrical). The floorplan check holds the final database to the plan's targets (utilization, keep-
+outs, macro orientation, pins, chains, routing layers).
+
+========================================  ==================  ==================
+Figure                                    port_route_5        port_route_8
+========================================  ==================  ==================
+Cells after synthesis                     32,629              31,019
+Setup WNS at global route (report)        -9.3 ps             0.0 ps
+Detailed route passes, time               9, 4 h 46 min       8, 4 h 49 min
+Wire after detailed route                 not read            341 mm
+Setup WNS, TNS in the final report        not read            -10.2 ps, -0.28 ns
+Utilization at final                      52%                 52%
+========================================  ==================  ==================
+
+Not done in this run: the sign-off run on this layout (``signoff run signoff/swt_port.toml``), so the rtl,
+slack, electrical and clocks items of port_signoff_2 are not judged again yet; the top on these views.
