@@ -11,25 +11,25 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 ![Routed top, run tile_route_1 (commit 377aca6), a layout that no longer exists: see below](doc/figures/tile_final.png)
 
-![Routed partition, from the flow's final report image, run port_route_5](doc/figures/port_final.png)
+![Routed partition, from the flow's final report image, run port_route_8](doc/figures/port_final.png)
 
 **Status: not signed off.** The RTL of both levels is complete at full size and passes its benches. Both levels
-have constraints in three modes, scan, clock trees and global route.
+have constraints in three modes, scan, clock trees and global route. The partition is routed with no
+detailed-route violation and streamed to GDS again (port_route_8, runs/port_route_8.rst), and its views were
+written from the routed database; its sign-off run on that layout has not been made yet. The top is globally
+routed with no overflow on the partition's tree-stage views (tile_cts_7, runs/tile_cts_7.rst) and is not yet
+detailed-routed.
 
-Both levels had been routed with no detailed-route violation and streamed to GDS (runs/port_route_5.rst,
-runs/tile_route_1.rst), and the partition had a whole sign-off run (SIGNOFF OPEN, runs/port_signoff_2.rst). The
-build folder that held those layouts was lost with the machine before the top's whole sign-off run ended, so the
-top has no recorded sign-off verdict, and neither layout can be read again: the pictures above and the figures
-of those runs stand as records only. `make` rebuilds both levels from the committed files.
+Earlier layouts of both levels (port_route_5, tile_route_1) and the partition's sign-off run on port_route_5
+(port_signoff_2, SIGNOFF OPEN) were lost with the build folder when the machine was replaced; their records stay
+in runs/ and their pictures in doc/figures. The top has no recorded sign-off verdict. `make` rebuilds both levels
+from the committed files.
 
-The rebuild carries the fixes that the sign-off runs asked for (runs/port_route_7.rst, runs/tile_cts_5.rst):
-packed error counters, scan output buffers and sixteen copies of the transmit data choice in the partition; in the
-top, FSM state registers kept in their RTL encoding and copies kept apart for the rtl check, per-partition copies
-of the configuration address, data and write flag, chains that end on `scan_out` after the partitions (so that
-partition scan inputs keep their nets), the test-mode net repaired in the flow, and the bounded SLVT swap and hold
-delay chains in the top's tree stage. The rebuilt partition meets setup (0.0 ps) and hold (+10 ps margin) at
-global route with no overflow. Its detailed route was started and stopped in its second pass to try a placement
-with cell padding (see the open items); neither level is routed in this build.
+Since then the top's clamp close registers are copied among their clamps, its clock-gate enables come from
+registers, drive strength is repaired on failing paths (the resizer's own setup repair does not end on the top),
+its clock nets route on M5 to M7, and hold chains are sized once at global route (runs/tile_cts_6.rst,
+runs/tile_cts_7.rst). The top's timing at global route is still short: setup -199.1 ps in the allocator and
+hold -44.3 ps at the fast corner.
 
 Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
 figures that involve the SRAMs are estimates, since their views are typical only (timed with 10% derates).
@@ -43,45 +43,45 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit 3b19be8 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20 (93.3%, 100%); survivors `port_framer.sv:115` and `port_ingress.sv:92`, both unobservable at the pins (signoff/pending) | `signoff run signoff/swt_tile.toml --only coverage,mutants`, commit 3b19be8 |
 | Line and branch coverage | 90% | 99.8% / 99.6% (tile) | same run, commit 3b19be8 |
-| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -9.7 ps, TNS -0.21 ns (worst path scan_en to an SE pin); at global route 0.0 ps and hold +10.0 ps (flow margin) | runs/port_route_7.rst |
-| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | -120.8 ps on functional paths (`u_alloc`, 498 of the worst 500 endpoints); -242.6 ps on a scan link that the flow times at the clock period | runs/tile_cts_5.rst |
-| Global-route overflow | 0 | 0 (partition); top 1,282 at placement, 0 at global route (1.82 m of wire) | runs/port_route_7.rst, runs/tile_cts_5.rst |
-| Detailed route | no violation | partition 19,056 after the first pass (40 min on 12 threads), stopped in the second pass; top not started in this build. Both had routed clean before the build folder was lost: partition 4 h 46 min on 11 threads, top 3 h 13 min on 10 | runs/port_route_7.rst; runs/port_route_5.rst, runs/tile_route_1.rst |
-| SLVT share | at most 28% of cells | 23.0% (partition, placed), 21.2% (top, placed), 22.8% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_5.rst |
-| Clock insertion and skew | 600 ps, 100 ps | top registers mean 780 ps, partition pins 342 ps and the partitions' registers at 790 ps by their tree-stage views (placement parasitics); partition alone 463.3 ps and 100.3 ps | runs/tile_cts_5.rst; `make flat-timing-port` on port_signoff_1 |
-| Top timing at global route (func, sign-off's case analysis) | setup and hold met | first global route: setup -363.8 ps, TNS -203.7 ns (slow); hold -80.7 ps (slow), -102.7 ps (fast) | runs/tile_cts_5.rst |
+| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -9.7 ps, TNS -0.21 ns (worst path scan_en to an SE pin); at global route 0.0 ps and hold +10.0 ps (flow margin); routed, in the flow's final report, -10.2 ps, TNS -0.28 ns | runs/port_route_7.rst, runs/port_route_8.rst |
+| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | -122.1 ps, TNS -24.2 ns, the worst 500 endpoints all in `u_alloc` (tile_cts_6: -87.2 ps from a different placement) | runs/tile_cts_7.rst, runs/tile_cts_6.rst |
+| Global-route overflow | 0 | 0 (partition); top 1,652 at placement, 0 at global route after 12 extra iterations (1.81 m of wire) | runs/port_route_7.rst, runs/tile_cts_7.rst |
+| Detailed route | no violation | partition 0 after eight passes (4 h 54 min on 12 threads, 341 mm of wire), streamed to GDS; top not started in this build (tile_route_1 had routed clean in 3 h 13 min on 10 threads before the build folder was lost) | runs/port_route_8.rst; runs/tile_route_1.rst |
+| SLVT share | at most 28% of cells | 23.0% (partition, placed), 20.7% (top, placed), 21.5% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_7.rst |
+| Clock insertion and skew | 600 ps, 100 ps | top registers mean 788 ps, partition pins 342 ps and the partitions' registers at 796 ps by their tree-stage views (placement parasitics); partition alone 463.3 ps and 100.3 ps (port_signoff_1) | runs/tile_cts_7.rst; `make flat-timing-port` on port_signoff_1 |
+| Top timing at global route (func, sign-off's case analysis) | setup and hold met | setup -199.1 ps, TNS -63.3 ns (slow, `u_alloc` 574 and `u_uplink` 292 of 1,017 endpoints); hold +6.2 ps (slow), -44.3 ps (fast, 693 endpoints); on the partition's tree-stage views | runs/tile_cts_7.rst |
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,943 to 5,950 flops, each from `u_port0` to the top's segment), the top's tree database with its entry nets renamed and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_5.rst |
 | Static IR drop, partition | 0.4% | 0.121% VDD, 0.151% VSS (sign-off `ir`, maps in doc/figures/ir_swt_port_*.png) | port_signoff_1, `make ir-maps` |
 | Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF OPEN on port_route_5's layout, 23 checks pass, rtl, slack, clocks and electrical pending; `swt_tile`: no recorded verdict (its whole run on tile_route_1 had not ended when the build folder was lost) | runs/port_signoff_2.rst, runs/signoff.csv |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: no run on port_route_8 yet (SIGNOFF OPEN on the lost port_route_5, 23 checks pass, rtl, slack, clocks and electrical pending); `swt_tile`: no recorded verdict | runs/port_signoff_2.rst, runs/signoff.csv |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -43.5 ps (TNS -96.1 ps), func fast hold -3.1 ps, as sign-off | `make flat-timing-port` on port_signoff_1 |
 
 Cell counts after synthesis: `swt_port` 31,019 at `ROUTE_ENTRIES` = 128 (planned 25,000, corrected in the plan),
-`swt_tile` 44,236 of its own (locked ceiling 51,000 logic cells). Placed: 31,646 partition cells (40,424 after
-global route) and 56,106 top cells (runs/port_route_7.rst, runs/tile_cts_5.rst).
+`swt_tile` 45,929 of its own (locked ceiling 51,000 logic cells). Placed: 31,646 partition cells (40,424 after
+global route) and 57,836 top cells (runs/port_route_7.rst, runs/tile_cts_7.rst).
 
 ## Open items
 
 Each is a row of `signoff/pending`.
 
-- Neither level is routed in the current build, and the top has no recorded whole sign-off run: the layouts that
-  had routed clean, and the partial sign-off run of the top, were lost with the build folder (tile_route,
-  tile_signoff). The partition's sign-off failures (rtl, slack, electrical, clocks) were found on the lost layout;
-  the rebuilt partition carries fixes for rtl, slack and electrical but is not routed, so sign-off has not judged
-  them again.
-- The partition's detailed route takes over four hours and the top's about three (port_route_time): a rebuild
-  from sources to sign-off does not fit one working session. One site of cell padding, tried to ease the router,
-  spread the partition's wire by 11% and overflowed global route (runs/port_route_7.rst).
+- The partition is routed again (port_route_8) but has no sign-off run on that layout, so its earlier failures
+  (rtl, slack, electrical, clocks, found on the lost port_route_5) are not judged again; the flow's final report
+  reads setup -10.2 ps and one slew pin 1.8 ps over the limit. The top is not detailed-routed in this build and
+  has no recorded whole sign-off run (tile_route, tile_signoff).
+- The partition's detailed route takes about five hours (4 h 54 min on 12 threads), set by its dense M5 grid for
+  the 0.4% drop; the top's took three. A rebuild from sources to sign-off does not fit one working session
+  (port_route_time).
 - The partition misses the port skew limit by 3 ps (50.1 against 47.15 ps on port_route_5): the `pcs_tx_*`
   registers sit on leaves about 60 ps after the mean.
-- The top's setup: -120.8 ps at placement in the allocator; after the tree, the SLVT swap and slew repair, the
-  worst paths are the allocator's and the PCS clamp enables (runs/tile_cts_5.rst).
-- The top's hold: the resizer's repair stalls on the top, so bounded delay chains stand in; hold at the crossbar's
-  registers fed from partition outputs misses at the fast corner where setup also misses at the slow one, since
-  the top's clock reaches those registers early at one corner and late at the other (tile_hold).
-- Clock insertion is 780 ps against 600 ps, because the partition's own tree takes about 450 ps against its
+- The top's setup: -122.1 ps at placement and -199.1 ps at global route, in the allocator, whose paths run through
+  x1 gates; the uplink's output register, now selected by `up_tx_ready`, misses by up to 75 ps after the tree
+  (tile_place_wns).
+- The top's hold: bounded delay chains stand in for the resizer's repair, which stalls on the top; at global
+  route the fast corner misses by 44.3 ps at 693 endpoints, most of them partition inputs and the uplink's
+  registers fed from its inputs (tile_hold).
+- Clock insertion is 788 ps against 600 ps, because the partition's own tree takes about 450 ps against its
   250 ps share, and the top's registers are delayed to match.
-- The top's global route overflows by 1,282 at placement, in the spine, and reaches 0 after the tree only with
+- The top's global route overflows by 1,652 at placement, in the spine, and reaches 0 after the tree only with
   extra iterations.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
 - Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
