@@ -55,5 +55,20 @@ Setup WNS, TNS in the final report        not read            -10.2 ps, -0.28 ns
 Utilization at final                      52%                 52%
 ========================================  ==================  ==================
 
+Views
+-----
+
+``make abstract-port ABSTRACT_SOURCE=6_final`` wrote the LEF and one Liberty view a corner, each in a session with
+one corner loaded and without the SDC's driving cells, from the final database and its SPEF. The clock tree path
+inside the partition, as the views state it, barely moved from the tree-stage views that the top was built on:
+
+=========  =========================  =========================
+Corner     tree stage (port_route_7)  routed (port_route_8)
+=========  =========================  =========================
+slow       340.2 to 432.3 ps          336.5 to 430.7 ps
+fast       219.7 to 271.0 ps          213.6 to 275.5 ps
+typical    265.2 to 329.5 ps          260.1 to 327.1 ps
+=========  =========================  =========================
+
 Not done in this run: the sign-off run on this layout (``signoff run signoff/swt_port.toml``), so the rtl,
 slack, electrical and clocks items of port_signoff_2 are not judged again yet; the top on these views.
