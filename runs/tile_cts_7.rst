@@ -74,5 +74,23 @@ early mean, 441.5 ps) to the uplink's read pointer, clocked at 559 ps with the l
 The clock's layers, the global-route hold chains and the copied clamp registers together halved the fast-corner
 hold miss and took 87% of the slew misses away.
 
-Not done: detailed route (the top waits for timing on the routed partition's views, which this run does not
-use); the top on the routed partition's views.
+The same global route timed again on the routed partition's views (port_route_8, written after this run's tree;
+``make tile-grt-report`` with nothing else changed):
+
+=====================================  ===============================  ===============================
+Figure                                 tree-stage views                 routed views
+=====================================  ===============================  ===============================
+Setup WNS, TNS (slow)                  -199.1 ps, -63.3 ns              -199.1 ps, -63.2 ns
+Hold WNS (slow)                        +6.2 ps                          -15.4 ps
+Hold WNS (fast), endpoints             -44.3 ps, 693                    -58.0 ps, 711 (u_alloc 209,
+                                                                        u_port2 208, u_uplink 179,
+                                                                        u_xbar 109)
+Slew misses (slow)                     54 pins                          63 pins
+=====================================  ===============================  ===============================
+
+The routed views moved hold at the top's registers fed from partition outputs by 14 to 22 ps, as the sign-off
+command's closing notes put it for views from the tree stage. The top's tree was balanced on the tree-stage views;
+the views' clock tree paths differ by at most 6 ps (runs/port_route_8.rst), so the tree stands, and hold is to be
+repaired again on the routed views.
+
+Not done: detailed route; hold and slew repair on the routed views.
