@@ -70,5 +70,34 @@ fast       219.7 to 271.0 ps          213.6 to 275.5 ps
 typical    265.2 to 329.5 ps          260.1 to 327.1 ps
 =========  =========================  =========================
 
-Not done in this run: the sign-off run on this layout (``signoff run signoff/swt_port.toml``), so the rtl,
-slack, electrical and clocks items of port_signoff_2 are not judged again yet; the top on these views.
+Sign-off checks of the open items
+---------------------------------
+
+``signoff run signoff/swt_port.toml --only lock,rtl,slack,clocks,electrical -j 8`` on this layout, not recorded
+(a part run is not a verdict):
+
+::
+
+    PASS  lock         2 of 2 items passed
+    OPEN  electrical   13 of 19 items passed
+          fail slew/func/SS: 31 pins over; worst u_tx_link/sel_data[187]$_SDFF_PN0_/SI 0.3528 ns (at most 0.32),
+               u_replay/_06088_/A 0.3444 ns
+          fail slew/func/TT: 4 pins over; worst u_tx_link/_08591_/A 0.3228 ns (at most 0.32)
+    OPEN  slack        52 of 54 items passed
+          fail setup/func/SS: -0.010212 ns (at least 0), rst_n_q$_DFF_P_/QN to
+               u_replay/g_sideband[119].u_row_icg/u_icg/ENA; 43 of 14306 endpoints miss, by 0.2836 ns in all
+    FAIL  rtl          7 of 8 items passed
+          fail pending/*: nothing fails under the pending row swt_port:rtl: remove the row
+          note: not a full proof: 64 of 21376 compare points rest on 20000 random cycles
+                (u_rx_link.s2_syndrome[0], u_rx_link.s2_syndrome[10], u_rx_link.s2_syndrome[11] and 61 more)
+
+- rtl passes: the packed error counters keep their registers' names, and the row is removed. The comparison is not
+  a full proof. The 32 bits of the receive CRC syndrome and the 32 of the transmit CRC data choice (64 of 21,376
+  points) rest on 20,000 random cycles, since the solver did not decide their XOR cones.
+- slack: setup -10.2 ps at the slow corner (43 endpoints), on the partition's reset register's fan-out to clock
+  gate enables and data choices; port_route_5's -43.5 ps at the CRC data choice is gone. Hold is met.
+- electrical: 31 slew pins at the slow corner, most in u_tx_link, against 14 on port_route_5. The eight scan
+  outputs pass with their buffers.
+- clocks: had not ended when these figures landed.
+
+Not done: the whole sign-off run (``--record``) on this layout; the top on these views beyond global-route timing.
