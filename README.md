@@ -53,7 +53,7 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,943 to 5,950 flops, each from `u_port0` to the top's segment), the top's tree database with its entry nets renamed and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_5.rst |
 | Static IR drop, partition | 0.4% | 0.121% VDD, 0.151% VSS (sign-off `ir`, maps in doc/figures/ir_swt_port_*.png) | port_signoff_1, `make ir-maps` |
 | Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: no run on port_route_8 yet (SIGNOFF OPEN on the lost port_route_5, 23 checks pass, rtl, slack, clocks and electrical pending); `swt_tile`: no recorded verdict | runs/port_signoff_2.rst, runs/signoff.csv |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port` on port_route_8, checks of the open items only (not a whole run): rtl passes (64 CRC compare points rest on random cycles, not proved), slack setup -10.2 ps at 43 endpoints (hold met), electrical 31 slew pins at the slow corner; `swt_tile`: no recorded verdict | runs/port_route_8.rst; runs/port_signoff_2.rst |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -43.5 ps (TNS -96.1 ps), func fast hold -3.1 ps, as sign-off | `make flat-timing-port` on port_signoff_1 |
 
 Cell counts after synthesis: `swt_port` 31,019 at `ROUTE_ENTRIES` = 128 (planned 25,000, corrected in the plan),
@@ -64,9 +64,9 @@ global route) and 57,836 top cells (runs/port_route_7.rst, runs/tile_cts_7.rst).
 
 Each is a row of `signoff/pending`.
 
-- The partition is routed again (port_route_8) but has no sign-off run on that layout, so its earlier failures
-  (rtl, slack, electrical, clocks, found on the lost port_route_5) are not judged again; the flow's final report
-  reads setup -10.2 ps and one slew pin 1.8 ps over the limit. The top is not detailed-routed in this build and
+- The partition is routed again (port_route_8) and has no whole sign-off run on that layout. Checks of its open
+  items there: rtl passes, setup misses by 10.2 ps at 43 endpoints, 31 pins are over the slew limit at the slow
+  corner, and clocks (port skew) had not ended. The top is not detailed-routed in this build and
   has no recorded whole sign-off run (tile_route, tile_signoff).
 - The partition's detailed route takes about five hours (4 h 54 min on 12 threads), set by its dense M5 grid for
   the 0.4% drop; the top's took three. A rebuild from sources to sign-off does not fit one working session
