@@ -41,8 +41,8 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench`, commit 3b19be8 |
 | Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency`, commit 3b19be8 |
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit 3b19be8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 20 (93.3%, 100%); survivors `port_framer.sv:115` and `port_ingress.sv:92`, both unobservable at the pins (signoff/pending) | `signoff run signoff/swt_tile.toml --only coverage,mutants`, commit 3b19be8 |
-| Line and branch coverage | 90% | 99.8% / 99.6% (tile) | same run, commit 3b19be8 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending) | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants`, commit 80a4a08 |
+| Line and branch coverage | 90% | passes (7 of 7 items); 99.8% / 99.6% on commit 3b19be8 | same run, commit 80a4a08 |
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -9.7 ps, TNS -0.21 ns (worst path scan_en to an SE pin); at global route 0.0 ps and hold +10.0 ps (flow margin); routed, in the flow's final report, -10.2 ps, TNS -0.28 ns | runs/port_route_7.rst, runs/port_route_8.rst |
 | Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | -122.1 ps, TNS -24.2 ns, the worst 500 endpoints all in `u_alloc` (tile_cts_6: -87.2 ps from a different placement) | runs/tile_cts_7.rst, runs/tile_cts_6.rst |
 | Global-route overflow | 0 | 0 (partition); top 1,652 at placement, 0 at global route after 12 extra iterations (1.81 m of wire) | runs/port_route_7.rst, runs/tile_cts_7.rst |
@@ -65,14 +65,12 @@ global route) and 57,836 top cells (runs/port_route_7.rst, runs/tile_cts_7.rst).
 Each is a row of `signoff/pending`.
 
 - The partition is routed again (port_route_8) and has no whole sign-off run on that layout. Checks of its open
-  items there: rtl passes, setup misses by 10.2 ps at 43 endpoints, 31 pins are over the slew limit at the slow
-  corner, and clocks (port skew) had not ended. The top is not detailed-routed in this build and
+  items there: rtl and clocks (port skew) pass, setup misses by 10.2 ps at 43 endpoints, and 31 pins are over the
+  slew limit at the slow corner. The top is not detailed-routed in this build and
   has no recorded whole sign-off run (tile_route, tile_signoff).
 - The partition's detailed route takes about five hours (4 h 54 min on 12 threads), set by its dense M5 grid for
   the 0.4% drop; the top's took three. A rebuild from sources to sign-off does not fit one working session
   (port_route_time).
-- The partition misses the port skew limit by 3 ps (50.1 against 47.15 ps on port_route_5): the `pcs_tx_*`
-  registers sit on leaves about 60 ps after the mean.
 - The top's setup: -122.1 ps at placement and -199.1 ps at global route, in the allocator, whose paths run through
   x1 gates; the uplink's output register, now selected by `up_tx_ready`, misses by up to 75 ps after the tree
   (tile_place_wns).
@@ -86,7 +84,7 @@ Each is a row of `signoff/pending`.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
 - Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
   uplink FIFO (S1), and a drain loses acknowledged cells (S5).
-- Two mutants survive that no stimulus at the pins can show (a register that is rewritten before it is read).
+- Three mutants survive that, read from the RTL, no stimulus at the pins can show; no better test has been written for them yet.
 
 ## Building
 
