@@ -41,8 +41,9 @@ Finish
 
 Setup lost 10.2 ps from global route (0.0 ps) to the routed and extracted database in the flow's own report, at
 a reset-to-clock-gate path, and one hold buffer's input is 1.8 ps over the slew limit. Both are sign-off's to
-judge (slack, electrical). The floorplan check holds the final database to the plan's targets (utilization, keep-
-outs, macro orientation, pins, chains, routing layers).
+judge (slack, electrical). The floorplan check on the final database passed its 48 rows of utilization,
+keep-outs, macro orientation, pins and chains; its routing-layer rows, which walk every wire of the routed database,
+had not ended after 30 minutes when these figures landed, so they are not judged.
 
 ========================================  ==================  ==================
 Figure                                    port_route_5        port_route_8
