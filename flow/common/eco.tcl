@@ -181,7 +181,8 @@ report_step repair_design $start
 
 # TIMING
 # Each level names its repairs in its config.mk: ECO_SETUP is rsz (the resizer, bounded by passes) or vt (cells on
-# failing paths to their SLVT twins, flow/common/setup.tcl); ECO_HOLD is rsz or chains (delay chains at the failing
+# failing paths to their SLVT twins, flow/common/setup.tcl) or size_vt (drive strength first, then the twins, which
+# moves resized cells in legalization); ECO_HOLD is rsz or chains (delay chains at the failing
 # register inputs, flow/common/hold.tcl). The top uses its own for both, since the resizer's did not end there.
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $::env(PROJECT_DIR)/flow/common/hold.tcl
@@ -196,8 +197,12 @@ switch $eco_setup {
   vt {
     setup_vt_swap 8 2000 0.27
   }
+  size_vt {
+    setup_size_up 4 2000 60
+    setup_vt_swap 8 2000 0.27
+  }
   default {
-    error "ECO_SETUP: $eco_setup is neither rsz nor vt"
+    error "ECO_SETUP: $eco_setup is none of rsz, vt and size_vt"
   }
 }
 report_step repair_setup $start

@@ -96,10 +96,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_repair.tcl
 
 # ECO ON THE ROUTED TOP (make eco-tile)
-# The resizer's setup and hold repair did not end on the top's tree (runs/tile_cts_4.rst). The ECO moves cells on
-# failing paths to their SLVT twins for setup and puts delay chains of the kit's hold cell at the failing register
-# inputs for hold (flow/common/setup.tcl, flow/common/hold.tcl); both are bounded by their rounds.
-export ECO_SETUP = vt
+# The resizer's setup and hold repair did not end on the top's tree (runs/tile_cts_4.rst). For setup, the ECO
+# sizes up weak drivers on failing paths and then moves cells there to their SLVT twins. For hold, it puts delay
+# chains of the kit's hold cell at the failing register inputs (flow/common/setup.tcl, flow/common/hold.tcl). Each
+# repair is bounded by its rounds.
+export ECO_SETUP = size_vt
 export ECO_HOLD = chains
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
