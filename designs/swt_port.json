@@ -40,6 +40,7 @@
       "rtl/tile/tile_regnode.sv",
       "rtl/tile/tile_pwrseq.sv",
       "rtl/tile/tile_portctl.sv",
+      "rtl/tile/tile_stall.sv",
       "rtl/tile/tile_clamp.sv",
       "rtl/tile/swt_tile.sv",
       "model/swt_ref_model.sv",

@@ -657,6 +657,10 @@ module swt_tile (
   logic [7:0]              in_stop;
   logic [7:0]              cut;
   logic [6:0]              out_reset;
+  logic [5:0][3:0]         out_stall;
+  logic [5:0][3:0]         stall_wait;
+  logic [5:0]              port_stall;
+  logic [15:0]             stall_limit;
   logic [7:0]              in_open;
   logic [6:0]              out_open;
   logic [7:0]              in_pending;
@@ -712,6 +716,8 @@ module swt_tile (
     .in_stop          (in_stop),
     .cut              (cut),
     .out_reset        (out_reset),
+    .out_stall        (out_stall),
+    .stall_wait       (stall_wait),
     .in_open          (in_open),
     .out_open         (out_open),
     .in_pending       (in_pending),
@@ -720,6 +726,16 @@ module swt_tile (
     .out_grant        (out_grant),
     .in_grant_vc      (in_grant_vc),
     .in_grant_poison  (in_grant_poison)
+  );
+
+  tile_stall u_stall (
+    .clk         (clk_core),
+    .rst_n       (tile_rst_n),
+    .stall_limit (stall_limit),
+    .stall_wait  (stall_wait),
+    .out_reset   (out_reset[5:0]),
+    .out_stall   (out_stall),
+    .port_stall  (port_stall)
   );
 
   tile_xbar u_xbar (
@@ -856,8 +872,10 @@ module swt_tile (
     .port_busy           (port_busy),
     .link_status         (link_status),
     .out_down            (out_down[5:0]),
+    .port_stall          (port_stall),
     .port_reset_request  (port_reset_request),
     .drain_limit         (drain_limit),
+    .stall_limit         (stall_limit),
     .power_request_write (power_request_write),
     .power_request_data  (power_request_data),
     .power_request       (power_request),
@@ -909,6 +927,7 @@ module swt_tile (
     .in_open        (in_open[5:0]),
     .out_open       (out_open[5:0]),
     .in_pending     (in_pending[5:0]),
+    .port_stall     (port_stall),
     .out_down       (out_down),
     .in_block       (in_block),
     .in_stop        (in_stop),

@@ -59,6 +59,8 @@ module tile_alloc #(
   input  logic [7:0]       in_stop,
   input  logic [7:0]       cut,
   input  logic [6:0]       out_reset,
+  input  logic [5:0][3:0]  out_stall,                 // stalled output VCs: cells open there are released
+  output logic [5:0][3:0]  stall_wait,                // a beat waits for (o, v), which has no credit or is held
   output logic [7:0]       in_open,
   output logic [6:0]       out_open,
   output logic [7:0]       in_pending,
@@ -157,16 +159,22 @@ module tile_alloc #(
   logic [6:0]             out_down_q;
   logic [7:0]             cut_q;
   logic [6:0]             out_reset_q;
+  logic [6:0][3:0]        release_q;                  // output reset or stall: open cells there are released
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       out_down_q <= 7'h3F;
       cut_q <= 8'h00;
       out_reset_q <= 7'h3F;
+      release_q <= {4'h0, {6{4'hF}}};
     end else begin
       out_down_q <= out_down;
       cut_q <= cut;
       out_reset_q <= out_reset;
+      for (int o = 0; o < PORTS; o++) begin
+        release_q[o] <= out_stall[o] | {VCS{out_reset[o]}};
+      end
+      release_q[UPLINK] <= {VCS{out_reset[UPLINK]}};
     end
   end
 
@@ -771,8 +779,8 @@ module tile_alloc #(
           discard_next[i][v] = 1'b1;
         end
 
-        // Reset of the output under an open cell
-        if (own_next[i][v] && out_reset_q[own_out_next[i][v]]) begin
+        // Reset or stall of the output under an open cell
+        if (own_next[i][v] && release_q[own_out_next[i][v]][v]) begin
           own_next[i][v] = 1'b0;
           owed_next[i][v] = 1'b0;
           discard_next[i][v] = 1'b1;
@@ -911,6 +919,69 @@ module tile_alloc #(
         out_open[o] <= open_next[o] != 4'd0;
       end
       cut_cell <= cut_count;
+    end
+  end
+
+  // STALL WATCH
+  // The oldest beat of each requester and VC, and each poisoned tail owed, marks its output VC as wanted. The
+  // request pins and hold are registered here a second time, apart from the request register, so the watch adds
+  // no gate to the request or grant stage. A wanted output VC that is up, has no credit or is held, and had no
+  // beat granted at the previous edge is registered as a wait for tile_stall to count.
+  logic [6:0][3:0]        oldest_valid_q;
+  logic [5:0][3:0][2:0]   oldest_dport_q;
+  logic [2:0]             up_oldest_dport_q;
+  logic [5:0]             hold_q;
+  logic [5:0][3:0]        wanted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      oldest_valid_q <= '0;
+      hold_q <= 6'd0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        oldest_valid_q[p] <= xbi_req0_valid[p];
+      end
+      for (int v = 0; v < VCS; v++) begin
+        oldest_valid_q[UPLINK][v] <= up_req0_valid && up_req0_vc == 2'(v);
+      end
+      hold_q <= xbo_hold;
+    end
+  end
+
+  // The output ports are read only with their valid bits, so they have no reset.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        oldest_dport_q[p][v] <= xbi_req0_dport[p][3*v +: 3];
+      end
+    end
+    up_oldest_dport_q <= up_req0_dport;
+  end
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      for (int v = 0; v < VCS; v++) begin
+        wanted[o][v] = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          wanted[o][v] = wanted[o][v] | (oldest_valid_q[p][v] & oldest_dport_q[p][v] == 3'(o));
+        end
+        wanted[o][v] = wanted[o][v] | (oldest_valid_q[UPLINK][v] & up_oldest_dport_q == 3'(o));
+        for (int i = 0; i < REQUESTERS; i++) begin
+          wanted[o][v] = wanted[o][v] | (owed_q[i][v] & own_out_q[i][v] == 3'(o));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      stall_wait <= '0;
+    end else begin
+      for (int o = 0; o < PORTS; o++) begin
+        for (int v = 0; v < VCS; v++) begin
+          stall_wait[o][v] <= wanted[o][v] & ~out_down_q[o] & (~credit_one_q[o][v] | hold_q[o]) & ~out_taken_q[o][v];
+        end
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module tile_portctl (
   input  logic [5:0]  in_open,
   input  logic [5:0]  out_open,
   input  logic [5:0]  in_pending,
+  input  logic [5:0]  port_stall,       // the output stalled: down until the port's reset
   output logic [6:0]  out_down,
   output logic [7:0]  in_block,
   output logic [7:0]  in_stop,
@@ -95,7 +96,10 @@ module tile_portctl (
 
     assign link_fall = link_previous_q[port] && !link_q[port];
     assign reset_allowed = !SWITCHED || switch_ready;
-    assign quiet = !in_open[port] && !out_open[port];
+
+    // Cells open on a stalled output can never finish, so the drain does not wait for them
+    assign quiet = !in_open[port] && (!out_open[port] || port_stall[port]);
+
     assign powering_down = SWITCHED && switch_down;
 
     always_comb begin
@@ -193,7 +197,7 @@ module tile_portctl (
         end else if (age_q != DRAIN_SETTLE) begin
           age_q <= age_q + 3'd1;
         end
-        down_q <= state_next != RUN || !link_q[port];
+        down_q <= state_next != RUN || !link_q[port] || port_stall[port];
         block_q <= state_next != RUN;
         stop_q <= (state_next != RUN && state_next != DRAIN) || !link_q[port];
         cut_q <= state_next == CUT;

@@ -27,8 +27,10 @@ module tile_regnode (
   input  logic [5:0]      port_busy,
   input  logic [5:0]      link_status,
   input  logic [5:0]      out_down,
+  input  logic [5:0]      port_stall,
   output logic [5:0]      port_reset_request,
   output logic [15:0]     drain_limit,
+  output logic [15:0]     stall_limit,
 
   output logic            power_request_write,
   output logic            power_request_data,
@@ -68,6 +70,7 @@ module tile_regnode (
   localparam logic [11:0] NULL_BEATS  = 12'h007;
   localparam logic [11:0] CUT_CELLS   = 12'h008;
   localparam logic [11:0] CFG_ERRORS  = 12'h009;
+  localparam logic [11:0] STALL_LIMIT = 12'h00A;
 
   localparam logic [31:0] TILE_ID_VALUE = 32'h5357_0001;
   localparam logic [1:0]  PORT_WAIT     = 2'd3;   // cfg_rvalid two edges after cfg_valid, then the read register
@@ -129,6 +132,7 @@ module tile_regnode (
   logic [15:0]      cut_cells_q;
   logic [15:0]      cfg_errors_q;
   logic [15:0]      drain_limit_q;
+  logic [15:0]      stall_limit_q;
   logic [5:0]       port_reset_q;
   logic             power_write_q;
   logic             power_data_q;
@@ -247,8 +251,9 @@ module tile_regnode (
       TILE_ID     : top_rdata = TILE_ID_VALUE;
       PWR_CTRL    : top_rdata = {31'd0, power_request};
       PWR_STATUS  : top_rdata = {25'd0, clamps_closed, power_good, vddp_en, power_state};
-      PORT_STATUS : top_rdata = {10'd0, port_busy, 2'd0, out_down[5:0], 2'd0, link_status};
+      PORT_STATUS : top_rdata = {2'd0, port_stall, 2'd0, port_busy, 2'd0, out_down[5:0], 2'd0, link_status};
       DRAIN_LIMIT : top_rdata = {16'd0, drain_limit_q};
+      STALL_LIMIT : top_rdata = {16'd0, stall_limit_q};
       UP_DROPS    : top_rdata = {16'd0, up_drops_q};
       NULL_BEATS  : top_rdata = {16'd0, null_beats_q};
       CUT_CELLS   : top_rdata = {16'd0, cut_cells_q};
@@ -366,6 +371,7 @@ module tile_regnode (
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       drain_limit_q <= 16'd256;
+      stall_limit_q <= 16'd2048;
       port_reset_q <= 6'd0;
       power_write_q <= 1'b0;
       power_data_q <= 1'b1;
@@ -383,6 +389,9 @@ module tile_regnode (
           end
           DRAIN_LIMIT : begin
             drain_limit_q <= request_wdata_q[15:0];
+          end
+          STALL_LIMIT : begin
+            stall_limit_q <= request_wdata_q[15:0];
           end
           default : begin
           end
@@ -448,6 +457,7 @@ module tile_regnode (
 
   assign port_reset_request = port_reset_q;
   assign drain_limit = drain_limit_q;
+  assign stall_limit = stall_limit_q;
   assign power_request_write = power_write_q;
   assign power_request_data = power_data_q;
 
