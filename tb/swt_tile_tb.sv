@@ -33,6 +33,7 @@ module swt_tile_tb;
   localparam int NULL_BEATS = 'h007;
   localparam int CUT_CELLS = 'h008;
   localparam int CFG_ERRORS = 'h009;
+  localparam int STALL_LIMIT = 'h00A;
 
   localparam int POWER_OFF = 0;
   localparam int POWER_UP_WAIT = 1;
@@ -1361,6 +1362,7 @@ module swt_tile_tb;
     cfg_expect(TARGET_TOP, PWR_STATUS, 32'h34, 32'h7F);
     cfg_expect(TARGET_TOP, TILE_PORT_STATUS, 32'h3F, 32'h3F3F3F);
     cfg_expect(TARGET_TOP, DRAIN_LIMIT, 32'd256);
+    cfg_expect(TARGET_TOP, STALL_LIMIT, 32'd2048);
     cfg_expect(0, PORT_STATUS, 32'd2, 32'hF);
     cfg_expect(0, RETRY_TIMEOUT, 32'd512);
 
@@ -1373,6 +1375,11 @@ module swt_tile_tb;
     cfg_write(TARGET_TOP, DRAIN_LIMIT, 32'd300);
     cfg_expect(TARGET_TOP, DRAIN_LIMIT, 32'd300, 32'hFFFF);
     cfg_write(TARGET_TOP, DRAIN_LIMIT, 32'd256);
+    cfg_write(TARGET_TOP, STALL_LIMIT, 32'hFFFF_EDCB);
+    cfg_expect(TARGET_TOP, STALL_LIMIT, 32'h0000_EDCB);
+    cfg_write(TARGET_TOP, STALL_LIMIT, 32'h0000_1234);
+    cfg_expect(TARGET_TOP, STALL_LIMIT, 32'h0000_1234);
+    cfg_write(TARGET_TOP, STALL_LIMIT, 32'd2048);
 
     // A walking zero, then a walking one, different on each port, so that every bit of LINK_QUIET reads both
     // ways on every port, and a read that takes another port's data or a second port's bits shows. All six are
