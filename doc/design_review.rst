@@ -145,9 +145,14 @@ Second review
      - The partner on port 1 stops returning credits. Its link stays up, so output 1 is not down and the next uplink
        cell for it waits at the head of the single uplink FIFO forever. Uplink traffic to the healthy ports stops,
        and the configuration cell that would reset port 1 is stuck behind it.
-     - Open. An output stall limit (count an output as down after a beat has waited for it without progress for a
-       programmed time) is proposed and not yet specified.
-     - ``make review`` case s1, which fails today: ``up_rx_ready`` stays low for the whole 5,000-cycle window.
+     - An output stall limit, ``STALL_LIMIT`` (top register 0x00A, 2048 cycles after reset, 0 turns it off). When a
+       beat has waited on an output VC that many cycles in a row with no credit or under hold, the output stalls and
+       counts as down until its port's next reset. Heads for it go to the null sink and are counted, and a cell open
+       on the stalled VC ends there with no poisoned tail, so the uplink FIFO and the configuration cells in it move
+       on.
+     - ``make review`` case s1: passes. ``up_rx_ready`` is low for 2,054 cycles (882 to 2,935), and by cycle 2,991
+       the 16 held beats for ports 0 and 2 have arrived and the ``PORT_RESET`` of port 1 has been answered and
+       carried out. Bench ``config`` reads the register's reset value and each of its bits.
    * - S2
      - high
      - Clamping three edges after a power-good fall destroys beats already granted from ports 3 to 5 to live ports:

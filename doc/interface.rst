@@ -107,7 +107,9 @@ different VCs may interleave beat by beat. ``up_rx_dport`` is read on the head b
 follows the head. ``up_rx_ready`` is a registered output, and the tile takes every beat offered while it is 1, so
 the fabric may offer a beat in the same cycle that ready falls. ``up_tx_valid`` stays 1 and the beat unchanged until
 it is taken. The uplink input is one FIFO for every VC and for configuration cells, so the central fabric must
-take ``up_tx`` beats within a bounded time whatever ``up_rx_ready`` does.
+take ``up_tx`` beats within a bounded time whatever ``up_rx_ready`` does. A beat at the head of the FIFO for an
+output that returns no credits, or stays held, waits until that output stalls (``STALL_LIMIT``) and then goes to the
+null sink, so ``up_rx_ready`` stays low for at most about ``STALL_LIMIT`` cycles for each output that stalls.
 
 Configuration cells
 ~~~~~~~~~~~~~~~~~~~
@@ -246,16 +248,27 @@ Address     Name                 Access  Reset     Contents
                                                     [6] clamps closed
 0x003       ``PORT_RESET``       WO      0         [5:0] write 1 to reset that port alone (drain first)
 0x004       ``PORT_STATUS``      RO      0         [5:0] ``link_up``, [13:8] output down, [21:16] in reset or
-                                                    drain
+                                                    drain, [29:24] output stalled
 0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open cells
 0x006       ``UP_DROPS``         RC      0         [15:0] uplink cells with ``dport`` 6
 0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink
 0x008       ``CUT_CELLS``        RC      0         [15:0] cells closed with a poisoned tail
 0x009       ``CFG_ERRORS``       RC      0         [15:0] error responses
+0x00A       ``STALL_LIMIT``      RW      2048      [15:0] cycles in a row that a beat may wait on an output VC
+                                                    with no credit or under hold before the output stalls
+                                                    (0 turns the watch off)
 ==========  ===================  ======  ========  ==========================================================
 
 A ``PORT_RESET`` write to a port already in reset or drain, or to a switched port while ``VDD_P`` is not ON, has no
 effect and gets a done response.
+
+An output of ports 0 to 5 stalls when a beat has waited for it on one VC for ``STALL_LIMIT`` cycles in a row, in
+each of which that VC had no credit or the output was held, the output was not down, and no beat was granted on
+that VC. A new limit applies from the next wait. A stalled output counts as down (``PORT_STATUS`` bit 8 + n) until
+its port's next reset of any kind, even with its link up. Heads for it go to the null sink with their cells and are
+counted in ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its beats to the null sink with no
+poisoned tail, and the partner ends it when the reset restarts the link. A drain of the port does not wait for cells
+open on the stalled output.
 
 Outcomes where requests meet
 ----------------------------
@@ -294,6 +307,13 @@ Outcomes where requests meet
      - Error response at once, no access on ``cfg_*``.
    * - A cell head for a down output
      - Granted to the null sink, with the rest of its cell, and counted.
+   * - Stall limit reached on an output VC and a credit returned for it in the same cycle
+     - The stall stands. The credit is added to the count, and the output stays down until the port's reset clears
+       both.
+   * - Stall limit reached and the port's reset (any kind) in the same cycle
+     - The reset wins: the stall and the wait counters clear with the output's reset.
+   * - Stall of one VC while cells are open on the output's other VCs
+     - Those cells go on while they get credits; a VC among them that then waits out the limit stalls in turn.
    * - Uplink beat offered while ``up_rx_ready`` is 0
      - Not taken; the fabric keeps offering it.
    * - Beat on a VC whose ingress queue is full

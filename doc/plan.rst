@@ -128,6 +128,8 @@ Top units
      - Always-on sequencer for ``VDD_P``
    * - ``tile_portctl``
      - Per-port drain and reset control, shared by configuration resets, link loss and the sequencer
+   * - ``tile_stall``
+     - Output stall watch: a wait counter per output and VC, and the stall bits that count an output as down
    * - ``tile_clamp``
      - AND clamps, to 0, on every output of ``u_port3`` to ``u_port5``; two enable registers per port, one
        for the PCS clamps in the south strip and one for the others at the spine, each built as nine copies that
@@ -277,9 +279,10 @@ requester (round robin). A grant to a head sets the owner; a grant to a tail fre
 The grant cycle reads its own copies of the registered grant bits that select the entry and correct the credit
 flags, so the request stage and the state update do not load them. These copies are kept apart through synthesis.
 
-An output counts as down while its port is off, in reset or its link is not up. Heads for a down output are granted
-at once to a null sink, without credit, and the requester's discard bit for that VC is set so the rest of the cell
-follows the head there; the bit clears at ``eop``. When an output's port is reset, every cell open on it gets its
+An output counts as down while its port is off, in reset or its link is not up, and from a stall until its port's
+next reset (see `Output stall`_). Heads for a down output are granted at once to a null sink, without credit, and
+the requester's discard bit for that VC is set so the rest of the cell follows the head there; the bit clears at
+``eop``. When an output's port is reset, every cell open on it gets its
 requester's discard bit set, so those cells also end in the null sink. Discard bits survive the output's reset.
 Beats sent to the null sink are counted.
 
@@ -289,6 +292,57 @@ after port control sets it. Stop, head block, down and output reset reach the gr
 registers above, which take them at the same edge as the plain copies used by the request stage and the state
 update. Each of those wires passes at most two gates on its way into a register. Port control's settle times and the
 sequencer's clamp timing count that edge.
+
+Output stall
+------------
+
+A partner that keeps its link up but stops returning credits, or stops acknowledging so that ``xbo_hold`` stays up,
+would hold the next beat for its output forever. At the head of the uplink input FIFO, such a beat stops the uplink
+for every output and for the configuration cells queued behind it, including the one that would reset the port. We
+therefore count an output as down once a beat has waited for it too long.
+
+A wait on output o and VC v is a cycle in which:
+
+- the oldest beat of some requester on v is for o, or a poisoned tail for o is owed on v;
+- o is not down;
+- (o, v) has no credit, or o is held;
+- no beat was granted on (o, v) at the previous edge.
+
+``tile_stall`` keeps a 16-bit counter for each of ports 0 to 5 and each VC. The counter is loaded from
+``STALL_LIMIT`` in every cycle without a wait and counts down in each cycle with one, so a new limit applies from the
+next wait. When waits on (o, v) have lasted ``STALL_LIMIT`` cycles in a row, (o, v) stalls. A limit of 0 turns the
+watch off. Output 6 is not watched, because the fabric must take ``up_tx`` beats within a bounded time.
+
+A stall is kept until the output's reset, that is the port's reset alone (configuration or link loss), the
+power-down of ports 3 to 5 or a tile reset. While any VC of an output has stalled, the output counts as down:
+
+- Heads for it go to the null sink with the rest of their cells, and their beats are counted in ``NULL_BEATS``.
+  A cell whose head had not left is so dropped whole. The uplink FIFO and the configuration cells in it move on
+  after at most ``STALL_LIMIT`` cycles for each output that stalls.
+- A cell open on a stalled VC is released as under a reset of its output: the requester's discard bit is set and
+  the rest of the cell goes to the null sink. No poisoned tail is sent for it, because the VC has no credit to carry
+  one, and a tail owed by the requester would block it (for the uplink, the whole FIFO). The partner ends the cell
+  when the port's reset restarts the link, as for any reset of an output under an open cell.
+- Cells open on the output's other VCs go on while they get credits. A VC among them that then waits out the
+  limit stalls in turn.
+- A drain of the port does not wait for cells open on the stalled output.
+
+Cells for the other outputs keep their per-VC order, because a stall only sends the stalled output's cells to the
+null sink and leaves the order of the queues as it was. ``PORT_STATUS`` shows the stall (output stalled, and output
+down with the link up), and software brings the output back by resetting the port.
+
+The reset value of ``STALL_LIMIT``, 2048 cycles (1.9 us), is eight times the longest link round trip (about 240
+cycles) and four times the default ``RETRY_TIMEOUT``, so a partner that drains its buffer at all returns a credit
+well within it, and a replay's hold ends long before it.
+
+The watch stays off the allocator's two stages. It registers the oldest request entry of each port and VC
+(``xbi_req0``), the uplink's first entry and ``xbo_hold`` a second time next to the request register, with no gate
+in front, and combines them with the registered credit flags, down bits, owed tails and the grant of the previous
+edge into one wait register per output and VC. The counters are in ``tile_stall``. Its stall bits are registers,
+which go to port control's down register and to the allocator's release register; the release register, taken with
+the output reset, replaces the output reset in the owner update, so that path keeps its depth. The allocator
+registers a stall as a release one edge after ``tile_stall`` sets it, and as a down output (through port control)
+two edges after.
 
 Drop and poison
 ---------------
@@ -301,6 +355,8 @@ Drop and poison
 - A cell cut by a drain (reset or power-down of its input port) is closed by the allocator with a poisoned tail: a
   beat with ``eop`` and ``err`` set and zero data, which takes a credit like any beat.
 - An uplink cell with ``dport`` 6 is dropped and counted.
+- A cell for a stalled output is dropped whole if its head had not left, and its beats are counted in
+  ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its beats to the null sink with no poisoned tail.
 
 Resets
 ------
@@ -318,8 +374,9 @@ no handshake between them opens while the logic behind it is still in reset.
 - Reset of one port alone (configuration, or loss of its link): the drain runs first. No new heads are granted to or
   from the port (heads for it go to the null sink), and its open cells keep being granted until it has none or the
   drain limit expires. The allocator then closes what is still open with poisoned tails, the pipeline empties
-  (eight cycles), and only then is the port's reset asserted, for 16 cycles. The credit counts and owners of its
-  output reset at the same time. After release the top ignores the port's outputs until its ``link_up`` rises.
+  (eight cycles), and only then is the port's reset asserted, for 16 cycles. The credit counts, owners and stall
+  state of its output reset at the same time. After release the top ignores the port's outputs until its
+  ``link_up`` rises.
 - Reset of the switched domain: the power-down sequence below.
 
 While a port is in reset it accepts no transfer: its ``xbi`` requests, grants and ``cfg`` accesses are blocked in
