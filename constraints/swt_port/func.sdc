@@ -50,11 +50,11 @@ set_input_delay {*}$outside -min 0 $cfg_in
 set_output_delay {*}$outside -max 330 $cfg_out
 set_output_delay {*}$outside -min 0 $cfg_out
 
-# Reset and link
-set_input_delay {*}$outside -max 330 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_output_delay {*}$outside -max 330 [get_ports link_up]
-set_output_delay {*}$outside -min 0 [get_ports link_up]
+# Port control: reset, drain and link
+set_input_delay {*}$outside -max 330 [get_ports {rst_n xbi_drain}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n xbi_drain}]
+set_output_delay {*}$outside -max 330 [get_ports {link_up xbo_acked}]
+set_output_delay {*}$outside -min 0 [get_ports {link_up xbo_acked}]
 
 # Scan
 set_input_delay {*}$outside -max 330 [get_ports {scan_en scan_in*}]

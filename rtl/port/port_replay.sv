@@ -35,6 +35,7 @@ module port_replay
 
   // Crossbar hold and status
   output logic         xbo_hold,
+  output logic         xbo_acked,        // every flit written is acknowledged and no beat waits
   output logic         tx_replay_start,
   output logic         tx_replay_active
 );
@@ -81,6 +82,14 @@ module port_replay
   end
 
   assign beat_seq = next_seq;
+
+  // WINDOW EMPTY
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      xbo_acked <= 1'b1;
+    else
+      xbo_acked <= (window_count == 8'd0) && !beat_valid;
+  end
 
   // RETRY TIMER
   logic [15:0] timeout_q;

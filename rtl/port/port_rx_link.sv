@@ -12,9 +12,10 @@ module port_rx_link
   input  logic [33:0]  pcs_rx_hdr,
   input  logic [31:0]  pcs_rx_crc,
 
-  // Quiet time after reset
+  // Quiet time after reset, and the drain
   input  logic [15:0]  link_quiet,
   output logic         rx_quiet,
+  input  logic         drain,
 
   // Link state and acknowledgment
   output logic [1:0]   rx_link_state,
@@ -199,6 +200,19 @@ module port_rx_link
   assign in_order = seq_offset == 8'd0;
   assign ahead = ~seq_offset[7] & ~in_order;
 
+  // DRAIN
+  // A data flit that arrives during a drain is neither accepted nor taken as a loss, so the partner keeps it
+  // unacknowledged. Its acknowledgment, credit and retry bit are still used.
+  logic drain_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_q <= 1'b0;
+    end else begin
+      drain_q <= drain;
+    end
+  end
+
   // LINK STATE
   // An idle or data flit in SEEN comes from a partner already up, so it is handled as in UP
   logic       link_active;
@@ -211,8 +225,8 @@ module port_rx_link
 
   assign link_active = (rx_link_state == LINK_UP) | (rx_link_state == LINK_SEEN);
   assign traffic = flit_good & ~is_init & link_active;
-  assign accept = traffic & is_data & in_order;
-  assign early = traffic & is_data & ahead;
+  assign accept = traffic & is_data & in_order & ~drain_q;
+  assign early = traffic & is_data & ahead & ~drain_q;
   assign peer_update = traffic & ~early;
   assign loss = early | (flit_bad & (rx_link_state == LINK_UP));
 

@@ -33,7 +33,8 @@ module swt_port #(
   output logic [3:0]   xbi_req2_eop,
   output logic [11:0]  xbi_req2_dport,
 
-  // Crossbar grant and input beat
+  // Drain, crossbar grant and input beat
+  input  logic         xbi_drain,
   input  logic         xbi_gnt_valid,
   input  logic [1:0]   xbi_gnt_vc,
   output logic         xbi_valid,
@@ -51,6 +52,7 @@ module swt_port #(
   input  logic         xbo_eop,
   input  logic         xbo_err,
   output logic         xbo_hold,
+  output logic         xbo_acked,
   output logic         xbo_credit_valid,
   output logic [1:0]   xbo_credit_vc,
   output logic [6:0]   xbo_credit_inc,
@@ -157,6 +159,7 @@ module swt_port #(
     .pcs_rx_crc        (pcs_rx_crc),
     .link_quiet        (link_quiet),
     .rx_quiet          (rx_quiet),
+    .drain             (xbi_drain),
     .rx_link_state     (rx_link_state),
     .link_up           (link_up),
     .rx_ack            (rx_ack),
@@ -326,6 +329,7 @@ module swt_port #(
     .replay_seq        (replay_seq),
     .idle_seq          (idle_seq),
     .xbo_hold          (xbo_hold),
+    .xbo_acked         (xbo_acked),
     .tx_replay_start   (tx_replay_start),
     .tx_replay_active  (tx_replay_active)
   );
