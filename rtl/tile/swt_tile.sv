@@ -148,6 +148,7 @@ module swt_tile (
   logic [5:0]              raw_xbi_eop;
   logic [5:0]              raw_xbi_err;
   logic [5:0]              raw_xbo_hold;
+  logic [5:0]              raw_xbo_acked;
   logic [5:0]              raw_xbo_credit_valid;
   logic [5:0][1:0]         raw_xbo_credit_vc;
   logic [5:0][6:0]         raw_xbo_credit_inc;
@@ -178,12 +179,14 @@ module swt_tile (
   logic [5:0]              port_xbi_eop;
   logic [5:0]              port_xbi_err;
   logic [5:0]              port_xbo_hold;
+  logic [5:0]              port_xbo_acked;
   logic [5:0]              port_xbo_credit_valid;
   logic [5:0][1:0]         port_xbo_credit_vc;
   logic [5:0][6:0]         port_xbo_credit_inc;
   logic [5:0]              port_cfg_rvalid;
   logic [5:0][31:0]        port_cfg_rdata;
   logic [2:0][7:0]         clamped_scan_out;
+  logic [5:0]              port_drain;
   logic [5:0]              xbi_gnt_valid;
   logic [5:0][1:0]         xbi_gnt_vc;
   logic [5:0]              xbo_valid;
@@ -228,6 +231,7 @@ module swt_tile (
     .xbi_sop          (raw_xbi_sop[0]),
     .xbi_eop          (raw_xbi_eop[0]),
     .xbi_err          (raw_xbi_err[0]),
+    .xbi_drain        (port_drain[0]),
     .xbi_gnt_valid    (xbi_gnt_valid[0]),
     .xbi_gnt_vc       (xbi_gnt_vc[0]),
     .xbo_valid        (xbo_valid[0]),
@@ -237,6 +241,7 @@ module swt_tile (
     .xbo_eop          (xbo_eop[0]),
     .xbo_err          (xbo_err[0]),
     .xbo_hold         (raw_xbo_hold[0]),
+    .xbo_acked        (raw_xbo_acked[0]),
     .xbo_credit_valid (raw_xbo_credit_valid[0]),
     .xbo_credit_vc    (raw_xbo_credit_vc[0]),
     .xbo_credit_inc   (raw_xbo_credit_inc[0]),
@@ -281,6 +286,7 @@ module swt_tile (
     .xbi_sop          (raw_xbi_sop[1]),
     .xbi_eop          (raw_xbi_eop[1]),
     .xbi_err          (raw_xbi_err[1]),
+    .xbi_drain        (port_drain[1]),
     .xbi_gnt_valid    (xbi_gnt_valid[1]),
     .xbi_gnt_vc       (xbi_gnt_vc[1]),
     .xbo_valid        (xbo_valid[1]),
@@ -290,6 +296,7 @@ module swt_tile (
     .xbo_eop          (xbo_eop[1]),
     .xbo_err          (xbo_err[1]),
     .xbo_hold         (raw_xbo_hold[1]),
+    .xbo_acked        (raw_xbo_acked[1]),
     .xbo_credit_valid (raw_xbo_credit_valid[1]),
     .xbo_credit_vc    (raw_xbo_credit_vc[1]),
     .xbo_credit_inc   (raw_xbo_credit_inc[1]),
@@ -334,6 +341,7 @@ module swt_tile (
     .xbi_sop          (raw_xbi_sop[2]),
     .xbi_eop          (raw_xbi_eop[2]),
     .xbi_err          (raw_xbi_err[2]),
+    .xbi_drain        (port_drain[2]),
     .xbi_gnt_valid    (xbi_gnt_valid[2]),
     .xbi_gnt_vc       (xbi_gnt_vc[2]),
     .xbo_valid        (xbo_valid[2]),
@@ -343,6 +351,7 @@ module swt_tile (
     .xbo_eop          (xbo_eop[2]),
     .xbo_err          (xbo_err[2]),
     .xbo_hold         (raw_xbo_hold[2]),
+    .xbo_acked        (raw_xbo_acked[2]),
     .xbo_credit_valid (raw_xbo_credit_valid[2]),
     .xbo_credit_vc    (raw_xbo_credit_vc[2]),
     .xbo_credit_inc   (raw_xbo_credit_inc[2]),
@@ -387,6 +396,7 @@ module swt_tile (
     .xbi_sop          (raw_xbi_sop[3]),
     .xbi_eop          (raw_xbi_eop[3]),
     .xbi_err          (raw_xbi_err[3]),
+    .xbi_drain        (port_drain[3]),
     .xbi_gnt_valid    (xbi_gnt_valid[3]),
     .xbi_gnt_vc       (xbi_gnt_vc[3]),
     .xbo_valid        (xbo_valid[3]),
@@ -396,6 +406,7 @@ module swt_tile (
     .xbo_eop          (xbo_eop[3]),
     .xbo_err          (xbo_err[3]),
     .xbo_hold         (raw_xbo_hold[3]),
+    .xbo_acked        (raw_xbo_acked[3]),
     .xbo_credit_valid (raw_xbo_credit_valid[3]),
     .xbo_credit_vc    (raw_xbo_credit_vc[3]),
     .xbo_credit_inc   (raw_xbo_credit_inc[3]),
@@ -440,6 +451,7 @@ module swt_tile (
     .xbi_sop          (raw_xbi_sop[4]),
     .xbi_eop          (raw_xbi_eop[4]),
     .xbi_err          (raw_xbi_err[4]),
+    .xbi_drain        (port_drain[4]),
     .xbi_gnt_valid    (xbi_gnt_valid[4]),
     .xbi_gnt_vc       (xbi_gnt_vc[4]),
     .xbo_valid        (xbo_valid[4]),
@@ -449,6 +461,7 @@ module swt_tile (
     .xbo_eop          (xbo_eop[4]),
     .xbo_err          (xbo_err[4]),
     .xbo_hold         (raw_xbo_hold[4]),
+    .xbo_acked        (raw_xbo_acked[4]),
     .xbo_credit_valid (raw_xbo_credit_valid[4]),
     .xbo_credit_vc    (raw_xbo_credit_vc[4]),
     .xbo_credit_inc   (raw_xbo_credit_inc[4]),
@@ -493,6 +506,7 @@ module swt_tile (
     .xbi_sop          (raw_xbi_sop[5]),
     .xbi_eop          (raw_xbi_eop[5]),
     .xbi_err          (raw_xbi_err[5]),
+    .xbi_drain        (port_drain[5]),
     .xbi_gnt_valid    (xbi_gnt_valid[5]),
     .xbi_gnt_vc       (xbi_gnt_vc[5]),
     .xbo_valid        (xbo_valid[5]),
@@ -502,6 +516,7 @@ module swt_tile (
     .xbo_eop          (xbo_eop[5]),
     .xbo_err          (xbo_err[5]),
     .xbo_hold         (raw_xbo_hold[5]),
+    .xbo_acked        (raw_xbo_acked[5]),
     .xbo_credit_valid (raw_xbo_credit_valid[5]),
     .xbo_credit_vc    (raw_xbo_credit_vc[5]),
     .xbo_credit_inc   (raw_xbo_credit_inc[5]),
@@ -548,6 +563,7 @@ module swt_tile (
     .raw_xbi_eop              (raw_xbi_eop[5:3]),
     .raw_xbi_err              (raw_xbi_err[5:3]),
     .raw_xbo_hold             (raw_xbo_hold[5:3]),
+    .raw_xbo_acked            (raw_xbo_acked[5:3]),
     .raw_xbo_credit_valid     (raw_xbo_credit_valid[5:3]),
     .raw_xbo_credit_vc        (raw_xbo_credit_vc[5:3]),
     .raw_xbo_credit_inc       (raw_xbo_credit_inc[5:3]),
@@ -578,6 +594,7 @@ module swt_tile (
     .clamped_xbi_eop          (port_xbi_eop[5:3]),
     .clamped_xbi_err          (port_xbi_err[5:3]),
     .clamped_xbo_hold         (port_xbo_hold[5:3]),
+    .clamped_xbo_acked        (port_xbo_acked[5:3]),
     .clamped_xbo_credit_valid (port_xbo_credit_valid[5:3]),
     .clamped_xbo_credit_vc    (port_xbo_credit_vc[5:3]),
     .clamped_xbo_credit_inc   (port_xbo_credit_inc[5:3]),
@@ -610,6 +627,7 @@ module swt_tile (
   assign port_xbi_eop[2:0] = raw_xbi_eop[2:0];
   assign port_xbi_err[2:0] = raw_xbi_err[2:0];
   assign port_xbo_hold[2:0] = raw_xbo_hold[2:0];
+  assign port_xbo_acked[2:0] = raw_xbo_acked[2:0];
   assign port_xbo_credit_valid[2:0] = raw_xbo_credit_valid[2:0];
   assign port_xbo_credit_vc[2:0] = raw_xbo_credit_vc[2:0];
   assign port_xbo_credit_inc[2:0] = raw_xbo_credit_inc[2:0];
@@ -653,7 +671,7 @@ module swt_tile (
   logic [255:0]            rn_data;
   logic [1:0]              rn_vc;
   logic [6:0]              out_down;
-  logic [7:0]              in_block;
+  logic [7:0]              in_flush;
   logic [7:0]              in_stop;
   logic [7:0]              cut;
   logic [6:0]              out_reset;
@@ -708,7 +726,7 @@ module swt_tile (
     .rn_req_vc        (rn_req_vc),
     .rn_gnt           (rn_gnt),
     .out_down         (out_down),
-    .in_block         (in_block),
+    .in_flush         (in_flush),
     .in_stop          (in_stop),
     .cut              (cut),
     .out_reset        (out_reset),
@@ -909,8 +927,10 @@ module swt_tile (
     .in_open        (in_open[5:0]),
     .out_open       (out_open[5:0]),
     .in_pending     (in_pending[5:0]),
+    .out_acked      (port_xbo_acked),
+    .port_drain     (port_drain),
     .out_down       (out_down),
-    .in_block       (in_block),
+    .in_flush       (in_flush),
     .in_stop        (in_stop),
     .cut            (cut),
     .out_reset      (out_reset),

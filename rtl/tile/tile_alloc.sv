@@ -55,13 +55,13 @@ module tile_alloc #(
 
   // DRAIN AND RESET CONTROL
   input  logic [6:0]       out_down,
-  input  logic [7:0]       in_block,
+  input  logic [7:0]       in_flush,                  // every head of the requester goes to the null sink
   input  logic [7:0]       in_stop,
   input  logic [7:0]       cut,
   input  logic [6:0]       out_reset,
   output logic [7:0]       in_open,
   output logic [6:0]       out_open,
-  output logic [7:0]       in_pending,
+  output logic [7:0]       in_pending,                // beats queued or granted and not yet read
   output logic [3:0]       null_beat,                 // beats sent to the null sink
   output logic [2:0]       cut_cell,                  // poisoned tails sent
 
@@ -152,19 +152,22 @@ module tile_alloc #(
   // STAGE R: PORT CONTROL REGISTER
   // Port control sits at the west end of the spine, so its bits are registered here before any use and act one
   // edge after port control sets them. Its drain counters and the sequencer's clamp timing allow for that edge.
-  // The grant stage reads block, stop, down, output reset and hold only through the eligibility registers
-  // below, which take the same bits at the same edge. In reset every port reads as drained.
+  // The grant stage reads stop, down, output reset and hold only through the eligibility registers below,
+  // which take the same bits at the same edge. In reset every port reads as drained.
   logic [6:0]             out_down_q;
+  logic [7:0]             flush_q;
   logic [7:0]             cut_q;
   logic [6:0]             out_reset_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       out_down_q <= 7'h3F;
+      flush_q <= 8'h00;
       cut_q <= 8'h00;
       out_reset_q <= 7'h3F;
     end else begin
       out_down_q <= out_down;
+      flush_q <= in_flush;
       cut_q <= cut;
       out_reset_q <= out_reset;
     end
@@ -312,6 +315,15 @@ module tile_alloc #(
     end
   end
 
+  // STAGE R: PORTS WITH BEATS QUEUED
+  logic [5:0]                queued;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      queued[p] = xbi_req0_valid[p] != 4'd0;
+    end
+  end
+
   // STAGE R: ENTRIES AFTER THE GRANT OF THE PREVIOUS EDGE
   // The request is one edge old here, so a grant registered at the start of this cycle skips its entry now.
   // The grant stage then chooses between the two entries kept, for the grant registered in between.
@@ -336,8 +348,9 @@ module tile_alloc #(
   end
 
   // STAGE R: OUTPUT PORT
-  // A head for port 7, an output the requester may not reach or a down output goes to the null sink
-  // (target bit 7). A body keeps its output here; the grant stage sends it to the null sink on a discard.
+  // A head for port 7, an output the requester may not reach or a down output, or any head of a flushed
+  // requester, goes to the null sink (target bit 7). A body keeps its output here; the grant stage sends it to
+  // the null sink on a discard.
   logic [7:0][3:0][1:0][7:0] entry_target;
 
   always_comb begin
@@ -345,7 +358,7 @@ module tile_alloc #(
     logic [6:0] reach;
     logic       null_head;
     for (int i = 0; i < REQUESTERS; i++) begin
-      closed = {1'b1, ~LEGAL[i] | out_down_q};
+      closed = {1'b1, ~LEGAL[i] | out_down_q | {OUTPUTS{flush_q[i]}}};
       for (int v = 0; v < VCS; v++) begin
         for (int e = 0; e < 2; e++) begin
           for (int o = 0; o < OUTPUTS; o++) begin
@@ -359,15 +372,14 @@ module tile_alloc #(
   end
 
   // STAGE R: ENTRIES THE REQUESTER MAY SEND
-  // A stopped requester sends none of its own beats and a blocked one no heads. Poisoned tails owed are not
-  // entries, so they still go.
+  // A stopped requester sends none of its own beats. Poisoned tails owed are not entries, so they still go.
   logic [7:0][3:0][1:0]      entry_allowed;
 
   always_comb begin
     for (int i = 0; i < REQUESTERS; i++) begin
       for (int v = 0; v < VCS; v++) begin
         for (int e = 0; e < 2; e++) begin
-          entry_allowed[i][v][e] = req_valid[i][v][e] & ~in_stop[i] & ~(req_sop[i][v][e] & in_block[i]);
+          entry_allowed[i][v][e] = req_valid[i][v][e] & ~in_stop[i];
         end
       end
     end
@@ -685,7 +697,7 @@ module tile_alloc #(
       out_closing_q <= out_closing;
       vc_last_q <= vc_last;
       target_last_q <= target_last;
-      in_pending <= transfer | transfer_q | transfer_d_q;
+      in_pending <= transfer | transfer_q | transfer_d_q | {2'b00, queued};
       null_beat <= null_count;
     end
   end
@@ -819,7 +831,9 @@ module tile_alloc #(
   // ENTRY AND OWNER SELECTS
   // Each is the present state with the grant of this cycle applied, selected by the grant bit last. A head
   // granted now clears a discard bit left by a cut only at the next edge, so its grant overrides the bit;
-  // otherwise the first body of the new cell would go to the null sink.
+  // otherwise the first body of the new cell would go to the null sink. A flushed requester sends every beat to
+  // the null sink, so its entries go ahead of an owed poisoned tail, which may wait for a credit that never
+  // comes; the tail is owed again once the flush ends.
   always_ff @(posedge clk) begin
     logic       shift;
     logic       owed;
@@ -840,7 +854,7 @@ module tile_alloc #(
       for (int i = 0; i < REQUESTERS; i++) begin
         for (int v = 0; v < VCS; v++) begin
           shift = in_shift[i][v];
-          owed = owed_next[i][v] & ~in_closing[i][v];
+          owed = owed_next[i][v] & ~in_closing[i][v] & ~flush_q[i];
           owned = own_next[i][v] | in_opening_real[i][v];
           body_null = (discard_next[i][v] & ~in_opening_real[i][v]) | in_opening_null[i][v];
           keep_head_q[i][v] <= {shift, ~shift} & {2{~owed}};

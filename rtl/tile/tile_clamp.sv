@@ -28,6 +28,7 @@ module tile_clamp (
   input  logic [2:0]        raw_xbi_eop,
   input  logic [2:0]        raw_xbi_err,
   input  logic [2:0]        raw_xbo_hold,
+  input  logic [2:0]        raw_xbo_acked,
   input  logic [2:0]        raw_xbo_credit_valid,
   input  logic [2:0][1:0]   raw_xbo_credit_vc,
   input  logic [2:0][6:0]   raw_xbo_credit_inc,
@@ -58,6 +59,7 @@ module tile_clamp (
   output logic [2:0]        clamped_xbi_eop,
   output logic [2:0]        clamped_xbi_err,
   output logic [2:0]        clamped_xbo_hold,
+  output logic [2:0]        clamped_xbo_acked,
   output logic [2:0]        clamped_xbo_credit_valid,
   output logic [2:0][1:0]   clamped_xbo_credit_vc,
   output logic [2:0][6:0]   clamped_xbo_credit_inc,
@@ -136,6 +138,7 @@ module tile_clamp (
         assign clamped_xbi_eop[index] = raw_xbi_eop[index] & open;
         assign clamped_xbi_err[index] = raw_xbi_err[index] & open;
         assign clamped_xbo_hold[index] = raw_xbo_hold[index] & open;
+        assign clamped_xbo_acked[index] = raw_xbo_acked[index] & open;
         assign clamped_xbo_credit_valid[index] = raw_xbo_credit_valid[index] & open;
         assign clamped_xbo_credit_vc[index] = raw_xbo_credit_vc[index] & {2{open}};
         assign clamped_xbo_credit_inc[index] = raw_xbo_credit_inc[index] & {7{open}};

@@ -11,8 +11,10 @@ module tile_portctl (
   input  logic [5:0]  in_open,
   input  logic [5:0]  out_open,
   input  logic [5:0]  in_pending,
+  input  logic [5:0]  out_acked,        // from the ports, after the clamps
+  output logic [5:0]  port_drain,       // the port takes no data flits from its link
   output logic [6:0]  out_down,
-  output logic [7:0]  in_block,
+  output logic [7:0]  in_flush,
   output logic [7:0]  in_stop,
   output logic [7:0]  cut,
   output logic [6:0]  out_reset,
@@ -39,10 +41,15 @@ module tile_portctl (
   localparam logic [15:0] CUT_SETTLE     = 16'd10;  // open and pending flags follow the cut
   localparam logic [15:0] EMPTY_CYCLES   = 16'd7;   // eight quiet cycles empty the pipeline
   localparam logic [15:0] RESET_CYCLES   = 16'd15;  // reset held for 16 cycles
-  localparam logic [2:0]  DRAIN_SETTLE   = 3'd4;    // open flags follow the block
+
+  // A drain ends early once its flags have read quiet for this many cycles in a row. They can read quiet for up
+  // to eight cycles too early, since the last head granted to the port shows in its acknowledged flag here
+  // seven edges after the drain starts.
+  localparam logic [3:0]  DRAIN_SETTLE   = 4'd12;
 
   logic       unit_rst_n_q;
   logic [5:0] link_q;
+  logic [5:0] acked_q;
   logic       drain_limit_zero;
   logic [5:0] link_previous_q;
   logic [5:FIRST_SWITCHED] active_next;
@@ -60,9 +67,11 @@ module tile_portctl (
     if (!unit_rst_n_q) begin
       link_q <= 6'd0;
       link_previous_q <= 6'd0;
+      acked_q <= 6'd0;
     end else begin
       link_q <= link_up;
       link_previous_q <= link_q;
+      acked_q <= out_acked;
     end
   end
 
@@ -80,13 +89,17 @@ module tile_portctl (
     logic [15:0] count_next;
     logic        expired_q;     // count_q is zero
     logic        expired_next;
-    logic [2:0]  age_q;
+    logic        salvage_q;     // the beats left after the drain go to the null sink
+    logic        salvage_next;
+    logic [3:0]  quiet_age_q;
     logic        link_fall;
     logic        reset_allowed;
     logic        quiet;
+    logic        flushing;
     logic        powering_down;
     logic        down_q;
-    logic        block_q;
+    logic        drain_q;
+    logic        flush_q;
     logic        stop_q;
     logic        cut_q;
     logic        out_reset_q;
@@ -95,17 +108,19 @@ module tile_portctl (
 
     assign link_fall = link_previous_q[port] && !link_q[port];
     assign reset_allowed = !SWITCHED || switch_ready;
-    assign quiet = !in_open[port] && !out_open[port];
+    assign quiet = !in_open[port] && !out_open[port] && !in_pending[port] && acked_q[port];
     assign powering_down = SWITCHED && switch_down;
 
     always_comb begin
       state_next = state_q;
       count_next = count_q - 16'd1;
       expired_next = count_q == 16'd1;
+      salvage_next = salvage_q;
       case (state_q)
         RUN : begin
           count_next = drain_limit;
           expired_next = drain_limit_zero;
+          salvage_next = 1'b1;
           if (SWITCHED && switch_fault) begin
             state_next = STOP;
             count_next = STOP_CYCLES;
@@ -125,7 +140,7 @@ module tile_portctl (
             state_next = STOP;
             count_next = STOP_CYCLES;
             expired_next = 1'b0;
-          end else if (link_fall || expired_q || (age_q == DRAIN_SETTLE && quiet)) begin
+          end else if (link_fall || expired_q || quiet_age_q == DRAIN_SETTLE) begin
             state_next = STOP;
             count_next = STOP_CYCLES;
             expired_next = 1'b0;
@@ -142,7 +157,7 @@ module tile_portctl (
           expired_next = 1'b0;
         end
         EMPTY : begin
-          if (in_open[port] || in_pending[port]) begin
+          if (in_pending[port]) begin
             count_next = EMPTY_CYCLES;
             expired_next = 1'b0;
           end else if (expired_q) begin
@@ -167,7 +182,16 @@ module tile_portctl (
           state_next = RUN;
         end
       endcase
+
+      // A falling power-good leaves no time to empty the port, so its stop holds
+      if (SWITCHED && switch_fault) begin
+        salvage_next = 1'b0;
+      end
     end
+
+    // The allocator registers the flush one edge later than the stop, so the stop is lifted one edge after the
+    // flush is set, and no head can reach a real output in between.
+    assign flushing = flush_q && salvage_next && state_next == EMPTY;
 
     // rst_n_q drives the partition's rst_n pin directly, so it also holds ports 0 to 2 in the tile reset. The
     // partition registers it once more: the port's flops see a decision here two edges later.
@@ -176,9 +200,11 @@ module tile_portctl (
         state_q <= SWITCHED ? OFF : RUN;
         count_q <= 16'd0;
         expired_q <= 1'b1;
-        age_q <= 3'd0;
+        salvage_q <= 1'b0;
+        quiet_age_q <= 4'd0;
         down_q <= 1'b1;
-        block_q <= SWITCHED;
+        drain_q <= 1'b0;
+        flush_q <= 1'b0;
         stop_q <= 1'b1;
         cut_q <= 1'b0;
         out_reset_q <= SWITCHED;
@@ -188,14 +214,16 @@ module tile_portctl (
         state_q <= state_next;
         count_q <= count_next;
         expired_q <= expired_next;
-        if (state_next != DRAIN) begin
-          age_q <= 3'd0;
-        end else if (age_q != DRAIN_SETTLE) begin
-          age_q <= age_q + 3'd1;
+        salvage_q <= salvage_next;
+        if (state_next != DRAIN || !quiet) begin
+          quiet_age_q <= 4'd0;
+        end else if (quiet_age_q != DRAIN_SETTLE) begin
+          quiet_age_q <= quiet_age_q + 4'd1;
         end
         down_q <= state_next != RUN || !link_q[port];
-        block_q <= state_next != RUN;
-        stop_q <= (state_next != RUN && state_next != DRAIN) || !link_q[port];
+        drain_q <= state_next == DRAIN || state_next == STOP || state_next == CUT || state_next == EMPTY;
+        flush_q <= salvage_next && state_next == EMPTY;
+        stop_q <= ((state_next != RUN && state_next != DRAIN) || !link_q[port]) && !flushing;
         cut_q <= state_next == CUT;
         out_reset_q <= state_next != RUN && state_next != DRAIN;
         rst_n_q <= state_next != RESET && state_next != OFF;
@@ -209,7 +237,8 @@ module tile_portctl (
     end
 
     assign out_down[port] = down_q;
-    assign in_block[port] = block_q;
+    assign port_drain[port] = drain_q;
+    assign in_flush[port] = flush_q;
     assign in_stop[port] = stop_q;
     assign cut[port] = cut_q;
     assign out_reset[port] = out_reset_q;
@@ -220,7 +249,7 @@ module tile_portctl (
   // UPLINK AND REGISTER NODE
   // Requesters 6 and 7 and output 6 are never drained from here.
   assign out_down[6] = 1'b0;
-  assign in_block[7:6] = 2'b00;
+  assign in_flush[7:6] = 2'b00;
   assign in_stop[7:6] = 2'b00;
   assign cut[7:6] = 2'b00;
   assign out_reset[6] = 1'b0;
