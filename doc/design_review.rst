@@ -177,9 +177,15 @@ Second review
      - high
      - The drain stops new heads from the port, so complete cells already acknowledged and waiting in its ingress
        buffer vanish at its reset without a poisoned tail or a count.
-     - Open. The fix needs the port to stop taking flits from its link during the drain, and the drain to wait for
-       an empty ingress buffer and a fully acknowledged replay buffer.
-     - ``make review`` case s5, which fails today: six acknowledged cells vanish uncounted.
+     - During a drain the port takes no data flits from its link (``xbi_drain``), so the partner keeps them
+       unacknowledged, and its queued cells keep being granted. The drain waits for an empty ingress buffer, no
+       open cell and every flit sent acknowledged (``xbo_acked``), up to the drain limit. Then open cells end in
+       poisoned tails and the rest of the ingress buffer goes to the null sink, counted in ``NULL_BEATS``. A
+       poisoned tail that waits for a credit no longer holds the reset.
+     - ``make review`` case s5: passes, the six cells go to the null sink at the drain limit (``NULL_BEATS``
+       +24). Bench ``resets`` fails in its last phase, which expects the earlier outcome: with every port reset
+       behind an output out of credits, its 264 queued beats now go to the null sink (``NULL_BEATS`` 264 against
+       0 expected), and the ports stop about 73 cycles after the write's response against 60 expected.
    * - S6
      - medium
      - A quick power-up after a power-down takes the power-good left over from before, and then the rail collapses

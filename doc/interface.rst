@@ -97,7 +97,8 @@ PCS interface
 A flit is sent on every edge where ``pcs<n>_tx_valid`` is 1, and received on every edge where ``pcs<n>_rx_valid``
 is 1. There is no back-pressure on the PCS interface. Out of reset a port stays quiet (valid 0) for ``LINK_QUIET``
 cycles, then sends a flit every cycle: init flits until its link is up, then data and idle flits. While a port is in reset or off, its transmit valid is 0 and its receive
-pins are ignored.
+pins are ignored. While it is drained it accepts no data flit, so the partner keeps those flits unacknowledged. Such
+a flit counts as neither a loss nor a sequence error, and its acknowledgment, credit and retry bit are used.
 
 Uplink
 ~~~~~~
@@ -155,6 +156,7 @@ Port                        Dir    Width  Edge    Description
 ``xbi_req2_sop``            out    4      inner
 ``xbi_req2_eop``            out    4      inner
 ``xbi_req2_dport``          out    12     inner
+``xbi_drain``               in     1      inner   1 during a drain: data flits from the link are not accepted
 ``xbi_gnt_valid``           in     1      inner   grant of one beat (at most one per edge)
 ``xbi_gnt_vc``              in     2      inner   its VC
 ``xbi_valid``               out    1      inner   granted beat, two edges after the grant
@@ -170,6 +172,7 @@ Port                        Dir    Width  Edge    Description
 ``xbo_eop``                 in     1      inner
 ``xbo_err``                 in     1      inner
 ``xbo_hold``                out    1      inner   no grants to this output
+``xbo_acked``               out    1      inner   every flit sent is acknowledged and no ``xbo_*`` beat waits
 ``xbo_credit_valid``        out    1      inner   credits returned by the partner
 ``xbo_credit_vc``           out    2      inner
 ``xbo_credit_inc``          out    7      inner   increment, 1 to 64
@@ -196,6 +199,9 @@ entry's valid bit is set. A VC can so be granted at every edge. A grant register
 on ``xbi_*`` at edge k + 2. The partition forwards ``xbo_*`` beats to the link in order. The top registers
 ``xbo_hold`` next to the requests, so ``xbo_hold`` registered at edge k stops grants to the output from edge k + 2;
 beats granted before then keep arriving for up to nine edges and are always taken.
+
+Drain: ``xbi_drain`` sampled high at edge k refuses every data flit sampled on the receive pins from edge k - 1 on.
+A beat sampled on ``xbo_*`` at edge k clears ``xbo_acked`` from edge k + 1 until the partner has acknowledged it.
 
 Credits: one ``xbo_credit_*`` increment at most per edge. The top registers it next to the requests and adds it to
 the output's count for that VC one edge later. A credit increment and a debit (grant) in one cycle both take
@@ -247,9 +253,11 @@ Address     Name                 Access  Reset     Contents
 0x003       ``PORT_RESET``       WO      0         [5:0] write 1 to reset that port alone (drain first)
 0x004       ``PORT_STATUS``      RO      0         [5:0] ``link_up``, [13:8] output down, [21:16] in reset or
                                                     drain
-0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open cells
+0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open and queued cells
+                                                    and for the partner's acknowledgments
 0x006       ``UP_DROPS``         RC      0         [15:0] uplink cells with ``dport`` 6
-0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink
+0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink, those left in
+                                                    a port's ingress buffer after its drain included
 0x008       ``CUT_CELLS``        RC      0         [15:0] cells closed with a poisoned tail
 0x009       ``CFG_ERRORS``       RC      0         [15:0] error responses
 ==========  ===================  ======  ========  ==========================================================
@@ -290,6 +298,14 @@ Outcomes where requests meet
      - One reset, with a zero drain limit.
    * - Two requesters with heads for one output and VC
      - Round robin among requesters; the loser waits. Cells on one output VC never interleave.
+   * - Port reset with cells queued in the port's ingress buffer, or acknowledgments not yet received
+     - The drain waits for them up to ``DRAIN_LIMIT``. Then a cell open at its output ends in a poisoned tail
+       (``CUT_CELLS``), and every beat still queued goes to the null sink (``NULL_BEATS``).
+   * - Poisoned tail owed at the end of a drain while its output has no credit
+     - The port's reset does not wait. The tail leaves once the output has a credit, and the port's later cells on
+       that VC wait behind it.
+   * - Power-good falls during a drain of ports 3 to 5
+     - Their stop holds until their reset, so the cells queued in their ingress buffers are lost with the rail.
    * - Configuration access to a port that is off, in reset or draining
      - Error response at once, no access on ``cfg_*``.
    * - A cell head for a down output

@@ -79,7 +79,7 @@ Partition units
      - Job
    * - ``port_rx_link``
      - Input register, CRC-32 check, link state (init handshake), sequence check, acknowledgment and
-       retry-request state, credit counts received from the partner
+       retry-request state, credit counts received from the partner, no data flits taken during a drain
    * - ``port_framer``
      - Cell framing per VC, route lookup on the head beat, ingress write, drop of cells with no route (each
        dropped beat returns its credit at once)
@@ -94,7 +94,7 @@ Partition units
        CRC-32 generation, output register
    * - ``port_replay``
      - Two ``fakeram_256x128`` (256 flits of data by sequence number), a 256 x 5 flop array for each flit's
-       ``vc``, ``sop``, ``eop`` and ``err``, replay pointer, retry timer, ``xbo_hold``
+       ``vc``, ``sop``, ``eop`` and ``err``, replay pointer, retry timer, ``xbo_hold``, ``xbo_acked``
    * - ``port_regs``
      - Configuration and status registers, error counters
 
@@ -262,17 +262,17 @@ picks the entry after the ones it granted at those two edges. A VC can so be gra
 A beat is eligible for its output o on VC v when:
 
 - o is not held (``xbo_hold``) and has a credit for v (output 6: space in the uplink output FIFO);
-- for a head beat, no cell is open on (o, v), and new heads from this requester are allowed;
+- for a head beat, no cell is open on (o, v);
 - for a body or tail beat, this requester owns (o, v).
 
 In the request register's cycle the allocator shifts each VC's request entries by the grant registered at the
 start of that cycle, keeps the two that can still be granted, and brings its per-output credit and free flags up to
 date. Hold and the port control bits (see below) are folded into the same registers. An entry of a stopped
-requester, or a head entry of a blocked one, is registered as not valid. An output that is held or in reset is
-registered as having no credit, and a down output as having no room for a head. In the grant cycle each entry looks
-up its output's flags, corrected for the one grant made in between, so the grant cycle holds only that look-up and
-the two arbitration stages: each requester picks one eligible VC (round robin), then each output picks one
-requester (round robin). A grant to a head sets the owner; a grant to a tail frees it.
+requester is registered as not valid, and every head of a flushed one as bound for the null sink. An output that is
+held or in reset is registered as having no credit, and a down output as having no room for a head. In the grant
+cycle each entry looks up its output's flags, corrected for the one grant made in between, so the grant cycle holds
+only that look-up and the two arbitration stages: each requester picks one eligible VC (round robin), then each
+output picks one requester (round robin). A grant to a head sets the owner; a grant to a tail frees it.
 
 The grant cycle reads its own copies of the registered grant bits that select the entry and correct the credit
 flags, so the request stage and the state update do not load them. These copies are kept apart through synthesis.
@@ -283,12 +283,16 @@ follows the head there; the bit clears at ``eop``. When an output's port is rese
 requester's discard bit set, so those cells also end in the null sink. Discard bits survive the output's reset.
 Beats sent to the null sink are counted.
 
-Port control sits at the west end of the spine, about 250 um from the allocator. Its output down, head block, stop,
-cut and output reset bits are registered in the allocator's request stage before any use, so each acts one edge
-after port control sets it. Stop, head block, down and output reset reach the grant cycle only through the folded
-registers above, which take them at the same edge as the plain copies used by the request stage and the state
-update. Each of those wires passes at most two gates on its way into a register. Port control's settle times and the
-sequencer's clamp timing count that edge.
+Port control sits at the west end of the spine, about 250 um from the allocator. Its output down, stop, flush, cut
+and output reset bits are registered in the allocator's request stage before any use, so each acts one edge after
+port control sets it. Stop, down and output reset reach the grant cycle only through the folded registers above,
+which take them at the same edge as the plain copies used by the request stage and the state update. Each of those
+wires passes at most two gates on its way into a register. Port control's settle times and the sequencer's clamp
+timing count that edge. The flush is registered once more before the request stage reads it, so port control
+lifts a port's stop one edge after it sets the flush.
+
+While a requester is flushed, an owed poisoned tail does not hold back its VC, because every beat of the requester
+goes to the null sink. The tail is owed again when the flush ends and leaves once its output has a credit.
 
 Drop and poison
 ---------------
@@ -300,6 +304,8 @@ Drop and poison
   open cell continues.
 - A cell cut by a drain (reset or power-down of its input port) is closed by the allocator with a poisoned tail: a
   beat with ``eop`` and ``err`` set and zero data, which takes a credit like any beat.
+- Beats still in a port's ingress buffer at the end of its drain go to the null sink, the rest of each cut cell
+  included, and are counted with the other null-sink beats.
 - An uplink cell with ``dport`` 6 is dropped and counted.
 
 Resets
@@ -315,11 +321,16 @@ no handshake between them opens while the logic behind it is still in reset.
   to 5 then power up through the sequencer (see `Power sequencer`_). The enable is one register, which the flow
   places beside the south partitions' clock gates, since those gates are clocked about 550 ps before the top's
   registers.
-- Reset of one port alone (configuration, or loss of its link): the drain runs first. No new heads are granted to or
-  from the port (heads for it go to the null sink), and its open cells keep being granted until it has none or the
-  drain limit expires. The allocator then closes what is still open with poisoned tails, the pipeline empties
-  (eight cycles), and only then is the port's reset asserted, for 16 cycles. The credit counts and owners of its
-  output reset at the same time. After release the top ignores the port's outputs until its ``link_up`` rises.
+- Reset of one port alone (configuration, or loss of its link): the drain runs first. The port takes no data flits
+  from its link (``xbi_drain``), so the partner keeps them unacknowledged, but their acknowledgments and credits
+  are still used. No new heads are granted to the port (heads for it go to the null sink), while the cells in its
+  ingress buffer and the open cells to and from it keep being granted. The drain ends once nothing is open or
+  queued and every flit the port has sent is acknowledged (``xbo_acked``), all for 12 cycles in a row, or when the
+  drain limit expires. The allocator then closes what is still open with poisoned tails, the port's remaining
+  beats go to the null sink, the pipeline empties (eight cycles), and only then is the port's reset asserted, for
+  16 cycles. Every cell the port has acknowledged so leaves whole, ends in a poisoned tail or is counted. A
+  poisoned tail that waits for a credit does not hold the reset. The credit counts and owners of its output reset
+  at the same time. After release the top ignores the port's outputs until its ``link_up`` rises.
 - Reset of the switched domain: the power-down sequence below.
 
 While a port is in reset it accepts no transfer: its ``xbi`` requests, grants and ``cfg`` accesses are blocked in
@@ -336,8 +347,10 @@ UP_WAIT       ``vddp_en`` = 1                                                   
 UP_CLOCK      clock running, reset held (16 cycles)                               UP_RELEASE
 UP_RELEASE    reset released, then clamps opened                                  ON
 ON            ports 3 to 5 in service once their links are up                     request off: DRAIN; power-good falls: FAULT
-DRAIN         no new heads to or from ports 3 to 5; open cells finish             none open, or drain limit: DOWN_CLOSE
-DOWN_CLOSE    open cells closed with poisoned tails, pipeline emptied             CLAMP
+DRAIN         no new heads to ports 3 to 5, which take no data flits; their       each port's drain has ended: DOWN_CLOSE
+              queued and open cells finish
+DOWN_CLOSE    open cells closed with poisoned tails, ingress buffers emptied      CLAMP
+              into the null sink, pipeline emptied
 CLAMP         clamps closed, reset asserted, clock gated, ``vddp_en`` = 0        synchronized power-good low: OFF
 FAULT         grants from and to ports 3 to 5 stop, clamps close four edges       DOWN_CLOSE, with a zero drain limit
               after the allocator registers the stop, once the crossbar has
@@ -350,7 +363,8 @@ left over from before. The integration notes require ``vddp_pgood`` to fall at l
 its operating range. The clamps close within eight edges of the fall (two in the synchronizer, one each for the stop
 registers of port control and the allocator, four for the granted beats to clear the crossbar), which is 7.5 ns. The
 clamps are not driven from the raw power-good, because that would put an unsynchronized input on hundreds of data
-paths. ``test_mode`` keeps the domain on and the clamps open.
+paths. After a fall the stop of ports 3 to 5 holds until their reset, so their ingress buffers are not emptied and
+the cells in them are lost with the rail. ``test_mode`` keeps the domain on and the clamps open.
 
 Clocks and test
 ---------------

@@ -13,8 +13,8 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 ![Routed partition, from the flow's final report image, run port_route_8](doc/figures/port_final.png)
 
-**Status: not signed off.** The RTL of both levels is complete at full size and passes its benches. Both levels
-have constraints in three modes, scan, clock trees and global route. The partition is routed with no
+**Status: not signed off.** The RTL of both levels is complete at full size and passes its benches but one run
+(see Open items). Both levels have constraints in three modes, scan, clock trees and global route. The partition is routed with no
 detailed-route violation and streamed to GDS again (port_route_8, runs/port_route_8.rst), and its views were
 written from the routed database; its sign-off run on that layout has not been made yet. The top is globally
 routed with no overflow on the partition's tree-stage views (tile_cts_7, runs/tile_cts_7.rst) and is not yet
@@ -82,8 +82,10 @@ Each is a row of `signoff/pending`.
 - The top's global route overflows by 1,652 at placement, in the spine, and reaches 0 after the tree only with
   extra iterations.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
-- Two cases of the second design review fail on the design as it stands: a stalled link partner blocks the single
-  uplink FIFO (S1), and a drain loses acknowledged cells (S5).
+- A case of the second design review fails on the design as it stands: a stalled link partner blocks the single
+  uplink FIFO (S1). The fix of S5 (a drain lost acknowledged cells) adds `xbi_drain` and `xbo_acked` to the
+  partition, so the layouts above predate the RTL, and the tile bench's run `test=resets` fails in its last phase,
+  which still expects queued beats to vanish uncounted (doc/design_review.rst, S5).
 - Three mutants survive that, read from the RTL, no stimulus at the pins can show; no better test has been written for them yet.
 
 ## Building
