@@ -97,7 +97,8 @@ PCS interface
 A flit is sent on every edge where ``pcs<n>_tx_valid`` is 1, and received on every edge where ``pcs<n>_rx_valid``
 is 1. There is no back-pressure on the PCS interface. Out of reset a port stays quiet (valid 0) for ``LINK_QUIET``
 cycles, then sends a flit every cycle: init flits until its link is up, then data and idle flits. While a port is in reset or off, its transmit valid is 0 and its receive
-pins are ignored.
+pins are ignored. While it is drained it accepts no data flit, so the partner keeps those flits unacknowledged. Such
+a flit counts as neither a loss nor a sequence error, and its acknowledgment, credit and retry bit are used.
 
 Uplink
 ~~~~~~
@@ -157,6 +158,7 @@ Port                        Dir    Width  Edge    Description
 ``xbi_req2_sop``            out    4      inner
 ``xbi_req2_eop``            out    4      inner
 ``xbi_req2_dport``          out    12     inner
+``xbi_drain``               in     1      inner   1 during a drain: data flits from the link are not accepted
 ``xbi_gnt_valid``           in     1      inner   grant of one beat (at most one per edge)
 ``xbi_gnt_vc``              in     2      inner   its VC
 ``xbi_valid``               out    1      inner   granted beat, two edges after the grant
@@ -172,6 +174,7 @@ Port                        Dir    Width  Edge    Description
 ``xbo_eop``                 in     1      inner
 ``xbo_err``                 in     1      inner
 ``xbo_hold``                out    1      inner   no grants to this output
+``xbo_acked``               out    1      inner   every flit sent is acknowledged and no ``xbo_*`` beat waits
 ``xbo_credit_valid``        out    1      inner   credits returned by the partner
 ``xbo_credit_vc``           out    2      inner
 ``xbo_credit_inc``          out    7      inner   increment, 1 to 64
@@ -198,6 +201,9 @@ entry's valid bit is set. A VC can so be granted at every edge. A grant register
 on ``xbi_*`` at edge k + 2. The partition forwards ``xbo_*`` beats to the link in order. The top registers
 ``xbo_hold`` next to the requests, so ``xbo_hold`` registered at edge k stops grants to the output from edge k + 2;
 beats granted before then keep arriving for up to nine edges and are always taken.
+
+Drain: ``xbi_drain`` sampled high at edge k refuses every data flit sampled on the receive pins from edge k - 1 on.
+A beat sampled on ``xbo_*`` at edge k clears ``xbo_acked`` from edge k + 1 until the partner has acknowledged it.
 
 Credits: one ``xbo_credit_*`` increment at most per edge. The top registers it next to the requests and adds it to
 the output's count for that VC one edge later. A credit increment and a debit (grant) in one cycle both take
@@ -249,9 +255,11 @@ Address     Name                 Access  Reset     Contents
 0x003       ``PORT_RESET``       WO      0         [5:0] write 1 to reset that port alone (drain first)
 0x004       ``PORT_STATUS``      RO      0         [5:0] ``link_up``, [13:8] output down, [21:16] in reset or
                                                     drain, [29:24] output stalled
-0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open cells
+0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open and queued cells
+                                                    and for the partner's acknowledgments
 0x006       ``UP_DROPS``         RC      0         [15:0] uplink cells with ``dport`` 6
-0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink
+0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink, those left in
+                                                    a port's ingress buffer after its drain included
 0x008       ``CUT_CELLS``        RC      0         [15:0] cells closed with a poisoned tail
 0x009       ``CFG_ERRORS``       RC      0         [15:0] error responses
 0x00A       ``STALL_LIMIT``      RW      2048      [15:0] cycles in a row that a beat may wait on an output VC
@@ -268,7 +276,8 @@ that VC. A new limit applies from the next wait. A stalled output counts as down
 its port's next reset of any kind, even with its link up. Heads for it go to the null sink with their cells and are
 counted in ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its beats to the null sink with no
 poisoned tail, and the partner ends it when the reset restarts the link. A drain of the port does not wait for cells
-open on the stalled output.
+open on the stalled output or for the partner's acknowledgments, only for the port's ingress buffer and the cells
+the port has open.
 
 Outcomes where requests meet
 ----------------------------
@@ -303,6 +312,14 @@ Outcomes where requests meet
      - One reset, with a zero drain limit.
    * - Two requesters with heads for one output and VC
      - Round robin among requesters; the loser waits. Cells on one output VC never interleave.
+   * - Port reset with cells queued in the port's ingress buffer, or acknowledgments not yet received
+     - The drain waits for them up to ``DRAIN_LIMIT``. Then a cell open at its output ends in a poisoned tail
+       (``CUT_CELLS``), and every beat still queued goes to the null sink (``NULL_BEATS``).
+   * - Poisoned tail owed at the end of a drain while its output has no credit
+     - The port's reset does not wait. The tail leaves once the output has a credit, and the port's later cells on
+       that VC wait behind it. If that output VC stalls first, the tail is dropped uncounted and those cells go on.
+   * - Power-good falls during a drain of ports 3 to 5
+     - Their stop holds until their reset, so the cells queued in their ingress buffers are lost with the rail.
    * - Configuration access to a port that is off, in reset or draining
      - Error response at once, no access on ``cfg_*``.
    * - A cell head for a down output
@@ -314,6 +331,16 @@ Outcomes where requests meet
      - The reset wins: the stall and the wait counters clear with the output's reset.
    * - Stall of one VC while cells are open on the output's other VCs
      - Those cells go on while they get credits; a VC among them that then waits out the limit stalls in turn.
+   * - Port reset while the port's output is stalled
+     - The drain waits up to ``DRAIN_LIMIT`` for the port's ingress buffer and the cells the port has open, but not
+       for cells open on its output or for acknowledgments. The stall clears with the port's reset.
+   * - Port reset while a beat waits on the port's output, before the output stalls
+     - The output is down from the drain's start and its watch stops within three edges, so it stalls only if its
+       limit runs out in those edges. Otherwise the drain waits for the output's open cells and acknowledgments up
+       to ``DRAIN_LIMIT``.
+   * - Output stall while a draining port has cells queued or open for that output
+     - The heads go to the null sink with their cells and are counted, and a cell open on the stalled VC is
+       released, so the drain does not wait for them.
    * - Uplink beat offered while ``up_rx_ready`` is 0
      - Not taken; the fabric keeps offering it.
    * - Beat on a VC whose ingress queue is full

@@ -79,7 +79,7 @@ Partition units
      - Job
    * - ``port_rx_link``
      - Input register, CRC-32 check, link state (init handshake), sequence check, acknowledgment and
-       retry-request state, credit counts received from the partner
+       retry-request state, credit counts received from the partner, no data flits taken during a drain
    * - ``port_framer``
      - Cell framing per VC, route lookup on the head beat, ingress write, drop of cells with no route (each
        dropped beat returns its credit at once)
@@ -94,7 +94,7 @@ Partition units
        CRC-32 generation, output register
    * - ``port_replay``
      - Two ``fakeram_256x128`` (256 flits of data by sequence number), a 256 x 5 flop array for each flit's
-       ``vc``, ``sop``, ``eop`` and ``err``, replay pointer, retry timer, ``xbo_hold``
+       ``vc``, ``sop``, ``eop`` and ``err``, replay pointer, retry timer, ``xbo_hold``, ``xbo_acked``
    * - ``port_regs``
      - Configuration and status registers, error counters
 
@@ -264,17 +264,17 @@ picks the entry after the ones it granted at those two edges. A VC can so be gra
 A beat is eligible for its output o on VC v when:
 
 - o is not held (``xbo_hold``) and has a credit for v (output 6: space in the uplink output FIFO);
-- for a head beat, no cell is open on (o, v), and new heads from this requester are allowed;
+- for a head beat, no cell is open on (o, v);
 - for a body or tail beat, this requester owns (o, v).
 
 In the request register's cycle the allocator shifts each VC's request entries by the grant registered at the
 start of that cycle, keeps the two that can still be granted, and brings its per-output credit and free flags up to
 date. Hold and the port control bits (see below) are folded into the same registers. An entry of a stopped
-requester, or a head entry of a blocked one, is registered as not valid. An output that is held or in reset is
-registered as having no credit, and a down output as having no room for a head. In the grant cycle each entry looks
-up its output's flags, corrected for the one grant made in between, so the grant cycle holds only that look-up and
-the two arbitration stages: each requester picks one eligible VC (round robin), then each output picks one
-requester (round robin). A grant to a head sets the owner; a grant to a tail frees it.
+requester is registered as not valid, and every head of a flushed one as bound for the null sink. An output that is
+held or in reset is registered as having no credit, and a down output as having no room for a head. In the grant
+cycle each entry looks up its output's flags, corrected for the one grant made in between, so the grant cycle holds
+only that look-up and the two arbitration stages: each requester picks one eligible VC (round robin), then each
+output picks one requester (round robin). A grant to a head sets the owner; a grant to a tail frees it.
 
 The grant cycle reads its own copies of the registered grant bits that select the entry and correct the credit
 flags, so the request stage and the state update do not load them. These copies are kept apart through synthesis.
@@ -286,12 +286,16 @@ the requester's discard bit for that VC is set so the rest of the cell follows t
 requester's discard bit set, so those cells also end in the null sink. Discard bits survive the output's reset.
 Beats sent to the null sink are counted.
 
-Port control sits at the west end of the spine, about 250 um from the allocator. Its output down, head block, stop,
-cut and output reset bits are registered in the allocator's request stage before any use, so each acts one edge
-after port control sets it. Stop, head block, down and output reset reach the grant cycle only through the folded
-registers above, which take them at the same edge as the plain copies used by the request stage and the state
-update. Each of those wires passes at most two gates on its way into a register. Port control's settle times and the
-sequencer's clamp timing count that edge.
+Port control sits at the west end of the spine, about 250 um from the allocator. Its output down, stop, flush, cut
+and output reset bits are registered in the allocator's request stage before any use, so each acts one edge after
+port control sets it. Stop, down and output reset reach the grant cycle only through the folded registers above,
+which take them at the same edge as the plain copies used by the request stage and the state update. Each of those
+wires passes at most two gates on its way into a register. Port control's settle times and the sequencer's clamp
+timing count that edge. The flush is registered once more before the request stage reads it, so port control
+lifts a port's stop one edge after it sets the flush.
+
+While a requester is flushed, an owed poisoned tail does not hold back its VC, because every beat of the requester
+goes to the null sink. The tail is owed again when the flush ends and leaves once its output has a credit.
 
 Output stall
 ------------
@@ -325,7 +329,7 @@ power-down of ports 3 to 5 or a tile reset. While any VC of an output has stalle
   when the port's reset restarts the link, as for any reset of an output under an open cell.
 - Cells open on the output's other VCs go on while they get credits. A VC among them that then waits out the
   limit stalls in turn.
-- A drain of the port does not wait for cells open on the stalled output.
+- A drain of the port does not wait for cells open on the stalled output (see `Stall and drain`_).
 
 Cells for the other outputs keep their per-VC order, because a stall only sends the stalled output's cells to the
 null sink and leaves the order of the queues as it was. ``PORT_STATUS`` shows the stall (output stalled, and output
@@ -344,6 +348,28 @@ the output reset, replaces the output reset in the owner update, so that path ke
 registers a stall as a release one edge after ``tile_stall`` sets it, and as a down output (through port control)
 two edges after.
 
+Stall and drain
+~~~~~~~~~~~~~~~
+
+A drain waits for two things: the port's input side (its ingress buffer empty and no cell from it open) and its
+output side (no cell open on its output and every flit sent acknowledged). The partner of a stalled output returns
+no credits or keeps it held, so the output side may never finish. Port control therefore takes a drain as quiet
+when the input side is quiet and either the output side is quiet or the output has stalled. The stall bit is a
+register of ``tile_stall``, so this costs one gate in port control and none in the allocator.
+
+- A drain of a port whose output has stalled waits, up to the drain limit, for the port's ingress buffer and the
+  cells it has open. Cells still open on the output are released by the output's reset, and the partner ends them
+  when the link restarts, as for any reset of an output under an open cell. The stall clears with the port's
+  reset.
+- While a port drains, its output is down, so the output is not watched. The watch stops within three edges of
+  the drain's start and its counters are reloaded, so the output can stall during a drain only in those edges.
+  The drain limit bounds a wait on it instead.
+- Cells queued or open in a draining port for another port's stalled output do not hold the drain. Their heads go
+  to the null sink with their cells, and a cell open on the stalled VC is released.
+- A poisoned tail owed after a drain counts as a wait on its output VC, also while its requester is flushed. If
+  that VC stalls before a credit comes, the tail is dropped with no count and the port's later cells on that VC go
+  on.
+
 Drop and poison
 ---------------
 
@@ -354,6 +380,8 @@ Drop and poison
   open cell continues.
 - A cell cut by a drain (reset or power-down of its input port) is closed by the allocator with a poisoned tail: a
   beat with ``eop`` and ``err`` set and zero data, which takes a credit like any beat.
+- Beats still in a port's ingress buffer at the end of its drain go to the null sink, the rest of each cut cell
+  included, and are counted with the other null-sink beats.
 - An uplink cell with ``dport`` 6 is dropped and counted.
 - A cell for a stalled output is dropped whole if its head had not left, and its beats are counted in
   ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its beats to the null sink with no poisoned tail.
@@ -371,10 +399,16 @@ no handshake between them opens while the logic behind it is still in reset.
   to 5 then power up through the sequencer (see `Power sequencer`_). The enable is one register, which the flow
   places beside the south partitions' clock gates, since those gates are clocked about 550 ps before the top's
   registers.
-- Reset of one port alone (configuration, or loss of its link): the drain runs first. No new heads are granted to or
-  from the port (heads for it go to the null sink), and its open cells keep being granted until it has none or the
-  drain limit expires. The allocator then closes what is still open with poisoned tails, the pipeline empties
-  (eight cycles), and only then is the port's reset asserted, for 16 cycles. The credit counts, owners and stall
+- Reset of one port alone (configuration, or loss of its link): the drain runs first. The port takes no data flits
+  from its link (``xbi_drain``), so the partner keeps them unacknowledged, but their acknowledgments and credits
+  are still used. No new heads are granted to the port (heads for it go to the null sink), while the cells in its
+  ingress buffer and the open cells to and from it keep being granted. The drain ends once nothing is open or
+  queued and every flit the port has sent is acknowledged (``xbo_acked``), all for 12 cycles in a row, or when the
+  drain limit expires. If the port's output has stalled, the drain does not wait for cells open on that output or
+  for acknowledgments (see `Output stall`_). The allocator then closes what is still open with poisoned tails, the
+  port's remaining beats go to the null sink, the pipeline empties (eight cycles), and only then is the port's
+  reset asserted, for 16 cycles. Every cell the port has acknowledged so leaves whole, ends in a poisoned tail or
+  is counted. A poisoned tail that waits for a credit does not hold the reset. The credit counts, owners and stall
   state of its output reset at the same time. After release the top ignores the port's outputs until its
   ``link_up`` rises.
 - Reset of the switched domain: the power-down sequence below.
@@ -393,8 +427,10 @@ UP_WAIT       ``vddp_en`` = 1                                                   
 UP_CLOCK      clock running, reset held (16 cycles)                               UP_RELEASE
 UP_RELEASE    reset released, then clamps opened                                  ON
 ON            ports 3 to 5 in service once their links are up                     request off: DRAIN; power-good falls: FAULT
-DRAIN         no new heads to or from ports 3 to 5; open cells finish             none open, or drain limit: DOWN_CLOSE
-DOWN_CLOSE    open cells closed with poisoned tails, pipeline emptied             CLAMP
+DRAIN         no new heads to ports 3 to 5, which take no data flits; their       each port's drain has ended: DOWN_CLOSE
+              queued and open cells finish
+DOWN_CLOSE    open cells closed with poisoned tails, ingress buffers emptied      CLAMP
+              into the null sink, pipeline emptied
 CLAMP         clamps closed, reset asserted, clock gated, ``vddp_en`` = 0        synchronized power-good low: OFF
 FAULT         grants from and to ports 3 to 5 stop, clamps close four edges       DOWN_CLOSE, with a zero drain limit
               after the allocator registers the stop, once the crossbar has
@@ -407,7 +443,8 @@ left over from before. The integration notes require ``vddp_pgood`` to fall at l
 its operating range. The clamps close within eight edges of the fall (two in the synchronizer, one each for the stop
 registers of port control and the allocator, four for the granted beats to clear the crossbar), which is 7.5 ns. The
 clamps are not driven from the raw power-good, because that would put an unsynchronized input on hundreds of data
-paths. ``test_mode`` keeps the domain on and the clamps open.
+paths. After a fall the stop of ports 3 to 5 holds until their reset, so their ingress buffers are not emptied and
+the cells in them are lost with the rail. ``test_mode`` keeps the domain on and the clamps open.
 
 Clocks and test
 ---------------
