@@ -939,8 +939,8 @@ module tile_alloc #(
   // STALL WATCH
   // The oldest beat of each requester and VC, and each poisoned tail owed, marks its output VC as wanted. The
   // request pins and hold are registered here a second time, apart from the request register, so the watch adds
-  // no gate to the request or grant stage. A wanted output VC that is up, has no credit or is held, and had no
-  // beat granted at the previous edge is registered as a wait for tile_stall to count.
+  // no gate to the request or grant stage. A wanted output VC that is watched, has no credit or is held, and had
+  // no beat granted at the previous edge is registered as a wait for tile_stall to count.
   logic [6:0][3:0]        oldest_valid_q;
   logic [5:0][3:0][2:0]   oldest_dport_q;
   logic [2:0]             up_oldest_dport_q;
@@ -987,13 +987,24 @@ module tile_alloc #(
     end
   end
 
+  // An output is watched while it is up, and also while it is down with a stalled VC. A stall makes its output
+  // down, and a cell open on another VC with no credit must still wait out the limit and stall that VC in turn;
+  // otherwise it holds its requester (for the uplink, the whole FIFO) until the port's reset.
+  logic [5:0]             watched;
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      watched[o] = ~out_down_q[o] | (out_stall[o] != 4'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       stall_wait <= '0;
     end else begin
       for (int o = 0; o < PORTS; o++) begin
         for (int v = 0; v < VCS; v++) begin
-          stall_wait[o][v] <= wanted[o][v] & ~out_down_q[o] & (~credit_one_q[o][v] | hold_q[o]) & ~out_taken_q[o][v];
+          stall_wait[o][v] <= wanted[o][v] & watched[o] & (~credit_one_q[o][v] | hold_q[o]) & ~out_taken_q[o][v];
         end
       end
     end
