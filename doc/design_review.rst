@@ -149,10 +149,12 @@ Second review
        beat has waited on an output VC that many cycles in a row with no credit or under hold, the output stalls and
        counts as down until its port's next reset. Heads for it go to the null sink and are counted, and a cell open
        on the stalled VC ends there with no poisoned tail, so the uplink FIFO and the configuration cells in it move
-       on.
+       on. The other VCs of a stalled output stay watched, so a cell open on one of them without credit stalls that
+       VC in turn instead of holding the FIFO until the port's reset.
      - ``make review`` case s1: passes. ``up_rx_ready`` is low for 2,054 cycles (882 to 2,935), and by cycle 2,991
        the 16 held beats for ports 0 and 2 have arrived and the ``PORT_RESET`` of port 1 has been answered and
-       carried out. Bench ``config`` reads the register's reset value and each of its bits.
+       carried out. Bench ``config`` reads the register's reset value and each of its bits. No review case has a
+       cell open on a second VC of the stalled output.
    * - S2
      - high
      - Clamping three edges after a power-good fall destroys beats already granted from ports 3 to 5 to live ports:

@@ -109,8 +109,9 @@ follows the head. ``up_rx_ready`` is a registered output, and the tile takes eve
 the fabric may offer a beat in the same cycle that ready falls. ``up_tx_valid`` stays 1 and the beat unchanged until
 it is taken. The uplink input is one FIFO for every VC and for configuration cells, so the central fabric must
 take ``up_tx`` beats within a bounded time whatever ``up_rx_ready`` does. A beat at the head of the FIFO for an
-output that returns no credits, or stays held, waits until that output stalls (``STALL_LIMIT``) and then goes to the
-null sink, so ``up_rx_ready`` stays low for at most about ``STALL_LIMIT`` cycles for each output that stalls.
+output that returns no credits, or stays held, waits until the output stalls on the beat's VC (``STALL_LIMIT``), a
+head also until it stalls on any VC, and then goes to the null sink. ``up_rx_ready`` so stays low for at most about
+``STALL_LIMIT`` cycles for each output VC that stalls.
 
 Configuration cells
 ~~~~~~~~~~~~~~~~~~~
@@ -271,13 +272,13 @@ A ``PORT_RESET`` write to a port already in reset or drain, or to a switched por
 effect and gets a done response.
 
 An output of ports 0 to 5 stalls when a beat has waited for it on one VC for ``STALL_LIMIT`` cycles in a row, in
-each of which that VC had no credit or the output was held, the output was not down, and no beat was granted on
-that VC. A new limit applies from the next wait. A stalled output counts as down (``PORT_STATUS`` bit 8 + n) until
-its port's next reset of any kind, even with its link up. Heads for it go to the null sink with their cells and are
-counted in ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its beats to the null sink with no
-poisoned tail, and the partner ends it when the reset restarts the link. A drain of the port does not wait for cells
-open on the stalled output or for the partner's acknowledgments, only for the port's ingress buffer and the cells
-the port has open.
+each of which that VC had no credit or the output was held, the output was not down or had a stalled VC, and no beat
+was granted on that VC. A new limit applies from the next wait. A stalled output counts as down (``PORT_STATUS``
+bit 8 + n) until its port's next reset of any kind, even with its link up. Heads for it go to the null sink with
+their cells and are counted in ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its beats to the null
+sink with no poisoned tail, and the partner ends it when the reset restarts the link. A drain of the port does not
+wait for cells open on the stalled output or for the partner's acknowledgments, only for the port's ingress buffer
+and the cells the port has open.
 
 Outcomes where requests meet
 ----------------------------
@@ -330,10 +331,15 @@ Outcomes where requests meet
    * - Stall limit reached and the port's reset (any kind) in the same cycle
      - The reset wins: the stall and the wait counters clear with the output's reset.
    * - Stall of one VC while cells are open on the output's other VCs
-     - Those cells go on while they get credits; a VC among them that then waits out the limit stalls in turn.
+     - Those cells go on while they get credits. The output's other VCs stay watched although it is down, so a VC
+       among them on which a beat then waits out the limit stalls in turn, and its open cell is released.
+   * - Uplink body beat of a cell open on another VC of a stalled output, with no credit on that VC
+     - The beat waits ``STALL_LIMIT`` cycles, that VC stalls, and the rest of the cell goes to the null sink with no
+       poisoned tail. The FIFO and the configuration cells behind it then move on.
    * - Port reset while the port's output is stalled
      - The drain waits up to ``DRAIN_LIMIT`` for the port's ingress buffer and the cells the port has open, but not
-       for cells open on its output or for acknowledgments. The stall clears with the port's reset.
+       for cells open on its output or for acknowledgments. The output stays watched, so another of its VCs can
+       stall during the drain. The stall clears with the port's reset.
    * - Port reset while a beat waits on the port's output, before the output stalls
      - The output is down from the drain's start and its watch stops within three edges, so it stalls only if its
        limit runs out in those edges. Otherwise the drain waits for the output's open cells and acknowledgments up

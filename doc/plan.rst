@@ -308,7 +308,7 @@ therefore count an output as down once a beat has waited for it too long.
 A wait on output o and VC v is a cycle in which:
 
 - the oldest beat of some requester on v is for o, or a poisoned tail for o is owed on v;
-- o is not down;
+- o is not down, or one of its VCs has stalled;
 - (o, v) has no credit, or o is held;
 - no beat was granted on (o, v) at the previous edge.
 
@@ -322,13 +322,15 @@ power-down of ports 3 to 5 or a tile reset. While any VC of an output has stalle
 
 - Heads for it go to the null sink with the rest of their cells, and their beats are counted in ``NULL_BEATS``.
   A cell whose head had not left is so dropped whole. The uplink FIFO and the configuration cells in it move on
-  after at most ``STALL_LIMIT`` cycles for each output that stalls.
+  after at most ``STALL_LIMIT`` cycles for each output VC that stalls.
 - A cell open on a stalled VC is released as under a reset of its output: the requester's discard bit is set and
   the rest of the cell goes to the null sink. No poisoned tail is sent for it, because the VC has no credit to carry
   one, and a tail owed by the requester would block it (for the uplink, the whole FIFO). The partner ends the cell
   when the port's reset restarts the link, as for any reset of an output under an open cell.
-- Cells open on the output's other VCs go on while they get credits. A VC among them that then waits out the
-  limit stalls in turn.
+- Cells open on the output's other VCs go on while they get credits. The output stays watched although it is
+  down, so a VC among them on which a beat then waits out the limit stalls in turn and its open cell is released
+  in the same way. Otherwise such a cell would hold its requester until the port's reset, and an uplink cell would
+  hold the FIFO with the ``PORT_RESET`` that brings the port back.
 - A drain of the port does not wait for cells open on the stalled output (see `Stall and drain`_).
 
 Cells for the other outputs keep their per-VC order, because a stall only sends the stalled output's cells to the
@@ -341,12 +343,12 @@ well within it, and a replay's hold ends long before it.
 
 The watch stays off the allocator's two stages. It registers the oldest request entry of each port and VC
 (``xbi_req0``), the uplink's first entry and ``xbo_hold`` a second time next to the request register, with no gate
-in front, and combines them with the registered credit flags, down bits, owed tails and the grant of the previous
-edge into one wait register per output and VC. The counters are in ``tile_stall``. Its stall bits are registers,
-which go to port control's down register and to the allocator's release register; the release register, taken with
-the output reset, replaces the output reset in the owner update, so that path keeps its depth. The allocator
-registers a stall as a release one edge after ``tile_stall`` sets it, and as a down output (through port control)
-two edges after.
+in front, and combines them with the registered credit flags, down bits, owed tails, the grant of the previous edge
+and the stall bits into one wait register per output and VC. The counters are in ``tile_stall``. Its stall bits are
+registers, which go to port control's down register and to the allocator's release and wait registers; the release
+register, taken with the output reset, replaces the output reset in the owner update, so that path keeps its depth.
+The allocator registers a stall as a release one edge after ``tile_stall`` sets it, and as a down output (through
+port control) two edges after.
 
 Stall and drain
 ~~~~~~~~~~~~~~~
@@ -361,9 +363,11 @@ register of ``tile_stall``, so this costs one gate in port control and none in t
   cells it has open. Cells still open on the output are released by the output's reset, and the partner ends them
   when the link restarts, as for any reset of an output under an open cell. The stall clears with the port's
   reset.
-- While a port drains, its output is down, so the output is not watched. The watch stops within three edges of
-  the drain's start and its counters are reloaded, so the output can stall during a drain only in those edges.
-  The drain limit bounds a wait on it instead.
+- While a port drains, its output is down, so an output that has not stalled is no longer watched. The watch
+  stops within three edges of the drain's start and its counters are reloaded, so such an output can stall during
+  a drain only in those edges. The drain limit bounds a wait on it instead. An output that has stalled stays
+  watched until its reset, so another of its VCs can stall during the drain. That releases the cells open there
+  a little before the output's reset would.
 - Cells queued or open in a draining port for another port's stalled output do not hold the drain. Their heads go
   to the null sink with their cells, and a cell open on the stalled VC is released.
 - A poisoned tail owed after a drain counts as a wait on its output VC, also while its requester is flushed. If
