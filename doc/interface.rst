@@ -140,55 +140,56 @@ Partition ports (``swt_port``)
 
 The outer edge is north in R0.
 
-==========================  =====  =====  ======  =================================================================
-Port                        Dir    Width  Edge    Description
-==========================  =====  =====  ======  =================================================================
-``clk_core``                in     1      inner   clock
-``rst_n``                   in     1      inner   synchronous reset, active low, registered once inside
-``link_up``                 out    1      inner   0 in reset, 1 once the link is up (state UP)
-``pcs_rx_*``, ``pcs_tx_*``  as at the tile        outer   PCS receive and transmit
-``xbi_req0_valid``          out    4      inner   per VC: the oldest beat not yet granted exists
-``xbi_req0_sop``            out    4      inner   per VC: that beat is a head
-``xbi_req0_eop``            out    4      inner   per VC: that beat is a tail
-``xbi_req0_dport``          out    12     inner   per VC (bits 3v+2:3v): its cell's output port, 0 to 6
-``xbi_req1_valid``          out    4      inner   per VC: the second oldest beat not yet granted exists
-``xbi_req1_sop``            out    4      inner
-``xbi_req1_eop``            out    4      inner
-``xbi_req1_dport``          out    12     inner
-``xbi_req2_valid``          out    4      inner   per VC: the third oldest beat not yet granted exists
-``xbi_req2_sop``            out    4      inner
-``xbi_req2_eop``            out    4      inner
-``xbi_req2_dport``          out    12     inner
-``xbi_drain``               in     1      inner   1 during a drain: data flits from the link are not accepted
-``xbi_gnt_valid``           in     1      inner   grant of one beat (at most one per edge)
-``xbi_gnt_vc``              in     2      inner   its VC
-``xbi_valid``               out    1      inner   granted beat, two edges after the grant
-``xbi_data``                out    256    inner
-``xbi_vc``                  out    2      inner
-``xbi_sop``                 out    1      inner
-``xbi_eop``                 out    1      inner
-``xbi_err``                 out    1      inner
-``xbo_valid``               in     1      inner   beat for this port's transmit path
-``xbo_data``                in     256    inner
-``xbo_vc``                  in     2      inner
-``xbo_sop``                 in     1      inner
-``xbo_eop``                 in     1      inner
-``xbo_err``                 in     1      inner
-``xbo_hold``                out    1      inner   no grants to this output
-``xbo_acked``               out    1      inner   every flit sent is acknowledged and no ``xbo_*`` beat waits
-``xbo_credit_valid``        out    1      inner   credits returned by the partner
-``xbo_credit_vc``           out    2      inner
-``xbo_credit_inc``          out    7      inner   increment, 1 to 64
-``cfg_valid``               in     1      inner   configuration access
-``cfg_write``               in     1      inner   1 write, 0 read
-``cfg_addr``                in     12     inner   register address
-``cfg_wdata``               in     32     inner
-``cfg_rvalid``              out    1      inner   access done, two edges after ``cfg_valid``
-``cfg_rdata``               out    32     inner   read data (0 for a write)
-``scan_en``                 in     1      inner   scan shift enable
-``scan_in``                 in     8      inner
-``scan_out``                out    8      inner
-==========================  =====  =====  ======  =================================================================
+==========================  =====  =======  ======  =================================================================
+Port                        Dir    Width    Edge    Description
+==========================  =====  =======  ======  =================================================================
+``clk_core``                in     1        inner   clock
+``rst_n``                   in     1        inner   synchronous reset, active low, registered once inside
+``link_up``                 out    1        inner   0 in reset, 1 once the link is up (state UP)
+``pcs_rx_*``, ``pcs_tx_*``  as at the tile  outer   PCS receive and transmit
+--------------------------  --------------  ------  -----------------------------------------------------------------
+``xbi_req0_valid``          out    4        inner   per VC: the oldest beat not yet granted exists
+``xbi_req0_sop``            out    4        inner   per VC: that beat is a head
+``xbi_req0_eop``            out    4        inner   per VC: that beat is a tail
+``xbi_req0_dport``          out    12       inner   per VC (bits 3v+2:3v): its cell's output port, 0 to 6
+``xbi_req1_valid``          out    4        inner   per VC: the second oldest beat not yet granted exists
+``xbi_req1_sop``            out    4        inner
+``xbi_req1_eop``            out    4        inner
+``xbi_req1_dport``          out    12       inner
+``xbi_req2_valid``          out    4        inner   per VC: the third oldest beat not yet granted exists
+``xbi_req2_sop``            out    4        inner
+``xbi_req2_eop``            out    4        inner
+``xbi_req2_dport``          out    12       inner
+``xbi_drain``               in     1        inner   1 during a drain: data flits from the link are not accepted
+``xbi_gnt_valid``           in     1        inner   grant of one beat (at most one per edge)
+``xbi_gnt_vc``              in     2        inner   its VC
+``xbi_valid``               out    1        inner   granted beat, two edges after the grant
+``xbi_data``                out    256      inner
+``xbi_vc``                  out    2        inner
+``xbi_sop``                 out    1        inner
+``xbi_eop``                 out    1        inner
+``xbi_err``                 out    1        inner
+``xbo_valid``               in     1        inner   beat for this port's transmit path
+``xbo_data``                in     256      inner
+``xbo_vc``                  in     2        inner
+``xbo_sop``                 in     1        inner
+``xbo_eop``                 in     1        inner
+``xbo_err``                 in     1        inner
+``xbo_hold``                out    1        inner   no grants to this output
+``xbo_acked``               out    1        inner   every flit sent is acknowledged and no ``xbo_*`` beat waits
+``xbo_credit_valid``        out    1        inner   credits returned by the partner
+``xbo_credit_vc``           out    2        inner
+``xbo_credit_inc``          out    7        inner   increment, 1 to 64
+``cfg_valid``               in     1        inner   configuration access
+``cfg_write``               in     1        inner   1 write, 0 read
+``cfg_addr``                in     12       inner   register address
+``cfg_wdata``               in     32       inner
+``cfg_rvalid``              out    1        inner   access done, two edges after ``cfg_valid``
+``cfg_rdata``               out    32       inner   read data (0 for a write)
+``scan_en``                 in     1        inner   scan shift enable
+``scan_in``                 in     8        inner
+``scan_out``                out    8        inner
+==========================  =====  =======  ======  =================================================================
 
 Request and grant timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,11 +223,12 @@ Addresses are 12-bit word addresses on ``cfg_addr``.
 Address     Name                 Access  Reset     Contents
 ==========  ===================  ======  ========  ==========================================================
 0x000       ``PORT_ID``          RO      0x53500000 + ``ROUTE_ENTRIES``
+----------  -------------------  ------  --------------------------------------------------------------------
 0x001       ``PORT_STATUS``      RO      0         [1:0] link state (0 INIT, 1 SEEN, 2 UP, 3 LOST), [2] replay
-                                                    active, [3] retry request outstanding, [4] ``xbo_hold``,
-                                                    [5] quiet after reset
+                                                   active, [3] retry request outstanding, [4] ``xbo_hold``,
+                                                   [5] quiet after reset
 0x002       ``RETRY_TIMEOUT``    RW      512       [15:0] cycles without acknowledgment progress before a
-                                                    timer replay (0 disables the timer)
+                                                   timer replay (0 disables the timer)
 0x003       ``CRC_ERRORS``       RC      0         [15:0] flits with a bad CRC or reserved kind, saturating
 0x004       ``SEQ_ERRORS``       RC      0         [15:0] good data flits ahead of the expected number
 0x005       ``ROUTE_MISSES``     RC      0         [15:0] cells dropped for no route
@@ -234,7 +236,7 @@ Address     Name                 Access  Reset     Contents
 0x007       ``REPLAYS``          RC      0         [15:0] replays started (request or timer)
 0x008       ``RETRY_REQUESTS``   RC      0         [15:0] retry requests sent
 0x009       ``LINK_QUIET``       RW      256       [15:0] cycles the link stays quiet after the port's reset
-                                                    before its first init flit; must exceed the round trip
+                                                   before its first init flit; must exceed the round trip
 0x800+i     ``ROUTE[i]``         RW      0         [3] valid, [2:0] output port; i < ``ROUTE_ENTRIES``
 ==========  ===================  ======  ========  ==========================================================
 
@@ -248,24 +250,25 @@ Top registers (target 7)
 Address     Name                 Access  Reset     Contents
 ==========  ===================  ======  ========  ==========================================================
 0x000       ``TILE_ID``          RO      0x53570001
+----------  -------------------  ------  --------------------------------------------------------------------
 0x001       ``PWR_CTRL``         RW      1         [0] ``VDD_P`` requested on
 0x002       ``PWR_STATUS``       RO      0         [3:0] sequencer state (0 OFF, 1 UP_WAIT, 2 UP_CLOCK,
-                                                    3 UP_RELEASE, 4 ON, 5 DRAIN, 6 DOWN_CLOSE, 7 CLAMP,
-                                                    8 FAULT), [4] ``vddp_en``, [5] power-good (synchronized),
-                                                    [6] clamps closed
+                                                   3 UP_RELEASE, 4 ON, 5 DRAIN, 6 DOWN_CLOSE, 7 CLAMP,
+                                                   8 FAULT), [4] ``vddp_en``, [5] power-good (synchronized),
+                                                   [6] clamps closed
 0x003       ``PORT_RESET``       WO      0         [5:0] write 1 to reset that port alone (drain first)
 0x004       ``PORT_STATUS``      RO      0         [5:0] ``link_up``, [13:8] output down, [21:16] in reset or
-                                                    drain, [29:24] output stalled
+                                                   drain, [29:24] output stalled
 0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open and queued cells
-                                                    and for the partner's acknowledgments
+                                                   and for the partner's acknowledgments
 0x006       ``UP_DROPS``         RC      0         [15:0] uplink cells with ``dport`` 6
 0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink, those left in
-                                                    a port's ingress buffer after its drain included
+                                                   a port's ingress buffer after its drain included
 0x008       ``CUT_CELLS``        RC      0         [15:0] cells closed with a poisoned tail
 0x009       ``CFG_ERRORS``       RC      0         [15:0] error responses
 0x00A       ``STALL_LIMIT``      RW      2048      [15:0] cycles in a row that a beat may wait on an output VC
-                                                    with no credit or under hold before the output stalls
-                                                    (0 turns the watch off)
+                                                   with no credit or under hold before the output stalls
+                                                   (0 turns the watch off)
 ==========  ===================  ======  ========  ==========================================================
 
 A ``PORT_RESET`` write to a port already in reset or drain, or to a switched port while ``VDD_P`` is not ON, has no
