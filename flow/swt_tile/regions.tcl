@@ -71,8 +71,9 @@ for {set column 0} {$column < 3} {incr column} {
   }
 }
 
-# Allocator at the spine's middle, with the port control whose drain and stop bits enter its grant stage
-guide allocator {u_alloc. u_portctl.} [list [list $allocator_x0 $south_top $allocator_x1 $north_bottom]]
+# Allocator at the spine's middle, with the port control whose drain and stop bits enter its grant stage, and the
+# output stall counters that read its registers
+guide allocator {u_alloc. u_portctl. u_stall.} [list [list $allocator_x0 $south_top $allocator_x1 $north_bottom]]
 
 # Uplink, its slice, register node and sequencer at the west end
 guide west {u_xbar.u_uplink_slice. u_uplink. u_regnode. u_pwrseq.} \
