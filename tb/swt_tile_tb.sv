@@ -1510,7 +1510,8 @@ module swt_tile_tb;
     return {16'd0, round == 1 ? bits : ~bits};
   endfunction
 
-  // Each port's transmit must stop within a bound of now and start again
+  // Each port's transmit must stop within a bound of now (none if 0) and start again
+  int port_stop_cycle[NUM_PORTS];
   int port_restart_cycle[NUM_PORTS];
 
   task automatic wait_ports_restart(int ports, int stop_bound, int timeout = 3000);
@@ -1527,14 +1528,15 @@ module swt_tile_tb;
       @(posedge clk_core);
       all_restarted = 1;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (!stopped[p] && pcs_tx_valid[p] !== 1'b1)
+        if (!stopped[p] && pcs_tx_valid[p] !== 1'b1) begin
           stopped[p] = 1;
-        else if (stopped[p] && !restarted[p] && pcs_tx_valid[p] === 1'b1) begin
+          port_stop_cycle[p] = cycle;
+        end else if (stopped[p] && !restarted[p] && pcs_tx_valid[p] === 1'b1) begin
           restarted[p] = 1;
           port_restart_cycle[p] = cycle;
           model.port_reset_seen(p);
         end
-        if (!stopped[p] && cycle - start == stop_bound)
+        if (!stopped[p] && stop_bound > 0 && cycle - start == stop_bound)
           model.fail($sformatf("port %0d still sending %0d cycles after its reset was written", p, stop_bound));
         all_restarted &= restarted[p];
       end
@@ -1911,20 +1913,30 @@ module swt_tile_tb;
     expect_counter(TARGET_TOP, NULL_BEATS, 12, "NULL_BEATS");
   endtask
 
-  // Each port fills every VC's credits at its output with whole cells, so no cell is open there, and then queues
-  // two more cells and the first three beats of a third behind them. The drain has nothing to wait for. The reset
-  // must discard the queued beats, so none of them may arrive later, and the tails sent after it are framing
-  // errors.
+  // Each port fills every VC's credits at its output with whole cells, so no cell is open there, and queues
+  // behind them two more cells for that output, a one-beat and a two-beat cell for the uplink and the first
+  // three beats of a last cell for the output. All six ports are then reset together. Each port's output is
+  // down from the start of its drain, so the cells for the outputs go to the null sink and are counted, while
+  // the uplink cells behind them must leave whole before their port's reset. The tails sent after the reset
+  // are framing errors.
   task automatic reset_behind_stall();
+    localparam int QUEUED_BEATS = NUM_VC * (2 * 4 + 1 + 2 + 3);
+    localparam int NULL_SINK_BEATS = NUM_PORTS * NUM_VC * (2 * 4 + 3);
+    localparam int DRAIN_SETTLE = 12;
+    localparam int PIPELINE_EMPTY = 8;
     ref_cell waiting[NUM_PORTS][NUM_VC][3];
+    ref_cell onward[NUM_PORTS][NUM_VC][2];
     config_request item;
     logic [31:0] value;
+    logic [31:0] drain_limit;
     int output_port;
     int start;
+    int taken;
     bit queued;
     settle();
     cfg_take(TARGET_TOP, CUT_CELLS, value);
     cfg_take(TARGET_TOP, NULL_BEATS, value);
+    cfg_read(TARGET_TOP, DRAIN_LIMIT, drain_limit);
 
     // fill each output, then queue behind it
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1935,6 +1947,8 @@ module swt_tile_tb;
           void'(send_cell(p, v, output_port, 4));
         for (int i = 0; i < 2; i++)
           waiting[p][v][i] = send_cell(p, v, output_port, 4);
+        for (int i = 0; i < 2; i++)
+          onward[p][v][i] = send_cell(p, v, UPLINK, 1 + i);
         waiting[p][v][2] = model.create(p, v, 16'(output_port), 4);
       end
     end
@@ -1961,15 +1975,51 @@ module swt_tile_tb;
             script_cell(p, waiting[p][v][2], 0, 3);
     end
     wait_cycles(40);
-    foreach (waiting[p, v, i])
-      waiting[p][v][i].state = CELL_FORBIDDEN;
+
+    // Every queued beat is acknowledged, no output is down or stalled, and the uplink cells wait in order
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (partner[p].unacknowledged() != 0)
+        model.fail($sformatf("partner %0d has %0d flits unacknowledged before the reset", p,
+                             partner[p].unacknowledged()));
+    foreach (onward[p, v, i])
+      if (onward[p][v][i].offer_cycle < 0 || onward[p][v][i].state == CELL_DELIVERED)
+        model.fail($sformatf("%s not held in port %0d behind the cells for its output", onward[p][v][i].describe(),
+                             p));
+    cfg_expect(TARGET_TOP, TILE_PORT_STATUS, 32'h0000_003F, 32'h3F3F_3F3F);
 
     item = uplink.request(OPCODE_WRITE, TARGET_TOP, 12'(PORT_RESET), 32'h3F);
     for (int p = 0; p < NUM_PORTS; p++)
       model.port_down(p);
     expect_restart('h3F);
-    wait_request(item);
-    wait_ports_restart('h3F, 60);
+
+    // The port's drain releases its cells in the model; the uplink cells must still arrive, the others never
+    foreach (waiting[p, v, i])
+      waiting[p][v][i].state = CELL_FORBIDDEN;
+    foreach (onward[p, v, i])
+      onward[p][v][i].state = CELL_MUST;
+    fork
+      wait_request(item);
+      wait_ports_restart('h3F, 0);
+    join
+
+    // Nothing can leave a port before the drains start, since its oldest beats wait for an output with no
+    // credit, and then one beat a cycle at most. The ingress buffer must empty, stay empty for the drain's 12
+    // quiet cycles and the pipeline then takes 8 more before the reset. Nothing the drain waits for is held,
+    // so it must end before its limit, which would stop the port no earlier than the limit after the write.
+    taken = item.issue_cycle;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      $display("port %0d stopped %0d cycles after the PORT_RESET write was taken", p, port_stop_cycle[p] - taken);
+      if (port_stop_cycle[p] - taken < QUEUED_BEATS + DRAIN_SETTLE + PIPELINE_EMPTY)
+        model.fail($sformatf("port %0d stopped %0d cycles after its reset was taken, less than %0d", p,
+                             port_stop_cycle[p] - taken, QUEUED_BEATS + DRAIN_SETTLE + PIPELINE_EMPTY));
+      if (port_stop_cycle[p] - taken >= int'(drain_limit[15:0]))
+        model.fail($sformatf("port %0d stopped %0d cycles after its reset was taken, at or past the drain limit %0d",
+                             p, port_stop_cycle[p] - taken, drain_limit[15:0]));
+    end
+    foreach (onward[p, v, i])
+      if (onward[p][v][i].state != CELL_DELIVERED)
+        model.fail($sformatf("%s acknowledged by port %0d and not delivered whole before its reset",
+                             onward[p][v][i].describe(), p));
     for (int p = 0; p < NUM_PORTS; p++)
       partner[p].withhold = 0;
     wait_links();
@@ -1982,7 +2032,7 @@ module swt_tile_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       expect_counter(p, FRAME_ERRORS, NUM_VC, "FRAME_ERRORS");
     expect_counter(TARGET_TOP, CUT_CELLS, 0, "CUT_CELLS");
-    expect_counter(TARGET_TOP, NULL_BEATS, 0, "NULL_BEATS");
+    expect_counter(TARGET_TOP, NULL_BEATS, NULL_SINK_BEATS, "NULL_BEATS");
 
     traffic(PATTERN_UNIFORM, 100);
     wait_cycles(300);
