@@ -1185,6 +1185,7 @@ module swt_tile_tb;
     void'(uplink.request(OPCODE_WRITE, 0, 12'(ROUTE_BASE + 8), 32'd0));
     program_routes();
     test_framing();
+    frame_errors_wide();
 
     cfg_take(0, ROUTE_MISSES, value);
     misses = model.expected_route_misses[0];
@@ -1322,6 +1323,25 @@ module swt_tile_tb;
     settle();
     expect_counter(0, FRAME_ERRORS, 10, "FRAME_ERRORS");
     expect_counter(0, ROUTE_MISSES, model.expected_route_misses[0] - misses, "ROUTE_MISSES");
+  endtask
+
+  // Stray body beats on port 0, each dropped with its credit returned at once, so one leaves the partner every
+  // cycle. Their count takes FRAME_ERRORS past 4,095, through bit 12.
+  task automatic frame_errors_wide();
+    localparam int STRAY_BEATS = 4100;
+    ref_cell stray;
+    logic [31:0] value;
+    phase("4,100 body beats with no open cell on port 0, counted as framing errors");
+    cfg_take(0, FRAME_ERRORS, value);
+    for (int i = 0; i < STRAY_BEATS; i++) begin
+      if (i % 3 == 0) begin
+        stray = model.create(0, (i / 3) % NUM_VC, 16'd3, 4);
+        stray.state = CELL_FORBIDDEN;
+      end
+      partner[0].script_beat(stray, 1 + i % 3);
+    end
+    settle(6000);
+    expect_counter(0, FRAME_ERRORS, STRAY_BEATS, "FRAME_ERRORS");
   endtask
 
   // Beats first to first + count - 1 of a cell, with the framing the cell gives them
