@@ -19,6 +19,7 @@ module swt_tile_review_tb;
   localparam int TILE_PORT_STATUS = 'h004;
   localparam int NULL_BEATS = 'h007;
   localparam int CUT_CELLS = 'h008;
+  localparam int STALL_LIMIT = 'h00A;
 
   // CLOCK
   real period_ns;
@@ -530,12 +531,13 @@ module swt_tile_review_tb;
     $display("review case %s", case_name);
     case (case_name)
       "s1": case_s1();
+      "s1_second_vc": case_s1_second_vc();
       "s2": case_s2();
       "s4": case_s4();
       "s5": case_s5();
       "s6": case_s6();
       default: begin
-        miss($sformatf("unknown case '%s' (s1, s2, s4, s5 or s6)", case_name));
+        miss($sformatf("unknown case '%s' (s1, s1_second_vc, s2, s4, s5 or s6)", case_name));
         conclude();
       end
     endcase
@@ -668,6 +670,136 @@ module swt_tile_review_tb;
       wait_port_restart(1);
     wait_links('h02);
     program_routes('h02);
+  endtask
+
+  // S1, SECOND VC: A CELL OPEN ON ANOTHER VC OF THE STALLED OUTPUT
+  // The uplink sends the head of a cell for port 1 on vc 1 with the last credit there, then a whole cell for
+  // port 1 on vc 0, which has none, then the rest of the first cell. Vc 0 stalls, the whole cell goes to the
+  // null sink, and the first cell's body then waits at the head of the uplink FIFO with no credit on vc 1, so
+  // vc 1 must stall in turn and release it.
+  task automatic case_s1_second_vc();
+    localparam int LIMIT = 512;
+    localparam int MARGIN = 200;         // grants, the null sink and the FIFO behind the two stalls
+    ref_cell second_vc;
+    ref_cell first_vc;
+    ref_cell healthy[$];
+    config_request status_item;
+    config_request null_item;
+    config_request cut_item;
+    config_request reset_item;
+    uplink_beat item;
+    logic [31:0] value;
+    int start;
+    int taken;
+    int delivered;
+    bit moved;
+    bring_up();
+    cfg_write(TARGET_TOP, STALL_LIMIT, LIMIT);
+    cfg_take(TARGET_TOP, NULL_BEATS, value);
+    cfg_take(TARGET_TOP, CUT_CELLS, value);
+
+    phase("partner 1 stops returning credits with vc 0 full and one credit left on vc 1");
+    partner[1].withhold = 1;
+    for (int i = 0; i < 16; i++)
+      void'(send_cell(2, 0, 1, 4));
+    for (int i = 0; i < 16; i++)
+      void'(send_cell(2, 1, 1, i < 15 ? 4 : 3));
+    start = cycle;
+    while ((partner[1].receive_count[0] != CREDITS_PER_VC || partner[1].receive_count[1] != CREDITS_PER_VC - 1) &&
+           cycle - start < 3000)
+      @(posedge clk_core);
+    wait_cycles(50);
+    note($sformatf("partner 1 holds %0d beats on vc 0 and %0d on vc 1", partner[1].receive_count[0],
+                   partner[1].receive_count[1]));
+    if (partner[1].receive_count[0] != CREDITS_PER_VC || partner[1].receive_count[1] != CREDITS_PER_VC - 1) begin
+      miss("partner 1's buffer not filled as the case needs");
+      return;
+    end
+
+    phase("uplink: head of a cell for port 1 on vc 1, a whole cell for port 1 on vc 0, the rest of the first");
+    second_vc = model.create(UPLINK, 1, 16'd1, 4);
+    first_vc = model.create(UPLINK, 0, 16'd1, 4);
+    item = new(second_vc, 0);
+    uplink.script.push_back(item);
+    for (int i = 0; i < 4; i++) begin
+      item = new(first_vc, i);
+      uplink.script.push_back(item);
+    end
+    for (int i = 1; i < 4; i++) begin
+      item = new(second_vc, i);
+      uplink.script.push_back(item);
+    end
+    start = cycle;
+    while (first_vc.offer_cycle < 0 && cycle - start < 1000)
+      @(posedge clk_core);
+    taken = first_vc.offer_cycle;
+    if (taken < 0) begin
+      miss("the head on vc 0 was never taken by the tile");
+      return;
+    end
+
+    // The whole cell waits for the stall and then goes to the null sink; the other loses its body there
+    first_vc.state = CELL_FORBIDDEN;
+    second_vc.state = CELL_MAY_LOSE;
+
+    // The FIFO holds five beats, so the last of the script goes in only once vc 0 has stalled. What follows
+    // must wait behind the body on vc 1.
+    while ((uplink.script.size() > 0 || uplink.current_script != null) && cycle - taken < 2 * LIMIT + MARGIN)
+      @(posedge clk_core);
+    note($sformatf("head on vc 0 taken at cycle %0d, the last scripted beat by cycle %0d", taken, cycle));
+    status_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(TILE_PORT_STATUS), '0);
+    null_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(NULL_BEATS), '0);
+    cut_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(CUT_CELLS), '0);
+    for (int i = 0; i < 8; i++)
+      healthy.push_back(send_cell(UPLINK, 2 + i % 2, (i % 2) ? 2 : 0, 2));
+
+    // Each stall takes the limit in waits, so the FIFO moves on within twice the limit
+    moved = 0;
+    while (cycle - taken < 2 * LIMIT + MARGIN && !moved) begin
+      @(posedge clk_core);
+      delivered = 0;
+      foreach (healthy[i])
+        if (healthy[i].state == CELL_DELIVERED)
+          delivered++;
+      moved = cut_item.done && delivered == healthy.size();
+    end
+    note($sformatf("%0d of %0d cells for ports 0 and 2 delivered, requests behind the body %0s, at cycle %0d",
+                   delivered, healthy.size(), cut_item.done ? "answered" : "not answered", cycle));
+    if (!moved) begin
+      miss({$sformatf("uplink FIFO still held %0d cycles after the head on vc 0 was taken (limit %0d on each vc): ",
+                      cycle - taken, LIMIT),
+            $sformatf("%0d of %0d beats of %s delivered, the rest waiting on vc 1 of the stalled output 1; ",
+                      model.beats_open(1, 1), second_vc.beats, second_vc.describe()),
+            $sformatf("%0d of %0d cells for ports 0 and 2 delivered", delivered, healthy.size())});
+      phase("partner 1 returns credits so that the case can end");
+      partner[1].withhold = 0;
+      wait_request(cut_item);
+    end else begin
+      if (status_item.read_data[25] !== 1'b1 || status_item.read_data[9] !== 1'b1 ||
+          status_item.read_data[1] !== 1'b1)
+        miss($sformatf("tile PORT_STATUS 0x%h after the stalls, expected output 1 stalled and down with its link up",
+                       status_item.read_data));
+      if (null_item.read_data[15:0] != 16'd7)
+        miss($sformatf("NULL_BEATS %0d after the stalls, expected 7 (the whole cell on vc 0 and three beats on vc 1)",
+                       null_item.read_data[15:0]));
+      if (cut_item.read_data[15:0] != 16'd0)
+        miss($sformatf("CUT_CELLS %0d after the stalls, expected 0 (no poisoned tail on a stalled vc)",
+                       cut_item.read_data[15:0]));
+    end
+
+    phase("port 1 reset by configuration; the stall clears and both vcs carry cells again");
+    reset_port(1, reset_item);
+    wait_request(reset_item);
+    wait_port_restart(1);
+    partner[1].withhold = 0;
+    wait_links('h02);
+    program_routes('h02);
+    cfg_read(TARGET_TOP, TILE_PORT_STATUS, value);
+    if (value[25] || value[9] || !value[1])
+      miss($sformatf("tile PORT_STATUS 0x%h after port 1's reset, expected output 1 up and not stalled", value));
+    for (int v = 0; v < 2; v++)
+      void'(send_cell(UPLINK, v, 1, 4));
+    cfg_write(TARGET_TOP, STALL_LIMIT, 32'd2048);
   endtask
 
   // S2: POWER-GOOD FALLS WITH A CELL FROM PORT 3 OPEN ON PORT 0
