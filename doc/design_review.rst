@@ -153,8 +153,8 @@ Second review
        VC in turn instead of holding the FIFO until the port's reset.
      - ``make review`` case s1: passes. ``up_rx_ready`` is low for 2,054 cycles (882 to 2,935), and by cycle 2,991
        the 16 held beats for ports 0 and 2 have arrived and the ``PORT_RESET`` of port 1 has been answered and
-       carried out. Bench ``config`` reads the register's reset value and each of its bits. No review case has a
-       cell open on a second VC of the stalled output.
+       carried out. Case s1_second_vc: a cell open on a second VC of the stalled output stalls that VC in turn, and
+       the cells behind it arrive; passes. Bench ``config`` reads the register's reset value and each of its bits.
    * - S2
      - high
      - Clamping three edges after a power-good fall destroys beats already granted from ports 3 to 5 to live ports:
@@ -191,9 +191,9 @@ Second review
        end in poisoned tails and the rest of the ingress buffer goes to the null sink, counted in ``NULL_BEATS``.
        A poisoned tail that waits for a credit no longer holds the reset.
      - ``make review`` case s5: passes, the six cells go to the null sink at the drain limit (``NULL_BEATS``
-       +24). Bench ``resets`` fails in its last phase, which expects the earlier outcome: with every port reset
-       behind an output out of credits, its 264 queued beats now go to the null sink (``NULL_BEATS`` 264 against
-       0 expected), and the ports stop about 73 cycles after the write's response against 60 expected.
+       +24). Bench ``resets``, last phase: every port reset behind an output out of credits, with cells for the
+       uplink queued behind the blocked ones; the uplink cells arrive whole and in order, 264 blocked beats go to
+       the null sink, and each port stops within the drain limit.
    * - S6
      - medium
      - A quick power-up after a power-down takes the power-good left over from before, and then the rail collapses

@@ -84,8 +84,7 @@ Each is a row of `signoff/pending`.
 - The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
 - The second design review's S1 (a stalled link partner blocked the single uplink FIFO) and S5 (a drain lost
   acknowledged cells) are fixed in the RTL, S1 by an output stall limit in the top. The fix of S5 adds `xbi_drain`
-  and `xbo_acked` to the partition, so the layouts above predate the RTL, and the tile bench's run `test=resets`
-  fails in its last phase, which still expects queued beats to vanish uncounted (doc/design_review.rst, S5).
+  and `xbo_acked` to the partition, so the layouts above predate the RTL.
 - Three mutants survive that, read from the RTL, no stimulus at the pins can show; no better test has been written for them yet.
 
 ## Building
