@@ -269,15 +269,17 @@ A beat is eligible for its output o on VC v when:
 
 In the request register's cycle the allocator shifts each VC's request entries by the grant registered at the
 start of that cycle, keeps the two that can still be granted, and brings its per-output credit and free flags up to
-date. Hold and the port control bits (see below) are folded into the same registers. An entry of a stopped
-requester is registered as not valid, and every head of a flushed one as bound for the null sink. An output that is
-held or in reset is registered as having no credit, and a down output as having no room for a head. In the grant
-cycle each entry looks up its output's flags, corrected for the one grant made in between, so the grant cycle holds
-only that look-up and the two arbitration stages: each requester picks one eligible VC (round robin), then each
-output picks one requester (round robin). A grant to a head sets the owner; a grant to a tail frees it.
+date. The grant made in the same cycle is applied to those flags at its end, so each output and VC has three
+registered flags that already count every earlier grant: a head may go, a body may go, and a poisoned tail may go.
+Hold and the port control bits (see below) are folded into the same registers. An entry of a stopped requester is
+registered as not valid, and every head of a flushed one as bound for the null sink. An output that is held or in
+reset is registered as having no credit, and a down output as having no room for a head. In the grant cycle each
+entry reads its output's flag straight from a register, so the grant cycle holds only that look-up and the two
+arbitration stages: each requester picks one eligible VC (round robin), then each output picks one requester
+(round robin). A grant to a head sets the owner; a grant to a tail frees it.
 
-The grant cycle reads its own copies of the registered grant bits that select the entry and correct the credit
-flags, so the request stage and the state update do not load them. These copies are kept apart through synthesis.
+Each pair of requesters reads its own copy of the output flags, so a flag bit drives the logic of two requesters
+only. These copies are kept apart through synthesis.
 
 An output counts as down while its port is off, in reset or its link is not up, and from a stall until its port's
 next reset (see `Output stall`_). Heads for a down output are granted at once to a null sink, without credit, and

@@ -79,7 +79,7 @@ module tile_alloc #(
   localparam int VCS = 4;
   localparam int PORTS = 6;
   localparam int UPLINK = 6;
-  localparam int GROUPS = 2;                           // requesters 0 to 3 and 4 to 7, each with its own tables
+  localparam int GROUPS = 4;                           // pairs of requesters, each with its own output flags
   localparam int REGNODE = 7;
   localparam logic [2:0] NULL_SINK = 3'd7;
   localparam logic [3:0] POOL_RESET = 4'(UPLINK_TX_SLOTS);
@@ -229,15 +229,16 @@ module tile_alloc #(
   logic [7:0][3:0][1:0]   keep_body_q;                // also the requester owns a cell on (i, v) not discarded
   logic [7:0][3:0][1:0]   keep_null_q;                // also the bodies of (i, v) go to the null sink
   logic [7:0][3:0]        owed_tail_q;                // a poisoned tail is owed and not yet granted
-  logic [6:0][3:0]        body_credit_one_q;          // present credit flags, bodies not blocked
-  logic [6:0][3:0]        body_credit_two_q;
+
+  // OUTPUT FLAGS FOR THE GRANT STAGE
+  // Each requester pair reads its own copy, so that every flag drives two gates next to its users.
+  logic [3:0][6:0][3:0]   head_go_q;                  // a head may open a cell on (o, v)
+  logic [3:0][6:0][3:0]   body_go_q;                  // a body or tail may go on (o, v)
+  logic [3:0][6:0][3:0]   body_ok_q;                  // a poisoned tail may go on (o, v)
 
   // CREDIT TAKEN BY THE GRANT OF THE PREVIOUS EDGE
-  // On output 6 every VC shares the slots. The grant stage has its own register of it, taken from the grant.
+  // On output 6 every VC shares the slots.
   logic [6:0][3:0]        credit_taken;
-  logic [1:0][6:0][3:0]   credit_taken_q;             // one copy per requester group
-  logic [1:0][6:0][3:0]   out_plain_q;                // beat taken on (o, v) that neither opens nor closes a cell
-  logic [1:0][6:0][3:0]   out_freed_q;                // copy of out_closing_q for the grant stage
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
@@ -250,15 +251,9 @@ module tile_alloc #(
   // STAGE R: TABLES AFTER THE GRANT OF THE PREVIOUS EDGE
   // The grant registered at the start of this cycle is applied here, so that the grant stage a cycle later
   // only corrects for the one grant registered in between. Uplink slots returned in this cycle count at once.
-  // The output blocks enter last, since port control and hold arrive over long wires.
   logic [6:0][3:0]        ahead_credit_one;
   logic [6:0][3:0]        ahead_credit_two;
   logic [6:0][3:0]        ahead_free;
-  logic [6:0][3:0]        ahead_body_one;
-  logic [6:0][3:0]        ahead_body_two;
-  logic [6:0][3:0]        ahead_head_one;
-  logic [6:0][3:0]        ahead_head_two;
-  logic [6:0][3:0]        ahead_head_reopen;
   logic [6:0][3:0]        open_next;
 
   always_comb begin
@@ -285,11 +280,6 @@ module tile_alloc #(
         end
         open_next[o][v] = ((open_q[o][v] & ~out_closing_q[o][v]) | out_opening_q[o][v]) & ~out_reset_q[o];
         ahead_free[o][v] = ~open_next[o][v];
-        ahead_body_one[o][v] = ahead_credit_one[o][v] & ~body_block[o];
-        ahead_body_two[o][v] = ahead_credit_two[o][v] & ~body_block[o];
-        ahead_head_one[o][v] = ahead_credit_one[o][v] & ahead_free[o][v] & ~head_block[o];
-        ahead_head_two[o][v] = ahead_credit_two[o][v] & ahead_free[o][v] & ~head_block[o];
-        ahead_head_reopen[o][v] = ahead_credit_two[o][v] & ~head_block[o];
       end
     end
   end
@@ -401,22 +391,12 @@ module tile_alloc #(
   logic [7:0][3:0][1:0]      entry_body_valid_q;
   logic [7:0][3:0][1:0]      entry_sop_q;
   logic [7:0][3:0][1:0]      entry_eop_q;
-  logic [6:0][3:0]           ahead_body_one_q;        // a credit after the previous grant, bodies not blocked
-  logic [6:0][3:0]           ahead_body_two_q;
-  logic [6:0][3:0]           ahead_head_one_q;        // also no cell open after the previous grant, heads not blocked
-  logic [6:0][3:0]           ahead_head_two_q;
-  logic [6:0][3:0]           ahead_head_reopen_q;     // two credits, heads not blocked
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       entry_head_q <= '0;
       entry_body_q <= '0;
       entry_body_valid_q <= '0;
-      ahead_body_one_q <= '0;
-      ahead_body_two_q <= '0;
-      ahead_head_one_q <= '0;
-      ahead_head_two_q <= '0;
-      ahead_head_reopen_q <= '0;
     end else begin
       for (int i = 0; i < REQUESTERS; i++) begin
         for (int v = 0; v < VCS; v++) begin
@@ -427,11 +407,6 @@ module tile_alloc #(
           end
         end
       end
-      ahead_body_one_q <= ahead_body_one;
-      ahead_body_two_q <= ahead_body_two;
-      ahead_head_one_q <= ahead_head_one;
-      ahead_head_two_q <= ahead_head_two;
-      ahead_head_reopen_q <= ahead_head_reopen;
     end
   end
 
@@ -462,30 +437,6 @@ module tile_alloc #(
     xbo_credit_inc_q <= xbo_credit_inc;
   end
 
-  // STAGE G: OUTPUT STATE NOW
-  // The blocks are already in the registered tables. The grant of the previous edge enters as one of three
-  // exclusive flags per (o, v): no beat taken, a beat that neither opened nor closed a cell, or a tail. A head
-  // that opened a cell sets none of them, so no head goes. Each table entry is then a single and-or of flops.
-  // Poisoned tails read the present credit flags with the body block folded in. Each requester group has its
-  // own flags and tables, which halves the load that every table bit drives.
-  logic [1:0][6:0][3:0]   body_ok;
-  logic [1:0][6:0][3:0]   head_go;
-  logic [1:0][6:0][3:0]   body_go;
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int o = 0; o < OUTPUTS; o++) begin
-        for (int v = 0; v < VCS; v++) begin
-          body_ok[g][o][v] = body_credit_two_q[o][v] | (body_credit_one_q[o][v] & ~credit_taken_q[g][o][v]);
-          body_go[g][o][v] = ahead_body_two_q[o][v] | (ahead_body_one_q[o][v] & ~credit_taken_q[g][o][v]);
-          head_go[g][o][v] = (ahead_head_one_q[o][v] & ~credit_taken_q[g][o][v]) |
-                             (ahead_head_two_q[o][v] & out_plain_q[g][o][v]) |
-                             (ahead_head_reopen_q[o][v] & out_freed_q[g][o][v]);
-        end
-      end
-    end
-  end
-
   // STAGE G: CANDIDATES PER REQUESTER AND VC
   // The entry after the one granted at the previous edge is kept, or neither when a poisoned tail is owed. The
   // candidate is then eligible per target, so that the two arbiters below read one-hot requests directly.
@@ -510,9 +461,9 @@ module tile_alloc #(
                     (keep_null_q[i][v][1] & entry_body_valid_q[i][v][1]);
         owed_target = {7{owed_tail_q[i][v]}} & own_at_q[i][v];
         for (int o = 0; o < OUTPUTS; o++) begin
-          candidate_ready[i][v][o] = (head_target[o] & head_go[i / 4][o][v]) |
-                                     (body_target[o] & body_go[i / 4][o][v]) |
-                                     (owed_target[o] & body_ok[i / 4][o][v]);
+          candidate_ready[i][v][o] = (head_target[o] & head_go_q[i / 2][o][v]) |
+                                     (body_target[o] & body_go_q[i / 2][o][v]) |
+                                     (owed_target[o] & body_ok_q[i / 2][o][v]);
         end
         candidate_ready[i][v][7] = head_target[7] | body_null;
         candidate_eligible[i][v] = candidate_ready[i][v] != 8'd0;
@@ -550,6 +501,7 @@ module tile_alloc #(
   logic [7:0]             pick_eop;
   logic [7:0]             pick_poison;
   logic [7:0][2:0]        pick_target;
+  logic [7:0]             picked_own;                 // the pick is one of the requester's own beats
 
   always_comb begin
     logic [3:0][3:0] order;
@@ -572,17 +524,22 @@ module tile_alloc #(
         pick_eop[i] = pick_eop[i] | (pick[i][v] & candidate_eop[i][v]);
         pick_poison[i] = pick_poison[i] | (pick[i][v] & candidate_poison[i][v]);
       end
+      picked_own[i] = (pick[i] & ~candidate_poison[i]) != 4'd0;
       pick_vc[i] = {pick[i][3] | pick[i][2], pick[i][3] | pick[i][1]};
       pick_target[i] = encode(request_target[i]);
     end
   end
 
   // STAGE G: ONE REQUESTER PER OUTPUT
-  // A candidate's grant waits only for whether a requester before it asked for the same output, not for the
-  // winner itself. The null sink takes every requester that picked it, so it needs no arbiter.
+  // A requester's grant waits only for whether a requester before it asked for the same output, not for the
+  // winner itself. The null sink takes every requester that picked it, so it needs no arbiter. Every result of
+  // the grant is formed from the pick and then selected by won, the last bit to settle. A port's VC that is not
+  // picked keeps its state whichever way its select goes, so each VC of a port reads its own copy of won, taken
+  // from its own candidate, which spreads the load. The uplink and the register node shift every VC on a grant,
+  // so all their VCs read the requester's result.
   logic [7:0][7:0]        target_request;
   logic [6:0][7:0]        win;
-  logic [7:0][3:0]        granted;                    // the grant of requester i is for VC v
+  logic [7:0][3:0]        won;                        // the pick of requester i is granted, one copy per VC
   logic [6:0][7:0]        behind;                     // a requester before i asked for output o
   logic [7:0]             gnt;
   logic [7:0]             transfer;
@@ -610,12 +567,16 @@ module tile_alloc #(
       for (int v = 0; v < VCS; v++) begin
         lose = 1'b0;
         for (int o = 0; o < OUTPUTS; o++) begin
-          lose = lose | (candidate_ready[i][v][o] & behind[o][i]);
+          if (i == UPLINK || i == REGNODE) begin
+            lose = lose | (target_request[o][i] & behind[o][i]);
+          end else begin
+            lose = lose | (candidate_ready[i][v][o] & behind[o][i]);
+          end
         end
-        granted[i][v] = first[i][v] & candidate_eligible[i][v] & ~lose;
+        won[i][v] = ~lose;
       end
-      gnt[i] = granted[i] != 4'd0;
-      transfer[i] = (granted[i] & ~candidate_poison[i]) != 4'd0;
+      gnt[i] = (pick[i] & won[i]) != 4'd0;
+      transfer[i] = (pick[i] & ~candidate_poison[i] & won[i]) != 4'd0;
     end
     null_count = 4'd0;
     for (int i = 0; i < REQUESTERS; i++) begin
@@ -624,58 +585,38 @@ module tile_alloc #(
   end
 
   // Effects of this grant for the next grant cycle and the state update
+  logic [7:0][3:0]        opens;                      // the pick is a head that opens a cell
+  logic [7:0][3:0]        closes;                     // the pick is a tail
+  logic [7:0][3:0]        shifts;                     // the entries of (i, v) move up if the pick is granted
   logic [6:0][3:0]        out_taken;
-  logic [6:0][3:0]        out_plain;
   logic [6:0][3:0]        out_opening;
   logic [6:0][3:0]        out_closing;
   logic [7:0][3:0]        in_shift;
-  logic [7:0][3:0]        in_opening_real;
-  logic [7:0][3:0]        in_opening_null;
-  logic [7:0][3:0]        in_closing;
 
   always_comb begin
-    logic [7:0][3:0] opens;
-    logic [7:0][3:0] closes;
     for (int i = 0; i < REQUESTERS; i++) begin
       opens[i] = pick[i] & candidate_sop[i] & ~candidate_eop[i];
       closes[i] = pick[i] & candidate_eop[i] & ~candidate_sop[i];
+      shifts[i] = (i == UPLINK || i == REGNODE) ? {VCS{picked_own[i]}} : pick[i] & ~candidate_poison[i];
+      in_shift[i] = shifts[i] & won[i];
     end
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int v = 0; v < VCS; v++) begin
         out_taken[o][v] = 1'b0;
-        out_plain[o][v] = 1'b0;
         out_opening[o][v] = 1'b0;
         out_closing[o][v] = 1'b0;
         for (int i = 0; i < REQUESTERS; i++) begin
           out_taken[o][v] = out_taken[o][v] | (win[o][i] & pick[i][v]);
           out_opening[o][v] = out_opening[o][v] | (win[o][i] & opens[i][v]);
           out_closing[o][v] = out_closing[o][v] | (win[o][i] & closes[i][v]);
-
-          // On output 6 every VC shares the slots
-          if (o == UPLINK) begin
-            out_plain[o][v] = out_plain[o][v] | (win[o][i] & ~opens[i][v] & ~closes[i][v]);
-          end else begin
-            out_plain[o][v] = out_plain[o][v] | (win[o][i] & pick[i][v] & ~opens[i][v] & ~closes[i][v]);
-          end
         end
-      end
-    end
-    for (int i = 0; i < REQUESTERS; i++) begin
-      for (int v = 0; v < VCS; v++) begin
-        in_shift[i][v] = (i == UPLINK || i == REGNODE) ? transfer[i] : granted[i][v] & ~candidate_poison[i][v];
-        in_opening_real[i][v] = granted[i][v] & opens[i][v] & ~candidate_ready[i][v][7];
-        in_opening_null[i][v] = granted[i][v] & opens[i][v] & candidate_ready[i][v][7];
-        in_closing[i][v] = granted[i][v] & candidate_eop[i][v];
       end
     end
   end
 
-  // Kept: out_closing_q is the original of the grant stage's out_freed_q copies, with which synthesis merged it.
-  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       gnt_q <= 8'd0;
-      transfer_q <= 8'd0;
       transfer_d_q <= 8'd0;
       pick_q <= '0;
       pick_vc_q <= '0;
@@ -684,6 +625,7 @@ module tile_alloc #(
       pick_poison_q <= 8'd0;
       pick_target_q <= '0;
       win_q <= '0;
+      out_taken_q <= '0;
       out_opening_q <= '0;
       out_closing_q <= '0;
       vc_last_q <= '0;
@@ -692,7 +634,6 @@ module tile_alloc #(
       null_beat <= 4'd0;
     end else begin
       gnt_q <= gnt;
-      transfer_q <= transfer;
       transfer_d_q <= transfer_q;
       pick_q <= pick;
       pick_vc_q <= pick_vc;
@@ -701,6 +642,7 @@ module tile_alloc #(
       pick_poison_q <= pick_poison;
       pick_target_q <= pick_target;
       win_q <= win;
+      out_taken_q <= out_taken;
       out_opening_q <= out_opening;
       out_closing_q <= out_closing;
       vc_last_q <= vc_last;
@@ -710,29 +652,16 @@ module tile_alloc #(
     end
   end
 
-  // GRANT COPIES FOR THE GRANT STAGE
-  // The grant stage reads its own copies, so that stage R and the state update do not load its first gates.
-  // Every copy and its original are kept, since synthesis merges equal registers and keeps only the marked one.
+  // Kept apart: for the uplink and the register node every VC's in_shift_q equals transfer_q, and each copy
+  // drives only its own VC's entry multiplexers.
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      out_taken_q <= '0;
+      transfer_q <= 8'd0;
       in_shift_q <= '0;
-      credit_taken_q <= '0;
-      out_plain_q <= '0;
-      out_freed_q <= '0;
     end else begin
-      out_taken_q <= out_taken;
+      transfer_q <= transfer;
       in_shift_q <= in_shift;
-      for (int o = 0; o < OUTPUTS; o++) begin
-        for (int v = 0; v < VCS; v++) begin
-          for (int g = 0; g < GROUPS; g++) begin
-            credit_taken_q[g][o][v] <= (o == UPLINK) ? win[o] != 8'd0 : out_taken[o][v];
-            out_plain_q[g][o][v] <= out_plain[o][v];
-          end
-        end
-      end
-      out_freed_q <= {GROUPS{out_closing}};
     end
   end
 
@@ -836,17 +765,68 @@ module tile_alloc #(
     end
   end
 
-  // ENTRY AND OWNER SELECTS
-  // Each is the present state with the grant of this cycle applied, selected by the grant bit last. A head
-  // granted now clears a discard bit left by a cut only at the next edge, so its grant overrides the bit;
-  // otherwise the first body of the new cell would go to the null sink. A flushed requester sends every beat to
-  // the null sink, so its entries go ahead of an owed poisoned tail, which may wait for a credit that never
-  // comes; the tail is owed again once the flush ends.
+  // OUTPUT FLAGS AFTER THIS GRANT
+  // The tables of stage R take the grant of the previous edge and this grant enters last, as one of three
+  // exclusive cases per (o, v): no beat taken, a beat that neither opened nor closed a cell, or a tail. A head
+  // that opened a cell leaves no head flag set. Bodies read the tables, poisoned tails the credit flags that
+  // include this cycle's increment. The blocks enter after the grant, since port control and hold arrive over
+  // long wires.
+  logic [6:0][3:0]        credit_taken_now;
+  logic [6:0][3:0]        head_go_next;
+  logic [6:0][3:0]        body_go_next;
+  logic [6:0][3:0]        body_ok_next;
+
+  always_comb begin
+    logic plain;
+    logic reopen;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int v = 0; v < VCS; v++) begin
+        credit_taken_now[o][v] = (o == UPLINK) ? win[o] != 8'd0 : out_taken[o][v];
+
+        // The winner's own term is formed ahead of win. On output 6 every VC shares the slots.
+        reopen = 1'b0;
+        for (int i = 0; i < REQUESTERS; i++) begin
+          plain = (o == UPLINK || pick[i][v]) && !opens[i][v] && !closes[i][v];
+          reopen = reopen | (win[o][i] & ahead_credit_two[o][v] & ((ahead_free[o][v] & plain) | closes[i][v]));
+        end
+        head_go_next[o][v] = ((ahead_credit_one[o][v] & ahead_free[o][v] & ~credit_taken_now[o][v]) | reopen) &
+                             ~head_block[o];
+        body_go_next[o][v] = (ahead_credit_two[o][v] | (ahead_credit_one[o][v] & ~credit_taken_now[o][v])) &
+                             ~body_block[o];
+        body_ok_next[o][v] = (credit_two_next[o][v] | (credit_one_next[o][v] & ~credit_taken_now[o][v])) &
+                             ~body_block[o];
+      end
+    end
+  end
+
+  // Kept apart: synthesis would merge the equal copies.
+  (* keep *)
   always_ff @(posedge clk) begin
-    logic       shift;
-    logic       owed;
-    logic       owned;
-    logic       body_null;
+    if (!rst_n_q) begin
+      head_go_q <= '0;
+      body_go_q <= '0;
+      body_ok_q <= '0;
+    end else begin
+      head_go_q <= {GROUPS{head_go_next}};
+      body_go_q <= {GROUPS{body_go_next}};
+      body_ok_q <= {GROUPS{body_ok_next}};
+    end
+  end
+
+  // ENTRY AND OWNER SELECTS
+  // Each is the present state with this cycle's pick applied or not, selected by won last. A head granted now
+  // clears a discard bit left by a cut only at the next edge, so its grant overrides the bit; otherwise the first
+  // body of the new cell would go to the null sink. A flushed requester sends every beat to the null sink, so its
+  // entries go ahead of an owed poisoned tail, which may wait for a credit that never comes; the tail is owed
+  // again once the flush ends.
+  always_ff @(posedge clk) begin
+    logic [1:0] shift;                                // index 1: the pick is granted
+    logic [1:0] owed;
+    logic [1:0] owned;
+    logic [1:0] body_null;
+    logic       opening_real;
+    logic       opening_null;
+    logic       sel;
     if (!rst_n_q) begin
       for (int i = 0; i < REQUESTERS; i++) begin
         for (int v = 0; v < VCS; v++) begin
@@ -856,24 +836,24 @@ module tile_alloc #(
       keep_body_q <= '0;
       keep_null_q <= '0;
       owed_tail_q <= '0;
-      body_credit_one_q <= '0;
-      body_credit_two_q <= '0;
     end else begin
       for (int i = 0; i < REQUESTERS; i++) begin
         for (int v = 0; v < VCS; v++) begin
-          shift = in_shift[i][v];
-          owed = owed_next[i][v] & ~in_closing[i][v] & ~flush_q[i];
-          owned = own_next[i][v] | in_opening_real[i][v];
-          body_null = (discard_next[i][v] & ~in_opening_real[i][v]) | in_opening_null[i][v];
-          keep_head_q[i][v] <= {shift, ~shift} & {2{~owed}};
-          keep_body_q[i][v] <= {shift, ~shift} & {2{~owed & owned & ~body_null}};
-          keep_null_q[i][v] <= {shift, ~shift} & {2{~owed & body_null}};
-          owed_tail_q[i][v] <= owed;
+          opening_real = opens[i][v] & ~candidate_ready[i][v][7];
+          opening_null = opens[i][v] & candidate_ready[i][v][7];
+          shift = {shifts[i][v], 1'b0};
+          owed[0] = owed_next[i][v] & ~flush_q[i];
+          owed[1] = owed[0] & ~(pick[i][v] & candidate_eop[i][v]);
+          owned[0] = own_next[i][v];
+          owned[1] = own_next[i][v] | opening_real;
+          body_null[0] = discard_next[i][v];
+          body_null[1] = (discard_next[i][v] & ~opening_real) | opening_null;
+          sel = won[i][v];
+          keep_head_q[i][v] <= {shift[sel], ~shift[sel]} & {2{~owed[sel]}};
+          keep_body_q[i][v] <= {shift[sel], ~shift[sel]} & {2{~owed[sel] & owned[sel] & ~body_null[sel]}};
+          keep_null_q[i][v] <= {shift[sel], ~shift[sel]} & {2{~owed[sel] & body_null[sel]}};
+          owed_tail_q[i][v] <= owed[sel];
         end
-      end
-      for (int o = 0; o < OUTPUTS; o++) begin
-        body_credit_one_q[o] <= credit_one_next[o] & {VCS{~body_block[o]}};
-        body_credit_two_q[o] <= credit_two_next[o] & {VCS{~body_block[o]}};
       end
     end
   end
