@@ -50,3 +50,4 @@ tile_cts_7,swt_tile,grt,2026-12-21,-0.1991,-63.2645,-0.0443,0,,,,,runs/tile_cts_
 port_route_8,swt_port,drt,2026-12-21,,,,,0,,,,runs/port_route_8.rst
 port_route_8,swt_port,final,2026-12-21,-0.0102,-0.2836,,0,0,,52.0,11142,runs/port_route_8.rst
 port_signoff_3,swt_port,signoff,2026-12-22,-0.0102,-0.2836,0.0076,0,0,,,22698,runs/port_signoff_3.rst
+tile_route_2,swt_tile,drt,2026-12-22,,,,,0,,,,runs/tile_route_2.rst
