@@ -24,6 +24,28 @@ set_clock_latency -source 0 [all_clocks]
 
 # Each corner has a library of its own name, so that a session with several corners keeps them apart.
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# The occupied layers are blocked over the whole outline. The writer's own blockage is the extent of the cells,
+# which grows with fill from the tree stage to the final database (0.52 to 150.23 um against 2.16 to 148.50 um in
+# x), so a top built on a tree-stage view could route beside the partition's edge cells, and sign-off compares the
+# top's copy of the view with the final one.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "abstract: no obstruction section in $lef"
+  }
+  set obstructions [regsub -all -line {RECT\s+[-0-9. ]+;} [string range $text $start $end] $outline]
+  set file [open $lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obstructions[string range $text [expr {$end + 1}] end]"
+  close $file
 }
