@@ -51,3 +51,5 @@ port_route_8,swt_port,drt,2026-12-21,,,,,0,,,,runs/port_route_8.rst
 port_route_8,swt_port,final,2026-12-21,-0.0102,-0.2836,,0,0,,52.0,11142,runs/port_route_8.rst
 port_signoff_3,swt_port,signoff,2026-12-22,-0.0102,-0.2836,0.0076,0,0,,,22698,runs/port_signoff_3.rst
 tile_route_2,swt_tile,drt,2026-12-22,,,,,0,,,,runs/tile_route_2.rst
+port_route_9,swt_port,grt,2026-12-22,-0.0011,-0.0011,0.0100,0,,31420,,,runs/port_route_9.rst
+tile_place_7,swt_tile,place,2026-12-22,-0.0958,-17.6349,,1151,,62737,,,runs/tile_place_7.rst
