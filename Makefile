@@ -31,6 +31,8 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 IR_STAGE ?= 3_place
 ABSTRACT_SOURCE ?= 6_final
 openroad = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# Python with the klayout module
+PYTHON_EXE ?= python3
 
 .PHONY: all
 all: $(addprefix final-,$(LEVELS))
@@ -64,8 +66,11 @@ route-%: cts-%
 stage-%:
 	$(call orfs,$*,$(STAGE))
 
+# The partition's via cells take its name, or the top's GDS merge would join them with the top's vias of the same
+# name (the partition's via pads, larger, shorted the top's power vias to signal wires on tile_route_2).
 final-%: route-%
 	$(call orfs,$*,finish)
+	$(if $(filter port,$*),$(PYTHON_EXE) scripts/uniquify_gds.py $(call results,$*)/6_final.gds swt_port_)
 	$(call check_floorplan,$*,$(call results,$*)/6_final.odb)
 
 # CHECKS
