@@ -32,7 +32,7 @@ Levels
    * - top
      - ``swt_tile``
      - 1
-     - 40,500 of its own (first planned at 17,000; see `Cell counts`_)
+     - 49,800 of its own (first planned at 17,000; see `Cell counts`_)
      - six ``swt_port``
 
 The sizing parameter ``ROUTE_ENTRIES`` (128 to 512) is the one knob. It was set once, after the first synthesis,
@@ -511,6 +511,11 @@ request entries per VC after the stage-R shift, credit flags per output and VC, 
 beats) brought it to 40,519 with the same behaviour at the ports (run tile_place_2): allocator 12,436, uplink 9,561,
 slices 13,174, clamps 2,375. The slices and clamps are set by the 256-bit buses and cannot shrink. The planned size
 of the top is therefore corrected to 40,500 cells; the locked ceiling of 51,000 logic cells at synthesis still holds.
+
+The output stall limit of the second review's S1 added its wait counters (one per output VC) and their watch
+registers, and the drain of S5 the flush state: the top then synthesized to 49,759 cells and the partition to
+30,855 (runs tile_place_7 and port_route_9). The planned size of the top is corrected to 49,800 cells; the 49,759
+synthesized are 1,241 under the locked ceiling.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
