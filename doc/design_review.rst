@@ -145,9 +145,16 @@ Second review
      - The partner on port 1 stops returning credits. Its link stays up, so output 1 is not down and the next uplink
        cell for it waits at the head of the single uplink FIFO forever. Uplink traffic to the healthy ports stops,
        and the configuration cell that would reset port 1 is stuck behind it.
-     - Open. An output stall limit (count an output as down after a beat has waited for it without progress for a
-       programmed time) is proposed and not yet specified.
-     - ``make review`` case s1, which fails today: ``up_rx_ready`` stays low for the whole 5,000-cycle window.
+     - An output stall limit, ``STALL_LIMIT`` (top register 0x00A, 2048 cycles after reset, 0 turns it off). When a
+       beat has waited on an output VC that many cycles in a row with no credit or under hold, the output stalls and
+       counts as down until its port's next reset. Heads for it go to the null sink and are counted, and a cell open
+       on the stalled VC ends there with no poisoned tail, so the uplink FIFO and the configuration cells in it move
+       on. The other VCs of a stalled output stay watched, so a cell open on one of them without credit stalls that
+       VC in turn instead of holding the FIFO until the port's reset.
+     - ``make review`` case s1: passes. ``up_rx_ready`` is low for 2,054 cycles (882 to 2,935), and by cycle 2,991
+       the 16 held beats for ports 0 and 2 have arrived and the ``PORT_RESET`` of port 1 has been answered and
+       carried out. Case s1_second_vc: a cell open on a second VC of the stalled output stalls that VC in turn, and
+       the cells behind it arrive; passes. Bench ``config`` reads the register's reset value and each of its bits.
    * - S2
      - high
      - Clamping three edges after a power-good fall destroys beats already granted from ports 3 to 5 to live ports:
@@ -177,9 +184,16 @@ Second review
      - high
      - The drain stops new heads from the port, so complete cells already acknowledged and waiting in its ingress
        buffer vanish at its reset without a poisoned tail or a count.
-     - Open. The fix needs the port to stop taking flits from its link during the drain, and the drain to wait for
-       an empty ingress buffer and a fully acknowledged replay buffer.
-     - ``make review`` case s5, which fails today: six acknowledged cells vanish uncounted.
+     - During a drain the port takes no data flits from its link (``xbi_drain``), so the partner keeps them
+       unacknowledged, and its queued cells keep being granted. The drain waits for an empty ingress buffer, no
+       open cell and every flit sent acknowledged (``xbo_acked``), up to the drain limit. When the port's output
+       has stalled (S1), it does not wait for cells open on that output or for acknowledgments. Then open cells
+       end in poisoned tails and the rest of the ingress buffer goes to the null sink, counted in ``NULL_BEATS``.
+       A poisoned tail that waits for a credit no longer holds the reset.
+     - ``make review`` case s5: passes, the six cells go to the null sink at the drain limit (``NULL_BEATS``
+       +24). Bench ``resets``, last phase: every port reset behind an output out of credits, with cells for the
+       uplink queued behind the blocked ones; the uplink cells arrive whole and in order, 264 blocked beats go to
+       the null sink, and each port stops within the drain limit.
    * - S6
      - medium
      - A quick power-up after a power-down takes the power-good left over from before, and then the rail collapses

@@ -97,7 +97,8 @@ PCS interface
 A flit is sent on every edge where ``pcs<n>_tx_valid`` is 1, and received on every edge where ``pcs<n>_rx_valid``
 is 1. There is no back-pressure on the PCS interface. Out of reset a port stays quiet (valid 0) for ``LINK_QUIET``
 cycles, then sends a flit every cycle: init flits until its link is up, then data and idle flits. While a port is in reset or off, its transmit valid is 0 and its receive
-pins are ignored.
+pins are ignored. While it is drained it accepts no data flit, so the partner keeps those flits unacknowledged. Such
+a flit counts as neither a loss nor a sequence error, and its acknowledgment, credit and retry bit are used.
 
 Uplink
 ~~~~~~
@@ -107,7 +108,10 @@ different VCs may interleave beat by beat. ``up_rx_dport`` is read on the head b
 follows the head. ``up_rx_ready`` is a registered output, and the tile takes every beat offered while it is 1, so
 the fabric may offer a beat in the same cycle that ready falls. ``up_tx_valid`` stays 1 and the beat unchanged until
 it is taken. The uplink input is one FIFO for every VC and for configuration cells, so the central fabric must
-take ``up_tx`` beats within a bounded time whatever ``up_rx_ready`` does.
+take ``up_tx`` beats within a bounded time whatever ``up_rx_ready`` does. A beat at the head of the FIFO for an
+output that returns no credits, or stays held, waits until the output stalls on the beat's VC (``STALL_LIMIT``), a
+head also until it stalls on any VC, and then goes to the null sink. ``up_rx_ready`` so stays low for at most about
+``STALL_LIMIT`` cycles for each output VC that stalls.
 
 Configuration cells
 ~~~~~~~~~~~~~~~~~~~
@@ -136,53 +140,56 @@ Partition ports (``swt_port``)
 
 The outer edge is north in R0.
 
-==========================  =====  =====  ======  =================================================================
-Port                        Dir    Width  Edge    Description
-==========================  =====  =====  ======  =================================================================
-``clk_core``                in     1      inner   clock
-``rst_n``                   in     1      inner   synchronous reset, active low, registered once inside
-``link_up``                 out    1      inner   0 in reset, 1 once the link is up (state UP)
-``pcs_rx_*``, ``pcs_tx_*``  as at the tile        outer   PCS receive and transmit
-``xbi_req0_valid``          out    4      inner   per VC: the oldest beat not yet granted exists
-``xbi_req0_sop``            out    4      inner   per VC: that beat is a head
-``xbi_req0_eop``            out    4      inner   per VC: that beat is a tail
-``xbi_req0_dport``          out    12     inner   per VC (bits 3v+2:3v): its cell's output port, 0 to 6
-``xbi_req1_valid``          out    4      inner   per VC: the second oldest beat not yet granted exists
-``xbi_req1_sop``            out    4      inner
-``xbi_req1_eop``            out    4      inner
-``xbi_req1_dport``          out    12     inner
-``xbi_req2_valid``          out    4      inner   per VC: the third oldest beat not yet granted exists
-``xbi_req2_sop``            out    4      inner
-``xbi_req2_eop``            out    4      inner
-``xbi_req2_dport``          out    12     inner
-``xbi_gnt_valid``           in     1      inner   grant of one beat (at most one per edge)
-``xbi_gnt_vc``              in     2      inner   its VC
-``xbi_valid``               out    1      inner   granted beat, two edges after the grant
-``xbi_data``                out    256    inner
-``xbi_vc``                  out    2      inner
-``xbi_sop``                 out    1      inner
-``xbi_eop``                 out    1      inner
-``xbi_err``                 out    1      inner
-``xbo_valid``               in     1      inner   beat for this port's transmit path
-``xbo_data``                in     256    inner
-``xbo_vc``                  in     2      inner
-``xbo_sop``                 in     1      inner
-``xbo_eop``                 in     1      inner
-``xbo_err``                 in     1      inner
-``xbo_hold``                out    1      inner   no grants to this output
-``xbo_credit_valid``        out    1      inner   credits returned by the partner
-``xbo_credit_vc``           out    2      inner
-``xbo_credit_inc``          out    7      inner   increment, 1 to 64
-``cfg_valid``               in     1      inner   configuration access
-``cfg_write``               in     1      inner   1 write, 0 read
-``cfg_addr``                in     12     inner   register address
-``cfg_wdata``               in     32     inner
-``cfg_rvalid``              out    1      inner   access done, two edges after ``cfg_valid``
-``cfg_rdata``               out    32     inner   read data (0 for a write)
-``scan_en``                 in     1      inner   scan shift enable
-``scan_in``                 in     8      inner
-``scan_out``                out    8      inner
-==========================  =====  =====  ======  =================================================================
+==========================  =====  =======  ======  =================================================================
+Port                        Dir    Width    Edge    Description
+==========================  =====  =======  ======  =================================================================
+``clk_core``                in     1        inner   clock
+``rst_n``                   in     1        inner   synchronous reset, active low, registered once inside
+``link_up``                 out    1        inner   0 in reset, 1 once the link is up (state UP)
+``pcs_rx_*``, ``pcs_tx_*``  as at the tile  outer   PCS receive and transmit
+--------------------------  --------------  ------  -----------------------------------------------------------------
+``xbi_req0_valid``          out    4        inner   per VC: the oldest beat not yet granted exists
+``xbi_req0_sop``            out    4        inner   per VC: that beat is a head
+``xbi_req0_eop``            out    4        inner   per VC: that beat is a tail
+``xbi_req0_dport``          out    12       inner   per VC (bits 3v+2:3v): its cell's output port, 0 to 6
+``xbi_req1_valid``          out    4        inner   per VC: the second oldest beat not yet granted exists
+``xbi_req1_sop``            out    4        inner
+``xbi_req1_eop``            out    4        inner
+``xbi_req1_dport``          out    12       inner
+``xbi_req2_valid``          out    4        inner   per VC: the third oldest beat not yet granted exists
+``xbi_req2_sop``            out    4        inner
+``xbi_req2_eop``            out    4        inner
+``xbi_req2_dport``          out    12       inner
+``xbi_drain``               in     1        inner   1 during a drain: data flits from the link are not accepted
+``xbi_gnt_valid``           in     1        inner   grant of one beat (at most one per edge)
+``xbi_gnt_vc``              in     2        inner   its VC
+``xbi_valid``               out    1        inner   granted beat, two edges after the grant
+``xbi_data``                out    256      inner
+``xbi_vc``                  out    2        inner
+``xbi_sop``                 out    1        inner
+``xbi_eop``                 out    1        inner
+``xbi_err``                 out    1        inner
+``xbo_valid``               in     1        inner   beat for this port's transmit path
+``xbo_data``                in     256      inner
+``xbo_vc``                  in     2        inner
+``xbo_sop``                 in     1        inner
+``xbo_eop``                 in     1        inner
+``xbo_err``                 in     1        inner
+``xbo_hold``                out    1        inner   no grants to this output
+``xbo_acked``               out    1        inner   every flit sent is acknowledged and no ``xbo_*`` beat waits
+``xbo_credit_valid``        out    1        inner   credits returned by the partner
+``xbo_credit_vc``           out    2        inner
+``xbo_credit_inc``          out    7        inner   increment, 1 to 64
+``cfg_valid``               in     1        inner   configuration access
+``cfg_write``               in     1        inner   1 write, 0 read
+``cfg_addr``                in     12       inner   register address
+``cfg_wdata``               in     32       inner
+``cfg_rvalid``              out    1        inner   access done, two edges after ``cfg_valid``
+``cfg_rdata``               out    32       inner   read data (0 for a write)
+``scan_en``                 in     1        inner   scan shift enable
+``scan_in``                 in     8        inner
+``scan_out``                out    8        inner
+==========================  =====  =======  ======  =================================================================
 
 Request and grant timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,6 +203,9 @@ entry's valid bit is set. A VC can so be granted at every edge. A grant register
 on ``xbi_*`` at edge k + 2. The partition forwards ``xbo_*`` beats to the link in order. The top registers
 ``xbo_hold`` next to the requests, so ``xbo_hold`` registered at edge k stops grants to the output from edge k + 2;
 beats granted before then keep arriving for up to nine edges and are always taken.
+
+Drain: ``xbi_drain`` sampled high at edge k refuses every data flit sampled on the receive pins from edge k - 1 on.
+A beat sampled on ``xbo_*`` at edge k clears ``xbo_acked`` from edge k + 1 until the partner has acknowledged it.
 
 Credits: one ``xbo_credit_*`` increment at most per edge. The top registers it next to the requests and adds it to
 the output's count for that VC one edge later. A credit increment and a debit (grant) in one cycle both take
@@ -213,11 +223,12 @@ Addresses are 12-bit word addresses on ``cfg_addr``.
 Address     Name                 Access  Reset     Contents
 ==========  ===================  ======  ========  ==========================================================
 0x000       ``PORT_ID``          RO      0x53500000 + ``ROUTE_ENTRIES``
+----------  -------------------  ------  --------------------------------------------------------------------
 0x001       ``PORT_STATUS``      RO      0         [1:0] link state (0 INIT, 1 SEEN, 2 UP, 3 LOST), [2] replay
-                                                    active, [3] retry request outstanding, [4] ``xbo_hold``,
-                                                    [5] quiet after reset
+                                                   active, [3] retry request outstanding, [4] ``xbo_hold``,
+                                                   [5] quiet after reset
 0x002       ``RETRY_TIMEOUT``    RW      512       [15:0] cycles without acknowledgment progress before a
-                                                    timer replay (0 disables the timer)
+                                                   timer replay (0 disables the timer)
 0x003       ``CRC_ERRORS``       RC      0         [15:0] flits with a bad CRC or reserved kind, saturating
 0x004       ``SEQ_ERRORS``       RC      0         [15:0] good data flits ahead of the expected number
 0x005       ``ROUTE_MISSES``     RC      0         [15:0] cells dropped for no route
@@ -225,7 +236,7 @@ Address     Name                 Access  Reset     Contents
 0x007       ``REPLAYS``          RC      0         [15:0] replays started (request or timer)
 0x008       ``RETRY_REQUESTS``   RC      0         [15:0] retry requests sent
 0x009       ``LINK_QUIET``       RW      256       [15:0] cycles the link stays quiet after the port's reset
-                                                    before its first init flit; must exceed the round trip
+                                                   before its first init flit; must exceed the round trip
 0x800+i     ``ROUTE[i]``         RW      0         [3] valid, [2:0] output port; i < ``ROUTE_ENTRIES``
 ==========  ===================  ======  ========  ==========================================================
 
@@ -239,23 +250,38 @@ Top registers (target 7)
 Address     Name                 Access  Reset     Contents
 ==========  ===================  ======  ========  ==========================================================
 0x000       ``TILE_ID``          RO      0x53570001
+----------  -------------------  ------  --------------------------------------------------------------------
 0x001       ``PWR_CTRL``         RW      1         [0] ``VDD_P`` requested on
 0x002       ``PWR_STATUS``       RO      0         [3:0] sequencer state (0 OFF, 1 UP_WAIT, 2 UP_CLOCK,
-                                                    3 UP_RELEASE, 4 ON, 5 DRAIN, 6 DOWN_CLOSE, 7 CLAMP,
-                                                    8 FAULT), [4] ``vddp_en``, [5] power-good (synchronized),
-                                                    [6] clamps closed
+                                                   3 UP_RELEASE, 4 ON, 5 DRAIN, 6 DOWN_CLOSE, 7 CLAMP,
+                                                   8 FAULT), [4] ``vddp_en``, [5] power-good (synchronized),
+                                                   [6] clamps closed
 0x003       ``PORT_RESET``       WO      0         [5:0] write 1 to reset that port alone (drain first)
 0x004       ``PORT_STATUS``      RO      0         [5:0] ``link_up``, [13:8] output down, [21:16] in reset or
-                                                    drain
-0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open cells
+                                                   drain, [29:24] output stalled
+0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open and queued cells
+                                                   and for the partner's acknowledgments
 0x006       ``UP_DROPS``         RC      0         [15:0] uplink cells with ``dport`` 6
-0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink
+0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink, those left in
+                                                   a port's ingress buffer after its drain included
 0x008       ``CUT_CELLS``        RC      0         [15:0] cells closed with a poisoned tail
 0x009       ``CFG_ERRORS``       RC      0         [15:0] error responses
+0x00A       ``STALL_LIMIT``      RW      2048      [15:0] cycles in a row that a beat may wait on an output VC
+                                                   with no credit or under hold before the output stalls
+                                                   (0 turns the watch off)
 ==========  ===================  ======  ========  ==========================================================
 
 A ``PORT_RESET`` write to a port already in reset or drain, or to a switched port while ``VDD_P`` is not ON, has no
 effect and gets a done response.
+
+An output of ports 0 to 5 stalls when a beat has waited for it on one VC for ``STALL_LIMIT`` cycles in a row, in
+each of which that VC had no credit or the output was held, the output was not down or had a stalled VC, and no beat
+was granted on that VC. A new limit applies from the next wait. A stalled output counts as down (``PORT_STATUS``
+bit 8 + n) until its port's next reset of any kind, even with its link up. Heads for it go to the null sink with
+their cells and are counted in ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its beats to the null
+sink with no poisoned tail, and the partner ends it when the reset restarts the link. A drain of the port does not
+wait for cells open on the stalled output or for the partner's acknowledgments, only for the port's ingress buffer
+and the cells the port has open.
 
 Outcomes where requests meet
 ----------------------------
@@ -290,10 +316,40 @@ Outcomes where requests meet
      - One reset, with a zero drain limit.
    * - Two requesters with heads for one output and VC
      - Round robin among requesters; the loser waits. Cells on one output VC never interleave.
+   * - Port reset with cells queued in the port's ingress buffer, or acknowledgments not yet received
+     - The drain waits for them up to ``DRAIN_LIMIT``. Then a cell open at its output ends in a poisoned tail
+       (``CUT_CELLS``), and every beat still queued goes to the null sink (``NULL_BEATS``).
+   * - Poisoned tail owed at the end of a drain while its output has no credit
+     - The port's reset does not wait. The tail leaves once the output has a credit, and the port's later cells on
+       that VC wait behind it. If that output VC stalls first, the tail is dropped uncounted and those cells go on.
+   * - Power-good falls during a drain of ports 3 to 5
+     - Their stop holds until their reset, so the cells queued in their ingress buffers are lost with the rail.
    * - Configuration access to a port that is off, in reset or draining
      - Error response at once, no access on ``cfg_*``.
    * - A cell head for a down output
      - Granted to the null sink, with the rest of its cell, and counted.
+   * - Stall limit reached on an output VC and a credit returned for it in the same cycle
+     - The stall stands. The credit is added to the count, and the output stays down until the port's reset clears
+       both.
+   * - Stall limit reached and the port's reset (any kind) in the same cycle
+     - The reset wins: the stall and the wait counters clear with the output's reset.
+   * - Stall of one VC while cells are open on the output's other VCs
+     - Those cells go on while they get credits. The output's other VCs stay watched although it is down, so a VC
+       among them on which a beat then waits out the limit stalls in turn, and its open cell is released.
+   * - Uplink body beat of a cell open on another VC of a stalled output, with no credit on that VC
+     - The beat waits ``STALL_LIMIT`` cycles, that VC stalls, and the rest of the cell goes to the null sink with no
+       poisoned tail. The FIFO and the configuration cells behind it then move on.
+   * - Port reset while the port's output is stalled
+     - The drain waits up to ``DRAIN_LIMIT`` for the port's ingress buffer and the cells the port has open, but not
+       for cells open on its output or for acknowledgments. The output stays watched, so another of its VCs can
+       stall during the drain. The stall clears with the port's reset.
+   * - Port reset while a beat waits on the port's output, before the output stalls
+     - The output is down from the drain's start and its watch stops within three edges, so it stalls only if its
+       limit runs out in those edges. Otherwise the drain waits for the output's open cells and acknowledgments up
+       to ``DRAIN_LIMIT``.
+   * - Output stall while a draining port has cells queued or open for that output
+     - The heads go to the null sink with their cells and are counted, and a cell open on the stalled VC is
+       released, so the drain does not wait for them.
    * - Uplink beat offered while ``up_rx_ready`` is 0
      - Not taken; the fabric keeps offering it.
    * - Beat on a VC whose ingress queue is full
