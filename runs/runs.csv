@@ -53,3 +53,4 @@ port_signoff_3,swt_port,signoff,2026-12-22,-0.0102,-0.2836,0.0076,0,0,,,22698,ru
 tile_route_2,swt_tile,drt,2026-12-22,,,,,0,,,,runs/tile_route_2.rst
 port_route_9,swt_port,grt,2026-12-22,-0.0011,-0.0011,0.0100,0,,31420,,,runs/port_route_9.rst
 tile_place_7,swt_tile,place,2026-12-22,-0.0958,-17.6349,,1151,,62737,,,runs/tile_place_7.rst
+tile_signoff_1,swt_tile,signoff,2026-12-22,-0.2735,-86.6,-0.0479,0,,71629,69,215478,runs/tile_signoff_1.rst

@@ -7,29 +7,25 @@ cells per virtual channel in eight 128x64 register files and looks up their outp
 The top (`swt_tile`) joins the six ports and a 256-bit uplink to the central fabric through a 7x7 crossbar and its
 allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequencer drains, clamps and turns off.
 
-![Placed top: cells by unit (left) and global-route demand (right), run tile_cts_5 (drawn by flow/swt_tile/congestion_map.py in make tile-place)](doc/figures/tile_place.png)
-
-![Routed top, run tile_route_1 (commit 377aca6), a layout that no longer exists: see below](doc/figures/tile_final.png)
+![Routed top, run tile_route_2, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
 
 ![Routed partition, from the flow's final report image, run port_route_8](doc/figures/port_final.png)
 
-**Status: not signed off.** The RTL of both levels is complete at full size and passes its benches but one run
-(see Open items). Both levels have constraints in three modes, scan, clock trees and global route. The partition is routed with no
-detailed-route violation and streamed to GDS again (port_route_8, runs/port_route_8.rst), and its views were
-written from the routed database; its sign-off run on that layout has not been made yet. The top is globally
-routed with no overflow on the partition's tree-stage views (tile_cts_7, runs/tile_cts_7.rst) and is not yet
-detailed-routed.
+**Status: not signed off.** Both levels are routed with no detailed-route violation and streamed to GDS:
+the partition as port_route_8 and the top on it as tile_route_2 (3 h 02 min of detailed route on ten threads).
+The partition's whole sign-off run on that layout is recorded (port_signoff_3): SIGNOFF OPEN, 25 checks pass,
+setup misses by 10.2 ps and 31 pins are over the slew limit. The top's first whole sign-off run
+(tile_signoff_1) found setup -273.5 ps in the allocator, hold -47.9 ps, 300 slew pins, drop over 2% on every
+rail, two LVS shorts, seven DRC rules, port skew 204.8 ps at the clamp registers and a partition LEF that differs
+from the one the top was built on; 21 checks pass (SIGNOFF FAIL, recorded).
+The causes of both shorts and of the LEF difference were found and mended in the flow (runs/tile_signoff_1.rst).
 
-Earlier layouts of both levels (port_route_5, tile_route_1) and the partition's sign-off run on port_route_5
-(port_signoff_2, SIGNOFF OPEN) were lost with the build folder when the machine was replaced; their records stay
-in runs/ and their pictures in doc/figures. The top has no recorded sign-off verdict. `make` rebuilds both levels
-from the committed files.
-
-Since then the top's clamp close registers are copied among their clamps, its clock-gate enables come from
-registers, drive strength is repaired on failing paths (the resizer's own setup repair does not end on the top),
-its clock nets route on M5 to M7, and hold chains are sized once at global route (runs/tile_cts_6.rst,
-runs/tile_cts_7.rst). The top's timing at global route is still short: setup -199.1 ps in the allocator and
-hold -44.3 ps at the fast corner.
+These layouts are of commit a56898f's RTL. Since then the RTL fixes two findings of the second design review, a
+stalled partner that blocked the uplink (S1, an output stall limit in the top) and a drain that lost
+acknowledged cells (S5, two new partition ports), and the benches, review cases, coverage and mutants pass on it.
+Both levels are being rebuilt on it: the partition has reached global route (port_route_9) and the top is placed
+(tile_place_7, setup -95.8 ps at placement); their databases are in the build folder, not in the repository.
+`make` rebuilds both levels from the committed files.
 
 Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
 figures that involve the SRAMs are estimates, since their views are typical only (timed with 10% derates).
@@ -41,51 +37,56 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench`, commit 3b19be8 |
 | Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency`, commit 3b19be8 |
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit 3b19be8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending) | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants`, commit 80a4a08 |
-| Line and branch coverage | 90% | passes (7 of 7 items); 99.8% / 99.6% on commit 3b19be8 | same run, commit 80a4a08 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending); the same on tile_signoff_1's layout RTL | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants` on commit cd5d3a1 (the RTL with S1 and S5 fixed); tile_signoff_1 |
+| Line and branch coverage | 90% | passes (7 of 7 items) on commit cd5d3a1 and in tile_signoff_1; partition 100% / 100% | same run; port_signoff_3 |
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -9.7 ps, TNS -0.21 ns (worst path scan_en to an SE pin); at global route 0.0 ps and hold +10.0 ps (flow margin); routed, in the flow's final report, -10.2 ps, TNS -0.28 ns | runs/port_route_7.rst, runs/port_route_8.rst |
-| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | -122.1 ps, TNS -24.2 ns, the worst 500 endpoints all in `u_alloc` (tile_cts_6: -87.2 ps from a different placement) | runs/tile_cts_7.rst, runs/tile_cts_6.rst |
-| Global-route overflow | 0 | 0 (partition); top 1,652 at placement, 0 at global route after 12 extra iterations (1.81 m of wire) | runs/port_route_7.rst, runs/tile_cts_7.rst |
-| Detailed route | no violation | partition 0 after eight passes (4 h 54 min on 12 threads, 341 mm of wire), streamed to GDS; top not started in this build (tile_route_1 had routed clean in 3 h 13 min on 10 threads before the build folder was lost) | runs/port_route_8.rst; runs/tile_route_1.rst |
+| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | -95.8 ps, TNS -17.6 ns, all 454 failing endpoints in `u_alloc` (RTL with S1 and S5, scan flops sized); -122.1 ps on tile_cts_7, the layout of tile_route_2 | runs/tile_place_7.rst, runs/tile_cts_7.rst |
+| Global-route overflow | 0 | 0 (partition); top 1,151 at placement (tile_place_7), 0 at global route after 12 extra iterations on tile_cts_7 (1.81 m) | runs/port_route_9.rst, runs/tile_place_7.rst, runs/tile_cts_7.rst |
+| Detailed route | no violation | partition 0 after eight passes (4 h 54 min on 12 threads, 341 mm); top 0 after nine passes (3 h 02 min on ten threads, 1.67 m); both streamed to GDS | runs/port_route_8.rst, runs/tile_route_2.rst |
 | SLVT share | at most 28% of cells | 23.0% (partition, placed), 20.7% (top, placed), 21.5% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_7.rst |
-| Clock insertion and skew | 600 ps, 100 ps | top registers mean 788 ps, partition pins 342 ps and the partitions' registers at 796 ps by their tree-stage views (placement parasitics); partition alone 463.3 ps and 100.3 ps (port_signoff_1) | runs/tile_cts_7.rst; `make flat-timing-port` on port_signoff_1 |
-| Top timing at global route (func, sign-off's case analysis) | setup and hold met | setup -199.1 ps, TNS -63.3 ns (slow, `u_alloc` 574 and `u_uplink` 292 of 1,017 endpoints); hold +6.2 ps (slow), -44.3 ps (fast, 693 endpoints); on the partition's tree-stage views | runs/tile_cts_7.rst |
-| Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,943 to 5,950 flops, each from `u_port0` to the top's segment), the top's tree database with its entry nets renamed and the partition's placed netlist | `make scan-shift-tile`, runs/tile_cts_5.rst |
-| Static IR drop, partition | 0.4% | 0.121% VDD, 0.151% VSS (sign-off `ir`, maps in doc/figures/ir_swt_port_*.png) | port_signoff_1, `make ir-maps` |
-| Static IR drop, top, estimate | 2.0% | 3.87% VDD in the analyser's model, 1.50% VDD_P with the partition current spread over its pins (on the stand-in die, not rerun) | runs/tile_place_0.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port` on port_route_8, checks of the open items only (not a whole run): rtl passes (64 CRC compare points rest on random cycles, not proved), slack setup -10.2 ps at 43 endpoints (hold met), electrical 31 slew pins at the slow corner; `swt_tile`: no recorded verdict | runs/port_route_8.rst; runs/port_signoff_2.rst |
-| Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -43.5 ps (TNS -96.1 ps), func fast hold -3.1 ps, as sign-off | `make flat-timing-port` on port_signoff_1 |
+| Clock insertion and skew | 600 ps, 100 ps | whole tile, flat: 1,034.9 ps and 332.5 ps over every flop (slow); partition alone 496.8 ps and 84.2 ps | `make flat-timing` on tile_signoff_1, `make flat-timing-port` on port_signoff_3 |
+| Top timing, routed (sign-off, every mode) | setup and hold met | setup -273.5 ps, TNS -86.6 ns (slow, func, 931 endpoints, `u_alloc`); hold -47.9 ps (fast, func, 100 endpoints, partition outputs into the crossbar); no ECO yet | tile_signoff_1 |
+| Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,949 to 5,956 flops, each from `u_port0` through the six partitions and the top's segment), on the final netlists of both levels | `make scan-shift-tile` on tile_route_2 and port_route_8 |
+| Static IR drop, partition | 0.4% | 0.103% VDD, 0.151% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png) | port_signoff_3, drawn by `scripts/ir_map.py` |
+| Static IR drop, top | 2.0% | 3.01% VDD, 4.35% VDD_P, 3.39% VSS (sign-off `ir`, worst at the partitions, which its voltage file gives as one point each; maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png, none for VDD_P, whose voltage file holds three nodes); the top grid is too weak | tile_signoff_1, drawn by `make ir-maps` |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF OPEN, 25 passed, open slack (setup -10.2 ps) and electrical (31 slew pins); `swt_tile`: SIGNOFF FAIL, 21 passed, failed slack, electrical, clocks (port skew), macros, lvs, drc and ir, levels open (the partition is open) | port_signoff_3, tile_signoff_1 |
+| Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -10.2 ps (TNS -283.6 ps), fast hold +7.6 ps, shift met, as sign-off | `make flat-timing-port` on port_signoff_3 |
+| Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -273.5 ps, fast hold -58.5 ps (func), -35.2 ps (func_pdoff and shift); 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `make flat-timing` on tile_signoff_1 and port_signoff_3 |
 
-Cell counts after synthesis: `swt_port` 31,019 at `ROUTE_ENTRIES` = 128 (planned 25,000, corrected in the plan),
-`swt_tile` 45,929 of its own (locked ceiling 51,000 logic cells). Placed: 31,646 partition cells (40,424 after
-global route) and 57,836 top cells (runs/port_route_7.rst, runs/tile_cts_7.rst).
+Cell counts after synthesis: `swt_port` 31,009 at `ROUTE_ENTRIES` = 128 on the routed layout and 30,855 with
+the drain ports (planned 25,000, corrected in the plan); `swt_tile` 45,929 of its own on the routed layout and
+49,759 with the output stall (locked ceiling 51,000 logic cells). Placed: 31,420 partition cells and 62,737 top
+cells on the current RTL (runs/port_route_9.rst, runs/tile_place_7.rst). Die areas: partition 150.66 x 150.66 um
+(22,698 um2, core 21,415 um2, 52.0% utilization at final), top 476.17 x 452.52 um (215,478 um2, core 213,475 um2, 69% utilization with the six partitions; 10,563 um2 of
+standard cells, 13.7% of the core outside them, tile_route_2).
 
 ## Open items
 
 Each is a row of `signoff/pending`.
 
-- The partition is routed again (port_route_8) and has no whole sign-off run on that layout. Checks of its open
-  items there: rtl and clocks (port skew) pass, setup misses by 10.2 ps at 43 endpoints, and 31 pins are over the
-  slew limit at the slow corner. The top is not detailed-routed in this build and
-  has no recorded whole sign-off run (tile_route, tile_signoff).
-- The partition's detailed route takes about five hours (4 h 54 min on 12 threads), set by its dense M5 grid for
-  the 0.4% drop; the top's took three. A rebuild from sources to sign-off does not fit one working session
-  (port_route_time).
-- The top's setup: -122.1 ps at placement and -199.1 ps at global route, in the allocator, whose paths run through
-  x1 gates; the uplink's output register, now selected by `up_tx_ready`, misses by up to 75 ps after the tree
-  (tile_place_wns).
-- The top's hold: bounded delay chains stand in for the resizer's repair, which stalls on the top; at global
-  route the fast corner misses by 44.3 ps at 693 endpoints, most of them partition inputs and the uplink's
-  registers fed from its inputs (tile_hold).
-- Clock insertion is 788 ps against 600 ps, because the partition's own tree takes about 450 ps against its
-  250 ps share, and the top's registers are delayed to match.
-- The top's global route overflows by 1,652 at placement, in the spine, and reaches 0 after the tree only with
-  extra iterations.
-- The top's IR drop estimate is over 2.0% in OpenROAD's model, and the sign-off `ir` check has not run on the top.
-- The second design review's S1 (a stalled link partner blocked the single uplink FIFO) and S5 (a drain lost
-  acknowledged cells) are fixed in the RTL, S1 by an output stall limit in the top. The fix of S5 adds `xbi_drain`
-  and `xbo_acked` to the partition, so the layouts above predate the RTL.
-- Three mutants survive that, read from the RTL, no stimulus at the pins can show; no better test has been written for them yet.
+- The layouts of both levels predate the RTL with the S1 and S5 fixes; the rebuild has reached the partition's
+  global route and the top's placement. The partition's detailed route takes about five hours (set by its dense
+  M5 grid for the 0.4% drop) and the top's three, so a rebuild from sources to sign-off does not fit one working
+  session (port_route_time).
+- Partition sign-off (port_signoff_3): setup -10.2 ps at 43 endpoints and 31 slew pins at the slow corner, to be
+  mended by an ECO on the routed database (swt_port:slack, swt_port:electrical).
+- Top sign-off (tile_signoff_1): setup, hold, slew, port skew, the partition LEF, two LVS shorts, DRC in the
+  grid's via stacks and static drop fail (swt_tile:slack, swt_tile:electrical, swt_tile:clocks, swt_tile:macros,
+  swt_tile:lvs, swt_tile:drc, swt_tile:ir). The causes of the shorts and of the LEF difference are mended in the
+  flow and take a new top build.
+- The top's setup is the allocator's logic depth: -95.8 ps at placement on the current RTL, -273.5 ps routed on
+  the older one; sizing has nothing left to give on its worst paths (tile_place_wns).
+- The top's hold: bounded delay chains stand in for the resizer's repair, which stalls on the top; routed, the
+  fast corner misses by 47.9 ps at 100 endpoints without an ECO (tile_hold).
+- Clock insertion is 1,035 ps over every flop of the tile against 600 ps, and skew 333 ps against 100 ps, because
+  the partition's own tree takes about 500 ps against its 250 ps share and the top's registers are delayed to
+  match (tile_clock_insertion).
+- The top's static drop is 3.0 to 4.4% against 2.0%: its M7 to M9 grid does not carry the partitions' current
+  (swt_tile:ir).
+- The top's global route overflows by 1,151 at placement, in the spine, and reaches 0 after the tree only with
+  extra iterations (tile_place_overflow).
+- Mutants that, read from the RTL, no stimulus at the pins can show: three in the tile's sample and four of the
+  partition's (one more is now killed by a new bench check); no better test exists for them.
 
 ## Building
 
