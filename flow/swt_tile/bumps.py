@@ -9,11 +9,11 @@ import odb
 # Each rail's bumps sit on a 50 um lattice, the ground lattice shifted half a pitch both ways from the power one. The
 # lattice is centred across the die and, upwards, on the south row's middle, so the switched partitions have their
 # bumps well inside them. A power bump over a partition of the south row (MX) is VDD_P, every other one VDD. Each
-# bump feeds the grid through points on the M9 straps of its net under a 16 um pad, three along each strap.
+# bump feeds the grid through points on the M9 straps of its net under a 16 um pad, eight along each strap, 2 um apart over the pad's height.
 PITCH = 50.0
 EDGE = 12.0
 PAD = 16.0
-POINT_ROWS = (-6.0, 0.0, 6.0)
+POINT_ROWS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)
 
 
 def microns(value, block):
