@@ -36,8 +36,9 @@ H          as D, M8 VDD over the channels    1.7 um      8             2.00%    
   the strap over its whole height.
 - Denser M7 straps over the partitions help little (G against F).
 
-The flow takes H with the M7 straps at 1.36 um. Its trial, H2, is below. These are the analyser's figures on a
-placement, with no power in the top's cells; the sign-off's run on the routed top decides.
+The flow takes H with the M7 straps at 1.36 um. Its trial H2, on the floorplan of the next top build, read VDD_P
+1.94%, VDD 1.79% and VSS 1.65%. These are the analyser's figures before routing, with no power in the top's cells,
+and VDD_P keeps little margin; the sign-off's run on the routed top decides.
 
 The M5 to M8 stacks of the spine and strips now get a cut pitch of 78 nm and at most six rows (V6.S.1-2-3 and
 M6.W.2 in tile_signoff_1). Read from the vias of the new floorplan, the M6 pads are at most 0.44 um tall and the

@@ -374,3 +374,129 @@ proc late_registers_rebranch {root buffer_master threshold spacing} {
   }
   puts "clock: $moved_leaves of [llength $candidates] late leaves moved up, [llength $chains] late registers rebranched"
 }
+
+# STRIP REGISTERS
+# Registers in the strips along the die's north and south edges (the copies of the clamp enables beside the PCS
+# outputs) lie beyond a row of partitions. Chains that crossed a partition had their buffers legalized off the
+# partition, and tile_signoff_1 clocked the copies 205 ps after the port registers' mean with 518 ps of slew. Each
+# group of strip registers gets a trunk of its own instead: along the spine's middle to the nearest channel, down
+# the channel and along the strip, then buffers at its head until it meets the registers' mean.
+proc strip_register_trunks {source_net from master spacing pad_x pad_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 1 }]]
+  set top [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 3 }]]
+
+  # Channels: the gaps between neighbouring partitions of one row
+  set channels {}
+  foreach row $rows {
+    set right [lindex $row 2]
+    foreach other $rows {
+      if {[lindex $other 0] > $right && [lindex $other 1] == [lindex $row 1]} {
+        set gap [expr {[lindex $other 0] - $right}]
+        if {$gap < 30 * $dbu} {
+          lappend channels [expr {($right + [lindex $other 0]) / 2}]
+        }
+      }
+    }
+  }
+  set channels [lsort -integer -unique $channels]
+
+  # Groups of strip registers, one per partition above or below them
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $bottom && $y <= $top} {
+      continue
+    }
+    set key [expr {$y < $bottom ? "south" : "north"}]
+    foreach row $rows {
+      if {$x >= [lindex $row 0] && $x <= [lindex $row 2]} {
+        append key _[lindex $row 0]
+        break
+      }
+    }
+    dict lappend groups $key [$inst findITerm CLK]
+  }
+
+  set mean [register_clock_mean]
+  set trunks {}
+  foreach key [lsort [dict keys $groups]] {
+    set sinks [dict get $groups $key]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    set channel [lindex $channels 0]
+    foreach candidate $channels {
+      if {abs($candidate - $x) < abs($channel - $x)} {
+        set channel $candidate
+      }
+    }
+    set name "strip_[llength $trunks]"
+    lassign [clock_chain ${name}_down $source_net $from [list $channel $y] $spacing $master] end head
+    lassign [clock_chain ${name}_along $end [list $channel $y] [list $x $y] $spacing $master] end along_head
+    foreach sink $sinks {
+      set old [$sink getNet]
+      $sink disconnect
+      $sink connect $end
+      # A leaf buffer left without loads goes with its net.
+      if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $old
+        }
+      }
+    }
+    lappend trunks [list $name $head [lindex $sinks 0] [llength $sinks]]
+  }
+  estimate_parasitics -placement
+
+  # Buffers at each trunk's head, beside its source, until its registers meet the mean
+  for {set round 0} {$round < 30} {incr round} {
+    set added 0
+    foreach trunk $trunks {
+      lassign $trunk name head sink
+      set arrival [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise]
+      if {$arrival > $mean - 10.0} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master "clkbuf_trunk_${name}_pad_$round"]
+      $buffer setLocation [expr {round($pad_x + $round * [$master getWidth])}] [expr {round($pad_y)}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "clknet_trunk_${name}_pad_$round"]
+      $net setSigType CLOCK
+      set head_net [$head getNet]
+      $head disconnect
+      [$buffer findITerm A] connect $head_net
+      [$buffer findITerm Y] connect $net
+      $head connect $net
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach trunk $trunks {
+    lassign $trunk name head sink count
+    puts [format "clock: %s trunk to %d strip registers, %.1f ps against the registers' mean %.1f" $name $count \
+      [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise] $mean]
+  }
+}

@@ -132,6 +132,10 @@ while {$stages < 60 && $mean < $target - $step / 2} {
 puts [format "clock: partition pins at %.1f ps, their registers at %.1f, the top's registers at %.1f after %d delay stages" \
   [partition_arrival $partition_pins] $target $mean $stages]
 
+# STRIP REGISTERS
+set register_source [expr {$stages ? [$block findNet $net_name] : $root}]
+strip_register_trunks $register_source [list $port_x $port_y] $trunk_master $spacing $port_x $port_y
+
 # LATE REGISTERS
 late_registers_rebranch $root BUFx12_ASAP7_75t_L 40.0 [expr {round(60.0 * $dbu)}]
 

@@ -9,7 +9,9 @@ source [file join $::env(LEVEL_DIR) setup.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -verbose
+# With margins, since detailed routing lengthens nets again: tile_signoff_1 read 300 pins over the slew limit at
+# the slow corner after this repair without them.
+repair_design -verbose -slew_margin 20 -cap_margin 10
 estimate_parasitics -global_routing
 source $::env(PROJECT_DIR)/flow/common/hold.tcl
 hold_chains $::env(HOLD_SLACK_MARGIN) 20 HB1xp67_ASAP7_75t_R 1 10 15
