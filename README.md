@@ -22,9 +22,12 @@ The causes of both shorts and of the LEF difference were found and mended in the
 
 These layouts are of commit a56898f's RTL. Since then the RTL fixes two findings of the second design review, a
 stalled partner that blocked the uplink (S1, an output stall limit in the top) and a drain that lost
-acknowledged cells (S5, two new partition ports), and the benches, review cases, coverage and mutants pass on it.
-Both levels are being rebuilt on it: the partition has reached global route (port_route_9) and the top is placed
-(tile_place_7, setup -95.8 ps at placement); their databases are in the build folder, not in the repository.
+acknowledged cells (S5, two new partition ports), and registers the allocator's output flags (tile_place_8); the
+benches, review cases, coverage and mutants pass on it. The top's grid is redesigned for the 2% drop (the
+analyser's trial on a placement, tile_grid_1: VDD_P 1.94%, VDD 1.79%, VSS 1.65%), its via stacks are given the
+deck's cut spacing, and the strip copies of the clamp enables get clock trunks of their own. On this RTL and flow
+the partition has reached global route (port_route_9) and the top global route (tile_cts_8: overflow 0, setup
+-177.8 ps, hold -57.8 ps); neither is routed or signed off yet, and their databases are not in the repository.
 `make` rebuilds both levels from the committed files.
 
 Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
@@ -40,15 +43,15 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending); the same on tile_signoff_1's layout RTL | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants` on commit cd5d3a1 (the RTL with S1 and S5 fixed); tile_signoff_1 |
 | Line and branch coverage | 90% | passes (7 of 7 items) on commit cd5d3a1 and in tile_signoff_1; partition 100% / 100% | same run; port_signoff_3 |
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -9.7 ps, TNS -0.21 ns (worst path scan_en to an SE pin); at global route 0.0 ps and hold +10.0 ps (flow margin); routed, in the flow's final report, -10.2 ps, TNS -0.28 ns | runs/port_route_7.rst, runs/port_route_8.rst |
-| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | -95.8 ps, TNS -17.6 ns, all 454 failing endpoints in `u_alloc` (RTL with S1 and S5, scan flops sized); -122.1 ps on tile_cts_7, the layout of tile_route_2 | runs/tile_place_7.rst, runs/tile_cts_7.rst |
-| Global-route overflow | 0 | 0 (partition); top 1,151 at placement (tile_place_7), 0 at global route after 12 extra iterations on tile_cts_7 (1.81 m) | runs/port_route_9.rst, runs/tile_place_7.rst, runs/tile_cts_7.rst |
+| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); at global route -177.8 ps, TNS -14.2 ns (tile_cts_8) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
+| Global-route overflow | 0 | 0 (partition, port_route_9); top 1,320 at placement (tile_place_8), 0 at global route after 14 extra iterations (tile_cts_8, 1.88 m) | runs/port_route_9.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
 | Detailed route | no violation | partition 0 after eight passes (4 h 54 min on 12 threads, 341 mm); top 0 after nine passes (3 h 02 min on ten threads, 1.67 m); both streamed to GDS | runs/port_route_8.rst, runs/tile_route_2.rst |
 | SLVT share | at most 28% of cells | 23.0% (partition, placed), 20.7% (top, placed), 21.5% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_7.rst |
 | Clock insertion and skew | 600 ps, 100 ps | whole tile, flat: 1,034.9 ps and 332.5 ps over every flop (slow); partition alone 496.8 ps and 84.2 ps | `make flat-timing` on tile_signoff_1, `make flat-timing-port` on port_signoff_3 |
 | Top timing, routed (sign-off, every mode) | setup and hold met | setup -273.5 ps, TNS -86.6 ns (slow, func, 931 endpoints, `u_alloc`); hold -47.9 ps (fast, func, 100 endpoints, partition outputs into the crossbar); no ECO yet | tile_signoff_1 |
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,949 to 5,956 flops, each from `u_port0` through the six partitions and the top's segment), on the final netlists of both levels | `make scan-shift-tile` on tile_route_2 and port_route_8 |
 | Static IR drop, partition | 0.4% | 0.103% VDD, 0.151% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png) | port_signoff_3, drawn by `scripts/ir_map.py` |
-| Static IR drop, top | 2.0% | 3.01% VDD, 4.35% VDD_P, 3.39% VSS (sign-off `ir`, worst at the partitions, which its voltage file gives as one point each; maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png, none for VDD_P, whose voltage file holds three nodes); the top grid is too weak | tile_signoff_1, drawn by `make ir-maps` |
+| Static IR drop, top | 2.0% | 3.01% VDD, 4.35% VDD_P, 3.39% VSS (sign-off `ir`, worst at the partitions, which its voltage file gives as one point each; maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png, none for VDD_P, whose voltage file holds three nodes); the top grid is too weak. The redesigned grid reads VDD_P 1.94%, VDD 1.79%, VSS 1.65% in the analyser's trial on a placement, without the top's own cells (an estimate, not sign-off) | tile_signoff_1, drawn by `make ir-maps`; runs/tile_grid_1.rst |
 | Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF OPEN, 25 passed, open slack (setup -10.2 ps) and electrical (31 slew pins); `swt_tile`: SIGNOFF FAIL, 21 passed, failed slack, electrical, clocks (port skew), macros, lvs, drc and ir, levels open (the partition is open) | port_signoff_3, tile_signoff_1 |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -10.2 ps (TNS -283.6 ps), fast hold +7.6 ps, shift met, as sign-off | `make flat-timing-port` on port_signoff_3 |
 | Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -273.5 ps, fast hold -58.5 ps (func), -35.2 ps (func_pdoff and shift); 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `make flat-timing` on tile_signoff_1 and port_signoff_3 |
