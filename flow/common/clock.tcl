@@ -500,3 +500,135 @@ proc strip_register_trunks {source_net from master spacing pad_x pad_y} {
       [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise] $mean]
   }
 }
+
+# STRIP TRUNKS AT GLOBAL ROUTE
+# The trunks run long on the upper layers, and global route's parasitics put tile_cts_8's strip registers 80 ps
+# before the registers' mean that placement's estimate had met, while their worst setup path (from the power-good
+# synchronizer through the sequencer to the copies along the strip) missed by 177.8 ps. With the route's
+# parasitics, each trunk's head gets buffers, or loses those of the tree stage, until the worst setup slack into
+# its registers and out of them are within one buffer of each other; no trunk goes past late_ps after the mean,
+# or before early_ps ahead of it. Run inside an incremental global route, which routes each change again.
+proc strip_trunk_sinks {block k} {
+  set last -1
+  foreach net [$block getNets] {
+    if {[regexp "^clknet_trunk_strip_${k}_along_(\[0-9\]+)\$" [$net getName] -> index] && $index > $last} {
+      set last $index
+      set end $net
+    }
+  }
+  if {$last < 0} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$end getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  return $sinks
+}
+
+# The trunk's first cell: the outermost head buffer, or the trunk's own first buffer
+proc strip_trunk_first {block k} {
+  set first [$block findInst clkbuf_trunk_strip_${k}_down_0]
+  while {1} {
+    set driver NULL
+    set input [$first findITerm A]
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_trunk_strip_${k}_*pad_* [$driver getName]]} {
+      return $first
+    }
+    set first $driver
+  }
+}
+
+proc strip_trunks_balance {master_name parasitics {late_ps 150.0} {early_ps 20.0} {rounds 10}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set unit [expr {1e-12 / [sta::unit_scale time]}]
+  set trunks {}
+  for {set k 0} {[$block findInst clkbuf_trunk_strip_${k}_down_0] ne "NULL"} {incr k} {
+    lappend trunks $k
+  }
+  if {![llength $trunks]} {
+    error "strip_trunks_balance: no strip trunk in the design"
+  }
+  set added 0
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set mean [register_clock_mean]
+    set changed 0
+    foreach k $trunks {
+      set sinks [strip_trunk_sinks $block $k]
+      if {![llength $sinks]} {
+        error "strip_trunks_balance: trunk strip_$k has no registers"
+      }
+      set arrival 0.0
+      set into inf
+      set out inf
+      foreach inst $sinks {
+        set name [$inst getName]
+        set arrival [expr {max($arrival, [get_property [get_pins $name/CLK] arrival_max_rise])}]
+        set into [expr {min($into, [get_property [get_pins $name/D] slack_max] / $unit)}]
+        set out [expr {min($out, [get_property [get_pins $name/QN] slack_max] / $unit)}]
+      }
+      set first [strip_trunk_first $block $k]
+      set step 25.0
+      if {$into < 0 && $into < $out - $step && $arrival < $mean + $late_ps} {
+        set head [$first findITerm A]
+        set source [$head getNet]
+        set buffer [odb::dbInst_create $block $master "clkbuf_trunk_strip_${k}_grt_pad_$added"]
+        lassign [$first getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "clknet_trunk_strip_${k}_grt_pad_$added"]
+        $net setSigType CLOCK
+        $head disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $head connect $net
+        incr added
+        incr changed
+      } elseif {$out < 0 && $out < $into - $step && $arrival > $mean - $early_ps && \
+                [string match *pad_* [$first getName]]} {
+        set source [[$first findITerm A] getNet]
+        set output [[$first findITerm Y] getNet]
+        set loads [lsearch -all -inline -not [lmap iterm [$output getITerms] {
+          expr {[$iterm isInputSignal] ? $iterm : ""}
+        }] ""]
+        odb::dbInst_destroy $first
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $source
+        }
+        odb::dbNet_destroy $output
+        incr removed
+        incr changed
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -$parasitics
+  }
+  set mean [register_clock_mean]
+  foreach k $trunks {
+    set sinks [strip_trunk_sinks $block $k]
+    set arrival 0.0
+    set into inf
+    set out inf
+    foreach inst $sinks {
+      set name [$inst getName]
+      set arrival [expr {max($arrival, [get_property [get_pins $name/CLK] arrival_max_rise])}]
+      set into [expr {min($into, [get_property [get_pins $name/D] slack_max] / $unit)}]
+      set out [expr {min($out, [get_property [get_pins $name/QN] slack_max] / $unit)}]
+    }
+    puts [format "clock: strip_%d trunk at %.1f ps against the registers' mean %.1f, setup %.1f ps in, %.1f ps out" \
+      $k $arrival $mean $into $out]
+  }
+  puts "clock: strip trunks at global route, $added head buffers added and $removed removed"
+}

@@ -25,6 +25,7 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells {gain_ps 0}} {
   set added 0
   set skipped_setup 0
   set skipped_other 0
+  set moved_upstream 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
       -slack_max $margin]
@@ -55,18 +56,41 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells {gain_ps 0}} {
         }
         lassign [$iterm getAvgXY] found x y
       }
-      lappend failing [list [get_full_name $pin] $inst [get_property $path slack] $x $y]
+      # Inputs of the path's combinational cells, nearest the endpoint first: where the endpoint has no setup room
+      # (a mux whose short input is the hold path and whose long one the setup path), the chain goes in front of
+      # the first of them that has room, and delays the short path alone.
+      set upstream {}
+      foreach point [lreverse [get_property $path points]] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "input" || [get_full_name $point_pin] eq [get_full_name $pin]} {
+          continue
+        }
+        set point_inst [sta::sta_to_db_inst [$point_pin instance]]
+        if {$point_inst eq "NULL"} {
+          continue
+        }
+        set point_master [[$point_inst getMaster] getName]
+        if {[[$point_inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $point_master]} {
+          break
+        }
+        lappend upstream [list [get_full_name $point_pin] $point_inst]
+      }
+      lappend failing [list [get_full_name $pin] $inst [get_property $path slack] $x $y $upstream]
     }
     # A pin's setup slack is read only after the paths, since reading it also drops them.
     set failing [lmap entry $failing {
-      concat $entry [get_property [get_pins [lindex $entry 0]] slack_max]
+      set upstream [lmap candidate [lindex $entry 5] {
+        concat $candidate [get_property [get_pins [lindex $candidate 0]] slack_max]
+      }]
+      list {*}[lrange $entry 0 4] [get_property [get_pins [lindex $entry 0]] slack_max] $upstream
     }]
     if {$gain_ps > 0} {
       estimate_parasitics -placement
     }
     set inserted 0
+    set chained [dict create]
     foreach entry $failing {
-      lassign $entry name inst hold x y setup
+      lassign $entry name inst hold x y setup upstream
       set have [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
       # The first cell of a pin is measured; later rounds use what the pin's chain gave so far.
       set count 1
@@ -95,9 +119,26 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells {gain_ps 0}} {
       }
       set room [expr {$setup_keep + ($per_cell > 0 ? $count * $per_cell * 1.7 : 30.0 * $unit * $count)}]
       if {$setup < $room} {
-        incr skipped_setup
+        set moved 0
+        foreach candidate $upstream {
+          lassign $candidate candidate_name candidate_inst candidate_setup
+          if {$candidate_setup >= $room && ![dict exists $chained $candidate_name]} {
+            set name $candidate_name
+            lassign [$candidate_inst getLocation] x y
+            set moved 1
+            incr moved_upstream
+            break
+          }
+        }
+        if {!$moved} {
+          incr skipped_setup
+          continue
+        }
+      }
+      if {[dict exists $chained $name]} {
         continue
       }
+      dict set chained $name 1
       for {set index 0} {$index < $count} {incr index} {
         set id [expr {$added + 1}]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
@@ -131,6 +172,7 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells {gain_ps 0}} {
       $round [llength $paths] $margin_ps $inserted $mean_gain]
   }
   puts "hold_chains: $added cells on [llength [lsearch -all -inline -not [dict keys $counts] *,*]] pins,\
-    $skipped_setup pins skipped for setup, $skipped_other ports, other cells' pins or full chains skipped"
+    $moved_upstream of them ahead of the endpoint on the hold path, $skipped_setup pins skipped for setup,\
+    $skipped_other ports, other cells' pins or full chains skipped"
   return $added
 }

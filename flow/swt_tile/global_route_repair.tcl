@@ -9,6 +9,9 @@ source [file join $::env(LEVEL_DIR) setup.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The strip trunks again, with the route's parasitics (see strip_trunks_balance)
+strip_trunks_balance BUFx16f_ASAP7_75t_L global_routing
+estimate_parasitics -global_routing
 # With margins, since detailed routing lengthens nets again: tile_signoff_1 read 300 pins over the slew limit at
 # the slow corner after this repair without them.
 repair_design -verbose -slew_margin 20 -cap_margin 10
