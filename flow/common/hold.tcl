@@ -124,6 +124,7 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells {gain_ps 0}} {
           lassign $candidate candidate_name candidate_inst candidate_setup
           if {$candidate_setup >= $room && ![dict exists $chained $candidate_name]} {
             set name $candidate_name
+            set have [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
             lassign [$candidate_inst getLocation] x y
             set moved 1
             incr moved_upstream
