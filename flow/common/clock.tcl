@@ -505,9 +505,9 @@ proc strip_register_trunks {source_net from master spacing pad_x pad_y} {
 # The trunks run long on the upper layers, and global route's parasitics put tile_cts_8's strip registers 80 ps
 # before the registers' mean that placement's estimate had met, while their worst setup path (from the power-good
 # synchronizer through the sequencer to the copies along the strip) missed by 177.8 ps. With the route's
-# parasitics, each trunk's head gets buffers, or loses those of the tree stage, until the worst setup slack into
-# its registers and out of them are within one buffer of each other; no trunk goes past late_ps after the mean,
-# or before early_ps ahead of it. Run inside an incremental global route, which routes each change again.
+# parasitics, each trunk's head gets buffers while the worst setup slack into its registers is negative and more
+# than one buffer below the worst slack out of them; no trunk goes past late_ps after the mean. A trunk that is
+# late for its outputs is only reported. Run inside an incremental global route, which routes each change again.
 proc strip_trunk_sinks {block k} {
   set last -1
   foreach net [$block getNets] {
@@ -546,9 +546,11 @@ proc strip_trunk_first {block k} {
   }
 }
 
-proc strip_trunks_balance {master_name parasitics {late_ps 150.0} {early_ps 20.0} {rounds 10}} {
+proc strip_trunks_balance {master_name parasitics {late_ps 150.0} {rounds 10}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
+  if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
+    error "strip_trunks_balance: no cell $master_name"
+  }
   set unit [expr {1e-12 / [sta::unit_scale time]}]
   set trunks {}
   for {set k 0} {[$block findInst clkbuf_trunk_strip_${k}_down_0] ne "NULL"} {incr k} {
@@ -558,7 +560,7 @@ proc strip_trunks_balance {master_name parasitics {late_ps 150.0} {early_ps 20.0
     error "strip_trunks_balance: no strip trunk in the design"
   }
   set added 0
-  set removed 0
+  set late_out 0
   for {set round 0} {$round < $rounds} {incr round} {
     set mean [register_clock_mean]
     set changed 0
@@ -579,35 +581,18 @@ proc strip_trunks_balance {master_name parasitics {late_ps 150.0} {early_ps 20.0
       set first [strip_trunk_first $block $k]
       set step 25.0
       if {$into < 0 && $into < $out - $step && $arrival < $mean + $late_ps} {
-        set head [$first findITerm A]
-        set source [$head getNet]
-        set buffer [odb::dbInst_create $block $master "clkbuf_trunk_strip_${k}_grt_pad_$added"]
+        # Through the resizer, so that the timer's parasitics and the incremental route follow the change
+        # (buffers made in the database directly left the estimator inconsistent, EST-0104, on tile_cts_9)
         lassign [$first getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clknet_trunk_strip_${k}_grt_pad_$added"]
-        $net setSigType CLOCK
-        $head disconnect
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $head connect $net
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $master_name -load_pins [get_pins [$first getName]/A] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkbuf_trunk_strip_${k}_grt_pad_$added -net_name clknet_trunk_strip_${k}_grt_pad_$added
+        [[[strip_trunk_first $block $k] findITerm Y] getNet] setSigType CLOCK
         incr added
         incr changed
-      } elseif {$out < 0 && $out < $into - $step && $arrival > $mean - $early_ps && \
-                [string match *pad_* [$first getName]]} {
-        set source [[$first findITerm A] getNet]
-        set output [[$first findITerm Y] getNet]
-        set loads [lsearch -all -inline -not [lmap iterm [$output getITerms] {
-          expr {[$iterm isInputSignal] ? $iterm : ""}
-        }] ""]
-        odb::dbInst_destroy $first
-        foreach iterm $loads {
-          $iterm disconnect
-          $iterm connect $source
-        }
-        odb::dbNet_destroy $output
-        incr removed
-        incr changed
+      } elseif {$out < 0 && $out < $into - $step} {
+        incr late_out
       }
     }
     if {!$changed} {
@@ -630,5 +615,6 @@ proc strip_trunks_balance {master_name parasitics {late_ps 150.0} {early_ps 20.0
     puts [format "clock: strip_%d trunk at %.1f ps against the registers' mean %.1f, setup %.1f ps in, %.1f ps out" \
       $k $arrival $mean $into $out]
   }
-  puts "clock: strip trunks at global route, $added head buffers added and $removed removed"
+  puts "clock: strip trunks, $added head buffers added; $late_out times a trunk's registers missed more on their\
+    outputs than on their inputs, which this step does not mend"
 }
