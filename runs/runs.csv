@@ -56,3 +56,4 @@ tile_place_7,swt_tile,place,2026-12-22,-0.0958,-17.6349,,1151,,62737,,,runs/tile
 tile_signoff_1,swt_tile,signoff,2026-12-22,-0.2735,-86.6,-0.0479,0,,71629,69,215478,runs/tile_signoff_1.rst
 tile_place_8,swt_tile,place,2026-12-22,-0.1034,-2.8245,,1320,,63502,,,runs/tile_place_8.rst
 tile_cts_8,swt_tile,grt,2026-12-22,-0.1778,-14.183,-0.0578,0,,,,,runs/tile_cts_8.rst
+tile_cts_9,swt_tile,cts,2026-12-22,-0.1507,-5.903,0.0109,,,,,,runs/tile_cts_9.rst
