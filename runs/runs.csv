@@ -57,3 +57,5 @@ tile_signoff_1,swt_tile,signoff,2026-12-22,-0.2735,-86.6,-0.0479,0,,71629,69,215
 tile_place_8,swt_tile,place,2026-12-22,-0.1034,-2.8245,,1320,,63502,,,runs/tile_place_8.rst
 tile_cts_8,swt_tile,grt,2026-12-22,-0.1778,-14.183,-0.0578,0,,,,,runs/tile_cts_8.rst
 tile_cts_9,swt_tile,cts,2026-12-22,-0.1507,-5.903,0.0109,,,,,,runs/tile_cts_9.rst
+port_route_10,swt_port,drt,2026-12-22,,,,,0,,,,runs/port_route_10.rst
+port_route_10,swt_port,final,2026-12-22,-0.0185,-0.0185,0.0063,0,0,,52.0,11153,runs/port_route_10.rst

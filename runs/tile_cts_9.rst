@@ -64,3 +64,7 @@ The worst path into the strip copies, -177.8 ps on tile_cts_8, is -8.8 ps here w
 +13.1 ps: the trunk is balanced between its two sides. The same stop was reproduced on a small case, where the
 resizer's ``insert_buffer`` inside the incremental route did not stop and the new nets got their guides; the step
 now uses it. Global route was run again (1 h on four threads before the repair).
+
+Not done: the second global route, with the resizer's buffers at the trunk heads, was in its repair when this
+record landed, so the top's global-route figures on this flow are not read; tile_cts_8's stand (runs/tile_cts_8.rst).
+The top was not carried to detailed route.
