@@ -9,7 +9,7 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 ![Routed top, run tile_route_2, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
 
-![Routed partition, from the flow's final report image, run port_route_8](doc/figures/port_final.png)
+![Routed partition, from the flow's final report image, run port_route_10](doc/figures/port_final.png)
 
 **Status: not signed off.** The partition on the current RTL is routed with no detailed-route violation and
 streamed to GDS (port_route_10, 4 h 36 min of detailed route on eleven threads); the sign-off command's slack,
