@@ -618,3 +618,135 @@ proc strip_trunks_balance {master_name parasitics {late_ps 150.0} {rounds 10}} {
   puts "clock: strip trunks, $added head buffers added; $late_out times a trunk's registers missed more on their\
     outputs than on their inputs, which this step does not mend"
 }
+
+# PORT REGISTERS
+# The level above times a block's ports from the mean clock arrival at the registers that take its inputs or drive
+# its outputs, and sign-off holds each of them within 5% of the period of that mean. port_route_10 missed it by
+# 21 ps: 77 of 1,405 port registers, the latest the drain's acknowledged-cell output register 68.6 ps after the
+# mean. The tree builder puts the registers without a clock gate on a tree of their own (clk_core_regs) behind a
+# chain of delay buffers (delaynet_*), which it balances against the gated branches coarsely: on the partition's
+# tree the ungated port registers (the PCS, crossbar and credit output registers) came 40 to 70 ps after the gated
+# ones (367.6 to 454.8 ps, in two groups, at the tree stage of the rebuild). Moving late registers or leaves up a
+# level instead loaded the upper nets and widened the spread (to 345 to 548 ps). So delay buffers are taken out of
+# the chain, as many as bring the port registers nearest their mean, every other one from the register tree's end,
+# so that no wire between two of them grows beyond twice the builder's spacing.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|scan_)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set names [dict create]
+  # Instances through the timer: odb's names of bused registers carry escaped brackets, which findInst misses
+  set pins {}
+  foreach port $inputs {
+    lappend pins {*}[get_fanout -from $port -endpoints_only -flat]
+  }
+  foreach port $outputs {
+    lappend pins {*}[get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+      dict set names $inst 1
+    }
+  }
+  return [dict keys $names]
+}
+
+proc port_registers_arrivals {insts} {
+  set arrivals {}
+  foreach inst $insts {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc port_registers_balance {regs_net_name threshold} {
+  set block [ord::get_db_block]
+  set regs_net [$block findNet $regs_net_name]
+  if {$regs_net eq "NULL"} {
+    error "port_registers_balance: no net $regs_net_name"
+  }
+  set insts [port_registers]
+  if {[llength $insts] < 100} {
+    error "port_registers_balance: only [llength $insts] port registers found"
+  }
+  # The delay chain above the register tree, nearest the register tree first
+  set chain {}
+  set net $regs_net
+  while {1} {
+    set parent [clock_parent_net $net]
+    if {$parent eq "NULL" || ![string match delaynet_* [$parent getName]]} {
+      break
+    }
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend chain [list [$iterm getInst] $parent]
+      }
+    }
+    set net $parent
+  }
+  if {[llength $chain] < 2} {
+    error "port_registers_balance: [llength $chain] delay buffers above $regs_net_name, too few to trim"
+  }
+  set first [lindex $chain end 0]
+  set last [lindex $chain 0 0]
+  set step [expr {([get_property [get_pins [$last getName]/Y] arrival_max_rise] - \
+    [get_property [get_pins [$first getName]/Y] arrival_max_rise]) / ([llength $chain] - 1)}]
+  # Port registers below the register tree, and the number of buffers out that brings them nearest the mean
+  set arrivals [port_registers_arrivals $insts]
+  set below {}
+  foreach inst $insts {
+    set in 0
+    for {set net [[$inst findITerm CLK] getNet]} {$net ne "NULL"} {set net [clock_parent_net $net]} {
+      if {$net eq $regs_net} {
+        set in 1
+        break
+      }
+    }
+    lappend below $in
+  }
+  set best_k 0
+  set best_spread inf
+  for {set k 0} {$k <= [llength $chain] / 2} {incr k} {
+    set shifted [lmap arrival $arrivals in $below { expr {$arrival - $in * $k * $step} }]
+    set mean [expr {[tcl::mathop::+ {*}$shifted] / [llength $shifted]}]
+    set spread [tcl::mathfunc::max {*}[lmap a $shifted { expr {abs($a - $mean)} }]]
+    if {$spread < $best_spread - 1.0} {
+      set best_k $k
+      set best_spread $spread
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "clock: %d port registers, %d of them on %s behind %d delay buffers of %.1f ps; from %.1f to %.1f\
+    ps, mean %.1f; %d buffers out gives %.1f ps at most from the mean" [llength $insts] \
+    [tcl::mathop::+ {*}$below] $regs_net_name [llength $chain] $step [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] $mean $best_k $best_spread]
+  # Every other buffer from the register tree's end: its output net's sinks move to its input net
+  for {set i 0} {$i < $best_k} {incr i} {
+    lassign [lindex $chain [expr {2 * $i}]] buffer output
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+  set arrivals [port_registers_arrivals $insts]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set over [llength [lsearch -all -inline -not [lmap a $arrivals { expr {abs($a - $mean) > $threshold} }] 0]]
+  puts [format "clock: port registers from %.1f to %.1f ps, mean %.1f, after %d delay buffers out; %d beyond %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $best_k $over $threshold]
+}

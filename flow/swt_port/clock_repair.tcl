@@ -1,6 +1,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# The built tree as the tree builder left it, for its analysis
+write_db $::env(RESULTS_DIR)/4_1_cts_raw.odb
+
+# Port registers within 25 ps of their mean on estimated wires, against sign-off's 47.15 ps on routed ones; ahead
+# of the macros, which are then hung where the registers now are
+estimate_parasitics -placement
+port_registers_balance clk_core_regs 25.0
+
 macro_clocks_attach $::macro_clock_pins [lindex $::env(CTS_BUF_LIST) 0]
+
+# The macros' buffers load the register tree and bring its port registers later again (to 425.2 ps against the
+# mean 385.7 at the rebuild's tree stage, one buffer out before them): the balance runs once more.
+estimate_parasitics -placement
+port_registers_balance clk_core_regs 25.0
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again before repair.
 set ::clock_tree_built 1

@@ -50,6 +50,10 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect.tcl
 
+# Repair leaves slews 15% under the limit on estimated wires: on port_route_10's routed wires 48 pins came out up to
+# 12.5% over the 320 ps limit at the slow corner.
+export SLEW_MARGIN = 15
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair.tcl
