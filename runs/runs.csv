@@ -59,3 +59,7 @@ tile_cts_8,swt_tile,grt,2026-12-22,-0.1778,-14.183,-0.0578,0,,,,,runs/tile_cts_8
 tile_cts_9,swt_tile,cts,2026-12-22,-0.1507,-5.903,0.0109,,,,,,runs/tile_cts_9.rst
 port_route_10,swt_port,drt,2026-12-22,,,,,0,,,,runs/port_route_10.rst
 port_route_10,swt_port,final,2026-12-22,-0.0185,-0.0185,0.0063,0,0,,52.0,11153,runs/port_route_10.rst
+port_route_11,swt_port,grt,2026-12-22,0.0029,0.0,,0,,,,,runs/port_route_11.rst
+port_route_11,swt_port,drt,2026-12-22,,,,,0,,,,runs/port_route_11.rst
+port_route_11,swt_port,final,2026-12-22,0.0,0.0,,0,0,,52.0,11052,runs/port_route_11.rst
+port_signoff_4,swt_port,signoff,2026-12-22,0.0093,0.0,0.0073,0,0,,,22698,runs/port_signoff_4.rst
