@@ -712,6 +712,56 @@ module swt_tile_tb;
     end
   endtask
 
+  // The port's partner loses the head of a cell from port 0 and then the retry request it sends for it, so only
+  // the port's retry timer brings the cell back. The drain starts with the cell unacknowledged and the timer runs
+  // out well inside the drain limit, so the drain must wait for the replay and the cell must reach the partner
+  // whole before the port stops.
+  task automatic drain_behind_timer_replay(int port, bit power_down);
+    localparam int TIMER_CYCLES = 128;
+    ref_cell held;
+    string cause;
+    int start;
+    cause = "reset";
+    if (power_down)
+      cause = "power-down";
+    settle();
+    cfg_write(port, RETRY_TIMEOUT, TIMER_CYCLES);
+
+    // head and retry request lost
+    partner[port].discard_data = 1;
+    partner[port].corrupt_retry = 1;
+    held = send_cell(0, 0, port, 3);
+    start = cycle;
+    while (partner[port].corrupt_retry > 0 && cycle - start < 500)
+      @(posedge clk_core);
+    if (partner[port].corrupt_retry > 0)
+      model.fail($sformatf("partner %0d never lost %s and its retry request", port, held.describe()));
+
+    // The model lets cells for a draining port go, but this one left the tile before the drain
+    if (power_down)
+      request_power(0);
+    else
+      reset_port(port);
+    if (held.state == CELL_MAY_LOSE)
+      held.state = CELL_MUST;
+    if (power_down)
+      wait_power(POWER_OFF);
+    else
+      wait_port_restart(port);
+    if (held.state != CELL_DELIVERED)
+      model.fail($sformatf("%s unacknowledged when the drain of port %0d started, lost with the port's %s",
+                           held.describe(), port, cause));
+
+    if (power_down) begin
+      request_power(1);
+      wait_links('h38);
+      program_routes('h38);
+    end else begin
+      wait_links(1 << port);
+      program_routes(1 << port);
+    end
+  endtask
+
   task automatic wait_open_beats(int output_port, int vc, int beats, int timeout = 1000);
     int start;
     start = cycle;
@@ -1677,6 +1727,9 @@ module swt_tile_tb;
     test_mode = 1'b0;
     wait_cycles(100);
     cfg_expect(TARGET_TOP, PWR_STATUS, 32'h34, 32'h7F);
+
+    phase("power-down while a cell sent by port 4 waits on its retry timer");
+    drain_behind_timer_replay(4, 1);
   endtask
 
   task automatic test_power_cycles();
@@ -1885,6 +1938,9 @@ module swt_tile_tb;
 
     phase("every port reset with beats of every VC queued behind an output out of credits");
     reset_behind_stall();
+
+    phase("port 1 reset while a cell it sent waits on its retry timer");
+    drain_behind_timer_replay(1, 0);
   endtask
 
   // Cut at outputs 3 then 4, 4 then 3, or 5 then 6 from ports 0 to 2, and at 1 then 6, 6 then 1, or 0 then 2 from
