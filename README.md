@@ -9,30 +9,30 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 ![Routed top, run tile_route_2, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
 
-![Routed partition, from the flow's final report image, run port_route_10](doc/figures/port_final.png)
+![Routed partition, from the flow's final report image, run port_route_11](doc/figures/port_final.png)
 
 **Status: not signed off.** The partition on the current RTL is routed with no detailed-route violation and
-streamed to GDS (port_route_10, 4 h 36 min of detailed route on eleven threads); the sign-off command's slack,
-electrical, clocks and lock checks on it, a part run that is not recorded, read setup -18.5 ps at one endpoint
-and 48 pins over the slew limit at the slow corner, with hold met. The top on the current RTL has its tree
-(tile_cts_9) and was in global route when these figures landed. The last whole sign-off runs are of the older
-layouts: the partition port_route_8 (port_signoff_3, SIGNOFF OPEN, 25 checks pass, setup -10.2 ps, 31 slew pins)
-and the top on it, tile_route_2 (tile_signoff_1, SIGNOFF FAIL, 21 checks pass: setup -273.5 ps in the allocator,
-hold -47.9 ps, 300 slew pins, drop over 2% on every rail, two LVS shorts, seven DRC rules, port skew 204.8 ps at
-the clamp registers and a partition LEF that differs from the one the top was built on). The causes of the
-shorts, the LEF difference, the DRC via stacks, the drop and the port skew are mended in the flow and await a
-routed top.
+streamed to GDS (port_route_11, 1 h 29 min of detailed route on eleven threads). Its whole sign-off run
+(port_signoff_4, recorded) passes 24 checks: setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps against 47.15 ps,
+static drop 0.143% and 0.172% against 0.4%; electrical is open on three pins up to 16 ps over the slew limit, and
+slack and clocks fail only because their rows in `signoff/pending` no longer name a miss (the rows are removed).
+An ECO on that database for the slew pins (`make eco-port`) is the partition's next step. The top on the current
+RTL has reached global route on the partition's tree-stage views (tile_cts_10: overflow 0, setup -134.2 ps in the
+allocator and the uplink, hold -10.5 ps at the PCS outputs) and is being rebuilt on the routed partition's views.
+The last whole sign-off run of the top is of an older layout, tile_route_2 (tile_signoff_1, SIGNOFF FAIL, 21
+checks pass: setup -273.5 ps in the allocator, hold -47.9 ps, 300 slew pins, drop over 2% on every rail, two LVS
+shorts, seven DRC rules, port skew 204.8 ps at the clamp registers and a partition LEF that differs from the one
+the top was built on). The causes of the shorts, the LEF difference, the DRC via stacks, the drop and the port
+skew are mended in the flow and await a routed top.
 
-These layouts are of commit a56898f's RTL. Since then the RTL fixes two findings of the second design review, a
+That top layout is of commit a56898f's RTL. Since then the RTL fixes two findings of the second design review, a
 stalled partner that blocked the uplink (S1, an output stall limit in the top) and a drain that lost
 acknowledged cells (S5, two new partition ports), and registers the allocator's output flags (tile_place_8); the
 benches, review cases, coverage and mutants pass on it. The top's grid is redesigned for the 2% drop (the
 analyser's trial on a placement, tile_grid_1: VDD_P 1.94%, VDD 1.79%, VSS 1.65%), its via stacks are given the
-deck's cut spacing, and the strip copies of the clamp enables get clock trunks of their own. On this RTL and flow
-the partition is routed (port_route_10) and the top has reached global route (tile_cts_8: overflow 0, setup
--177.8 ps, hold -57.8 ps) and its tree again with two flow fixes (tile_cts_9: hold chains on the hold path,
-strip trunks balanced at global route); the databases are not in the repository.
-`make` rebuilds both levels from the committed files.
+deck's cut spacing, and the strip copies of the clamp enables get clock trunks of their own, balanced at global
+route (tile_cts_10: within 150 ps of the registers' mean, 6 head buffers). The databases are not in the
+repository. `make` rebuilds both levels from the committed files.
 
 Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
 figures that involve the SRAMs are estimates, since their views are typical only (timed with 10% derates).
@@ -46,17 +46,17 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit 3b19be8 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending); the same on tile_signoff_1's layout RTL | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants` on commit cd5d3a1 (the RTL with S1 and S5 fixed); tile_signoff_1 |
 | Line and branch coverage | 90% | passes (7 of 7 items) on commit cd5d3a1 and in tile_signoff_1; partition 100% / 100% | same run; port_signoff_3 |
-| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | -9.7 ps, TNS -0.21 ns (worst path scan_en to an SE pin); at global route 0.0 ps and hold +10.0 ps (flow margin); routed, in the flow's final report, -10.2 ps, TNS -0.28 ns (port_route_8) and -18.5 ps at one endpoint on the current RTL (port_route_10) | runs/port_route_7.rst, runs/port_route_8.rst, runs/port_route_10.rst |
+| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | 0.0 ps (port_route_11); at global route +2.9 ps; routed, in the flow's final report, 0.0 ps with 3 slew pins (port_route_11), and +9.3 ps at sign-off (port_signoff_4) | runs/port_route_11.rst, runs/port_signoff_4.rst |
 | Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); at global route -177.8 ps, TNS -14.2 ns (tile_cts_8) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
 | Global-route overflow | 0 | 0 (partition, port_route_9); top 1,320 at placement (tile_place_8), 0 at global route after 14 extra iterations (tile_cts_8, 1.88 m) | runs/port_route_9.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
-| Detailed route | no violation | partition 0 after eight passes (port_route_10: 4 h 36 min on 11 threads, 345 mm; port_route_8: 4 h 54 min on 12); top 0 after nine passes (3 h 02 min on ten threads, 1.67 m); both streamed to GDS | runs/port_route_10.rst, runs/port_route_8.rst, runs/tile_route_2.rst |
+| Detailed route | no violation | partition 0 after nine passes (port_route_11: 1 h 29 min on 11 threads, 324 mm, with two-cut grid stacks; port_route_10: 4 h 36 min with six); top 0 after nine passes (3 h 02 min on ten threads, 1.67 m, tile_route_2); both streamed to GDS | runs/port_route_11.rst, runs/port_route_10.rst, runs/tile_route_2.rst |
 | SLVT share | at most 28% of cells | 23.0% (partition, placed), 20.7% (top, placed), 21.5% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_7.rst |
 | Clock insertion and skew | 600 ps, 100 ps | whole tile, flat: 1,034.9 ps and 332.5 ps over every flop (slow); partition alone 496.8 ps and 84.2 ps | `make flat-timing` on tile_signoff_1, `make flat-timing-port` on port_signoff_3 |
 | Top timing, routed (sign-off, every mode) | setup and hold met | setup -273.5 ps, TNS -86.6 ns (slow, func, 931 endpoints, `u_alloc`); hold -47.9 ps (fast, func, 100 endpoints, partition outputs into the crossbar); no ECO yet | tile_signoff_1 |
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,949 to 5,956 flops, each from `u_port0` through the six partitions and the top's segment), on the final netlists of both levels | `make scan-shift-tile` on tile_route_2 and port_route_8 |
-| Static IR drop, partition | 0.4% | 0.103% VDD, 0.151% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png) | port_signoff_3, drawn by `scripts/ir_map.py` |
+| Static IR drop, partition | 0.4% | 0.143% VDD, 0.172% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png); 0.103% and 0.151% with the six-cut grid stacks (port_signoff_3) | port_signoff_4, drawn by `scripts/ir_map.py` |
 | Static IR drop, top | 2.0% | 3.01% VDD, 4.35% VDD_P, 3.39% VSS (sign-off `ir`, worst at the partitions, which its voltage file gives as one point each; maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png, none for VDD_P, whose voltage file holds three nodes); the top grid is too weak. The redesigned grid reads VDD_P 1.94%, VDD 1.79%, VSS 1.65% in the analyser's trial on a placement, without the top's own cells (an estimate, not sign-off) | tile_signoff_1, drawn by `make ir-maps`; runs/tile_grid_1.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF OPEN, 25 passed, open slack (setup -10.2 ps) and electrical (31 slew pins); `swt_tile`: SIGNOFF FAIL, 21 passed, failed slack, electrical, clocks (port skew), macros, lvs, drc and ir, levels open (the partition is open); on port_route_10 a part run (lock, slack, electrical, clocks; not recorded, not a verdict) reads setup -18.5 ps at one endpoint, hold met, 48 slew pins at the slow corner | port_signoff_3, tile_signoff_1, runs/port_route_10.rst |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF FAIL, 24 passed, electrical open (3 slew pins, up to 0.3362 ns against 0.32), slack and clocks failed only on their pending rows, which are removed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps); `swt_tile`: SIGNOFF FAIL, 21 passed, failed slack, electrical, clocks (port skew), macros, lvs, drc and ir, levels open (on the older layouts) | port_signoff_4, tile_signoff_1 |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -10.2 ps (TNS -283.6 ps), fast hold +7.6 ps, shift met, as sign-off | `make flat-timing-port` on port_signoff_3 |
 | Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -273.5 ps, fast hold -58.5 ps (func), -35.2 ps (func_pdoff and shift); 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `make flat-timing` on tile_signoff_1 and port_signoff_3 |
 
@@ -72,12 +72,11 @@ standard cells, 13.7% of the core outside them, tile_route_2).
 Each is a row of `signoff/pending`.
 
 - The top's layout predates the RTL with the S1 and S5 fixes and the registered allocator flags; on them the
-  partition is routed (port_route_10) and the top has reached its tree and global route (tile_cts_8, tile_cts_9). The partition's detailed route takes about five hours (set by its dense
-  M5 grid for the 0.4% drop) and the top's three, so a rebuild from sources to sign-off does not fit one working
-  session (port_route_time).
-- Partition sign-off: on the current layout (port_route_10, a part run) setup -18.5 ps at one endpoint, 48 slew
-  pins at the slow corner and a port skew of 68.6 ps against 47.15 ps, to be mended by an ECO on the routed
-  database after a whole sign-off run (swt_port:slack, swt_port:electrical, swt_port:clocks).
+  partition is routed and through sign-off (port_route_11, port_signoff_4) and the top has reached global route
+  (tile_cts_10). The top's detailed route takes about three hours, so a rebuild of both levels from sources to
+  sign-off does not fit one working session (port_route_time); the partition's now takes 1 h 29 min.
+- Partition sign-off: three slew pins up to 16 ps over the limit at the slow corner, for an ECO on the routed
+  database (swt_port:electrical).
 - Top sign-off (tile_signoff_1): setup, hold, slew, port skew, the partition LEF, two LVS shorts, DRC in the
   grid's via stacks and static drop fail (swt_tile:slack, swt_tile:electrical, swt_tile:clocks, swt_tile:macros,
   swt_tile:lvs, swt_tile:drc, swt_tile:ir). The causes of the shorts and of the LEF difference are mended in the
@@ -93,8 +92,9 @@ Each is a row of `signoff/pending`.
   (swt_tile:ir).
 - The top's global route overflows by 1,151 at placement, in the spine, and reaches 0 after the tree only with
   extra iterations (tile_place_overflow).
-- Mutants that, read from the RTL, no stimulus at the pins can show: three in the tile's sample and four of the
-  partition's (one more is now killed by a new bench check); no better test exists for them.
+- Mutants that, read from the RTL or traced on the bench, no stimulus at the tile's pins can show: three in the
+  tile's sample and five of the partition's (port_signoff_4); a sixth, new with the drain ports, is now killed by a
+  bench check shown on a hand-mutated copy (port_mutants).
 
 ## Building
 
