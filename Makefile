@@ -84,13 +84,15 @@ check-%:
 	$(call check_floorplan,$*,$(lastword $(wildcard $(call results,$*)/3_place.odb $(call results,$*)/6_final.odb)))
 
 # Views for the level above, one corner a session: with both loaded, the fast view takes the slow clock-to-output.
+# ABSTRACT_VARIANT=eco writes them from the ECO's database, beside it.
+ABSTRACT_VARIANT ?= base
 abstract-%:
 	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/$(call level,$*)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-		ABSTRACT_CORNER=slow ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+		ABSTRACT_CORNER=slow ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) FLOW_VARIANT=$(ABSTRACT_VARIANT))
 	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/$(call level,$*)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-		ABSTRACT_CORNER=fast ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+		ABSTRACT_CORNER=fast ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) FLOW_VARIANT=$(ABSTRACT_VARIANT))
 	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/$(call level,$*)/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ \
-		ABSTRACT_CORNER=typ ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+		ABSTRACT_CORNER=typ ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) FLOW_VARIANT=$(ABSTRACT_VARIANT))
 
 test-checks-%:
 	NUM_CORES=$(NUM_CORES) SLOW_LIBS='$(SLOW_LIBS)' scripts/test_checks.sh $(call level,$*) $(call work,$*) $(call results,$*)
@@ -129,6 +131,18 @@ eco-route-%:
 	$(call orfs,$*,do-6_report FLOW_VARIANT=$(ECO_VARIANT))
 	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
 	$(call orfs,$*,do-gds FLOW_VARIANT=$(ECO_VARIANT))
+	$(if $(filter port,$*),$(PYTHON_EXE) scripts/uniquify_gds.py $(call eco_results,$*)/6_final.gds swt_port_)
+
+# Flavour-only ECO: the drivers of sign-off's slew misses to their SLVT twins, with no new wire (flow/common/eco_vt.tcl),
+# then the final report and GDS of the variant.
+eco-vt-%:
+	mkdir -p $(call eco_results,$*)
+	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt FLOW_VARIANT=$(ECO_VARIANT) \
+		ECO_DB=$(call results,$*)/$(ECO_SOURCE).odb ECO_PARASITICS=$(ECO_PARASITICS))
+	$(call orfs,$*,do-6_report FLOW_VARIANT=$(ECO_VARIANT))
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+	$(call orfs,$*,do-gds FLOW_VARIANT=$(ECO_VARIANT))
+	$(if $(filter port,$*),$(PYTHON_EXE) scripts/uniquify_gds.py $(call eco_results,$*)/6_final.gds swt_port_)
 
 clean-%:
 	rm -rf $(call work,$*)
@@ -143,12 +157,15 @@ check-flow-port:
 		$(openroad) scripts/check_flow.tcl | tee $(call reports,port)/check_flow.txt
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the partition's views between them, the command at each level (each in
+# Every level from a clean checkout to GDS, the partition's ECO and views between them, the command at each level (each in
 # its default folder, where the top's check of levels finds the partition's run) and the project's own checks.
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) final-port
-	$(MAKE) abstract-port
+	signoff run signoff/swt_port.toml -j $(NUM_CORES) -D variant=base --only parasitics \
+		--out $(BUILD)/signoff/swt_port_base
+	$(MAKE) eco-vt-port ECO_PARASITICS=$(BUILD)/signoff/swt_port_base/parasitics
+	$(MAKE) abstract-port ABSTRACT_VARIANT=eco
 	-signoff run signoff/swt_port.toml -j $(NUM_CORES)
 	$(MAKE) final-tile
 	-signoff run signoff/swt_tile.toml -j $(NUM_CORES)

@@ -66,3 +66,6 @@ port_signoff_4,swt_port,signoff,2026-12-22,0.0093,0.0,0.0073,0,0,,,22698,runs/po
 tile_cts_10,swt_tile,place,2026-12-22,-0.1067,-2.9463,,,,,,,runs/tile_cts_10.rst
 tile_cts_10,swt_tile,cts,2026-12-22,-0.1198,-6.2914,0.0097,,,,,,runs/tile_cts_10.rst
 tile_cts_10,swt_tile,grt,2026-12-22,-0.1342,-14.4299,-0.0105,0,,,,,runs/tile_cts_10.rst
+port_eco_2,swt_port,eco,2026-12-23,,,,,3085,,,,runs/port_eco_2.rst
+port_eco_3,swt_port,final,2026-12-23,0.0,0.0,,0,0,,52.0,11052,runs/port_eco_3.rst
+port_signoff_5,swt_port,signoff,2026-12-23,0.0093,0.0,0.0073,0,0,,,22698,runs/port_eco_3.rst

@@ -1,10 +1,14 @@
 include = "signoff/swt_port.limits.toml"
 design = "designs/swt_port.json"
 
+# The layout signed off is the ECO's (make eco-port); its parasitics come from a run with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/swt_port/results/asap7/swt_port/base/1_2_yosys.v"
-odb = "build/swt_port/results/asap7/swt_port/base/6_final.odb"
-gds = "build/swt_port/results/asap7/swt_port/base/6_final.gds"
+odb = "build/swt_port/results/asap7/swt_port/$variant/6_final.odb"
+gds = "build/swt_port/results/asap7/swt_port/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

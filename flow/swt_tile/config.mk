@@ -9,7 +9,9 @@ export PLATFORM = asap7
 # The placed partition's abstract, else the stand-in that tile.mk writes from the port table. Synthesis reads only
 # the port-only stub and the views' pin lists, so the stand-in serves there; tile.mk stops every later stage until
 # the real views exist.
-PORT_ABSTRACT = $(PROJECT_DIR)/build/swt_port/results/asap7/swt_port/base
+# The partition's views from its ECO once they are written, else from its own run (the tree stage's, early on)
+PORT_RESULTS = $(PROJECT_DIR)/build/swt_port/results/asap7/swt_port
+PORT_ABSTRACT = $(PORT_RESULTS)/$(if $(wildcard $(PORT_RESULTS)/eco/swt_port.lef),eco,base)
 export PORT_VIEWS ?= $(if $(wildcard $(PORT_ABSTRACT)/swt_port.lef),$(PORT_ABSTRACT),$(PROJECT_DIR)/build/swt_tile/standin)
 export PORT_LEF = $(PORT_VIEWS)/swt_port.lef
 export PORT_LIB_SLOW = $(PORT_VIEWS)/swt_port_slow.lib

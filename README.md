@@ -11,14 +11,14 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 ![Routed partition, from the flow's final report image, run port_route_11](doc/figures/port_final.png)
 
-**Status: not signed off.** The partition on the current RTL is routed with no detailed-route violation and
-streamed to GDS (port_route_11, 1 h 29 min of detailed route on eleven threads). Its whole sign-off run
-(port_signoff_4, recorded) passes 24 checks: setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps against 47.15 ps,
-static drop 0.143% and 0.172% against 0.4%; electrical is open on three pins up to 16 ps over the slew limit, and
-slack and clocks fail only because their rows in `signoff/pending` no longer name a miss (the rows are removed).
-An ECO on that database for the slew pins (`make eco-port`) is the partition's next step. The top on the current
-RTL has reached global route on the partition's tree-stage views (tile_cts_10: overflow 0, setup -134.2 ps in the
-allocator and the uplink, hold -10.5 ps at the PCS outputs) and is being rebuilt on the routed partition's views.
+**Status: the partition is signed off; the tile is not.** The partition on the current RTL is routed with no
+detailed-route violation (port_route_11, 1 h 29 min of detailed route on eleven threads), and a flavour-only ECO
+on the routed database (port_eco_3) takes its last three slew pins. Its sign-off run (port_signoff_5, recorded)
+reads SIGNOFF PASS in all three modes: setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps against 47.15 ps, static
+drop 0.143% and 0.172% against 0.4%. The top on the current RTL has reached global route on the partition's
+tree-stage views (tile_cts_10: overflow 0, setup -134.2 ps in the allocator and the uplink, hold -10.5 ps at the
+PCS outputs) and again on the routed partition's views; it is not routed on this RTL, and its detailed route takes
+about three hours.
 The last whole sign-off run of the top is of an older layout, tile_route_2 (tile_signoff_1, SIGNOFF FAIL, 21
 checks pass: setup -273.5 ps in the allocator, hold -47.9 ps, 300 slew pins, drop over 2% on every rail, two LVS
 shorts, seven DRC rules, port skew 204.8 ps at the clamp registers and a partition LEF that differs from the one
@@ -46,18 +46,18 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit 3b19be8 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending); the same on tile_signoff_1's layout RTL | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants` on commit cd5d3a1 (the RTL with S1 and S5 fixed); tile_signoff_1 |
 | Line and branch coverage | 90% | passes (7 of 7 items) on commit cd5d3a1 and in tile_signoff_1; partition 100% / 100% | same run; port_signoff_3 |
-| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | 0.0 ps (port_route_11); at global route +2.9 ps; routed, in the flow's final report, 0.0 ps with 3 slew pins (port_route_11), and +9.3 ps at sign-off (port_signoff_4) | runs/port_route_11.rst, runs/port_signoff_4.rst |
+| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | 0.0 ps (port_route_11); at global route +2.9 ps; routed, in the flow's final report, 0.0 ps with 3 slew pins (port_route_11), and +9.3 ps at sign-off (port_signoff_4, port_signoff_5) | runs/port_route_11.rst, runs/port_signoff_4.rst |
 | Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); at global route -177.8 ps, TNS -14.2 ns (tile_cts_8) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
 | Global-route overflow | 0 | 0 (partition, port_route_9); top 1,320 at placement (tile_place_8), 0 at global route after 14 extra iterations (tile_cts_8, 1.88 m) | runs/port_route_9.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
 | Detailed route | no violation | partition 0 after nine passes (port_route_11: 1 h 29 min on 11 threads, 324 mm, with two-cut grid stacks; port_route_10: 4 h 36 min with six); top 0 after nine passes (3 h 02 min on ten threads, 1.67 m, tile_route_2); both streamed to GDS | runs/port_route_11.rst, runs/port_route_10.rst, runs/tile_route_2.rst |
 | SLVT share | at most 28% of cells | 23.0% (partition, placed), 20.7% (top, placed), 21.5% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_7.rst |
-| Clock insertion and skew | 600 ps, 100 ps | whole tile, flat: 1,034.9 ps and 332.5 ps over every flop (slow); partition alone 496.8 ps and 84.2 ps | `make flat-timing` on tile_signoff_1, `make flat-timing-port` on port_signoff_3 |
+| Clock insertion and skew | 600 ps, 100 ps | whole tile, flat: 1,034.9 ps and 332.5 ps over every flop (slow, tile_signoff_1 on port_signoff_3); partition alone 419.1 ps and 75.1 ps (port_signoff_4) | `make flat-timing` on tile_signoff_1, `scripts/flat_timing.sh` on port_signoff_4 |
 | Top timing, routed (sign-off, every mode) | setup and hold met | setup -273.5 ps, TNS -86.6 ns (slow, func, 931 endpoints, `u_alloc`); hold -47.9 ps (fast, func, 100 endpoints, partition outputs into the crossbar); no ECO yet | tile_signoff_1 |
 | Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,949 to 5,956 flops, each from `u_port0` through the six partitions and the top's segment), on the final netlists of both levels | `make scan-shift-tile` on tile_route_2 and port_route_8 |
-| Static IR drop, partition | 0.4% | 0.143% VDD, 0.172% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png); 0.103% and 0.151% with the six-cut grid stacks (port_signoff_3) | port_signoff_4, drawn by `scripts/ir_map.py` |
+| Static IR drop, partition | 0.4% | 0.143% VDD, 0.172% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png); 0.103% and 0.151% with the six-cut grid stacks (port_signoff_3) | port_signoff_4 and port_signoff_5, drawn by `scripts/ir_map.py` |
 | Static IR drop, top | 2.0% | 3.01% VDD, 4.35% VDD_P, 3.39% VSS (sign-off `ir`, worst at the partitions, which its voltage file gives as one point each; maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png, none for VDD_P, whose voltage file holds three nodes); the top grid is too weak. The redesigned grid reads VDD_P 1.94%, VDD 1.79%, VSS 1.65% in the analyser's trial on a placement, without the top's own cells (an estimate, not sign-off) | tile_signoff_1, drawn by `make ir-maps`; runs/tile_grid_1.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF FAIL, 24 passed, electrical open (3 slew pins, up to 0.3362 ns against 0.32), slack and clocks failed only on their pending rows, which are removed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps); `swt_tile`: SIGNOFF FAIL, 21 passed, failed slack, electrical, clocks (port skew), macros, lvs, drc and ir, levels open (on the older layouts) | port_signoff_4, tile_signoff_1 |
-| Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup -10.2 ps (TNS -283.6 ps), fast hold +7.6 ps, shift met, as sign-off | `make flat-timing-port` on port_signoff_3 |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF PASS, 27 passed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps, no slew pin), on the ECO layout; `swt_tile`: SIGNOFF FAIL, 21 passed, failed slack, electrical, clocks (port skew), macros, lvs, drc and ir, levels open (on the older layouts) | port_signoff_5 (runs/port_eco_3.rst), tile_signoff_1 |
+| Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup +7.2 ps, fast hold +7.3 ps, func_pdoff the same, shift met (PASS) | `scripts/flat_timing.sh` on port_signoff_4 |
 | Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -273.5 ps, fast hold -58.5 ps (func), -35.2 ps (func_pdoff and shift); 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `make flat-timing` on tile_signoff_1 and port_signoff_3 |
 
 Cell counts after synthesis: `swt_port` 31,009 at `ROUTE_ENTRIES` = 128 on the routed layout and 30,855 with
@@ -75,8 +75,6 @@ Each is a row of `signoff/pending`.
   partition is routed and through sign-off (port_route_11, port_signoff_4) and the top has reached global route
   (tile_cts_10). The top's detailed route takes about three hours, so a rebuild of both levels from sources to
   sign-off does not fit one working session (port_route_time); the partition's now takes 1 h 29 min.
-- Partition sign-off: three slew pins up to 16 ps over the limit at the slow corner, for an ECO on the routed
-  database (swt_port:electrical).
 - Top sign-off (tile_signoff_1): setup, hold, slew, port skew, the partition LEF, two LVS shorts, DRC in the
   grid's via stacks and static drop fail (swt_tile:slack, swt_tile:electrical, swt_tile:clocks, swt_tile:macros,
   swt_tile:lvs, swt_tile:drc, swt_tile:ir). The causes of the shorts and of the LEF difference are mended in the
@@ -111,7 +109,8 @@ with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLa
 | `make fourstate`, `make scan-shift-port`, `make scan-shift-tile`, `make review` | four-state reset check, scan shift simulations of the partition and of the whole tile, directed cases of the second design review |
 | `make stage-port STAGE=route` | one flow stage on the saved database of the stage before |
 | `make tile-cts-repair`, `make tile-grt-report` | the top's tree-stage repair again on its saved tree; the top's global-route timing as sign-off's func mode sees it, a corner a session |
-| `make signoff` | both levels from sources to GDS, the partition's views, the sign-off command at each level and the project's own checks |
+| `make eco-vt-port` | the partition's flavour-only ECO on its routed database, from a sign-off run's parasitics, as the variant `eco` that its sign-off reads |
+| `make signoff` | both levels from sources to GDS, the partition's ECO and views, the sign-off command at each level and the project's own checks |
 | `make flat-timing`, `make ir-maps`, `make test-own-checks` | flat timing of the whole tile in `sta` and IR maps, both from the sign-off runs' outputs, and their bad-input tests |
 
 ## Documents
