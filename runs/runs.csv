@@ -69,3 +69,6 @@ tile_cts_10,swt_tile,grt,2026-12-22,-0.1342,-14.4299,-0.0105,0,,,,,runs/tile_cts
 port_eco_2,swt_port,eco,2026-12-23,,,,,3085,,,,runs/port_eco_2.rst
 port_eco_3,swt_port,final,2026-12-23,0.0,0.0,,0,0,,52.0,11052,runs/port_eco_3.rst
 port_signoff_5,swt_port,signoff,2026-12-23,0.0093,0.0,0.0073,0,0,,,22698,runs/port_eco_3.rst
+tile_cts_11,swt_tile,place,2026-12-23,-0.0953,-2.7796,,,,,,,runs/tile_cts_11.rst
+tile_cts_11,swt_tile,cts,2026-12-23,-0.1307,-7.5295,0.0124,,,,,,runs/tile_cts_11.rst
+tile_cts_11,swt_tile,grt,2026-12-23,-0.1476,-15.38,-0.0174,0,,,,,runs/tile_cts_11.rst
