@@ -17,7 +17,8 @@ on the routed database (port_eco_3) takes its last three slew pins. Its sign-off
 reads SIGNOFF PASS in all three modes: setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps against 47.15 ps, static
 drop 0.143% and 0.172% against 0.4%. The top on the current RTL has reached global route on the partition's
 tree-stage views (tile_cts_10: overflow 0, setup -134.2 ps in the allocator and the uplink, hold -10.5 ps at the
-PCS outputs) and again on the routed partition's views; it is not routed on this RTL, and its detailed route takes
+PCS outputs) and again on the routed partition's views (tile_cts_11: setup -147.6 ps, hold -17.4 ps at two
+endpoints); it is not routed on this RTL, and its detailed route takes
 about three hours.
 The last whole sign-off run of the top is of an older layout, tile_route_2 (tile_signoff_1, SIGNOFF FAIL, 21
 checks pass: setup -273.5 ps in the allocator, hold -47.9 ps, 300 slew pins, drop over 2% on every rail, two LVS
