@@ -177,3 +177,88 @@ proc hold_chains {margin_ps setup_keep_ps cell rounds max_cells {gain_ps 0}} {
     $skipped_other ports, other cells' pins or full chains skipped"
   return $added
 }
+
+# HOLD BY THRESHOLD SWAP
+# Hold repair that moves no cell and adds no wire, for a routed block: SLVT cells on failing hold paths take their
+# LVT twin, which has the same footprint and pins. The capturing register keeps its cell, since its hold time is the
+# requirement. A swap stands only while the worst setup slack through the cell's output stays at setup_keep_ps or
+# more; otherwise it is undone. LVT cells are not moved to RVT: on port_route_11's database with sign-off's
+# extraction, one LVT to RVT swap left the timer's worst setup slack at -693.7 ps, against 0.0 ps, until a later
+# edit, and the undo did not restore it, so such a swap could not be judged in the session.
+#
+# margin_ps: hold slack to reach; setup_keep_ps: setup slack that a swap must leave; rounds: passes.
+proc hold_vt_swap {margin_ps setup_keep_ps rounds} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  # Slacks come in the timer's user unit; the limits are in ps.
+  set unit [expr {1e-12 / [sta::unit_scale time]}]
+  set margin [expr {$margin_ps * $unit}]
+  set setup_keep [expr {$setup_keep_ps * $unit}]
+  set swapped 0
+  set undone 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    if {![llength $paths]} {
+      break
+    }
+    # Path objects go stale at the first swap, so the cells are read first.
+    set names {}
+    foreach path $paths {
+      set end [get_property $path endpoint]
+      set end_inst [expr {[$end is_top_level_port] ? "" : [get_full_name [$end instance]]}]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set name [get_full_name [$pin instance]]
+        if {$name ne $end_inst} {
+          lappend names $name
+        }
+      }
+    }
+    set count 0
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] match stem] || [regexp {^(ICG|CKINV)} [$master getName]]
+          || [string match clk* $name]} {
+        continue
+      }
+      set twin [$db findMaster ${stem}L]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      set worst ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+          if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+      }
+      if {$worst eq "" || $worst < $setup_keep} {
+        $inst swapMaster $master
+        incr undone
+        continue
+      }
+      puts [format "hold_vt_swap: %s %s to %s, setup %.1f ps through it" $name [$master getName] [$twin getName] \
+        [expr {$worst / $unit}]]
+      incr count
+    }
+    incr swapped $count
+    puts [format "hold_vt_swap: round %d, %d paths under %s ps, %d cells to LVT, worst hold %.1f ps" \
+      $round [llength $paths] $margin_ps $count [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] / $unit}]]
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "hold_vt_swap: $swapped cells to LVT, $undone swaps undone for setup"
+  return $swapped
+}

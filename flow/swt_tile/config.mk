@@ -105,6 +105,9 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_repair.tcl
 export ECO_SETUP = size_vt
 export ECO_HOLD = chains
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+# The flavour-only ECO (make eco-vt-tile) also swaps for setup and hold, timed as sign-off's func mode.
+export ECO_VT_TIMING = 1
+export ECO_SDC = $(PROJECT_DIR)/constraints/swt_tile/func.sdc
 
 # FINISHING
 export ADDITIONAL_GDS = $(PORT_VIEWS)/6_final.gds
