@@ -1,10 +1,12 @@
 # FLAT TIMING AND IR MAPS
 # Both read the sign-off runs in their default folders, so they follow 'make signoff'.
 SIGNOFF_RUNS := $(BUILD)/signoff
+# The top's layout that its sign-off run read (signoff/swt_tile.toml's variant)
+TILE_VARIANT ?= base
 PORT_INSTANCES := u_port0 u_port1 u_port2 u_port3 u_port4 u_port5
 
-.PHONY: flat-timing flat-timing-port ir-maps check-scan-inputs test-own-checks
-own-checks: flat-timing ir-maps check-scan-inputs scan-shift-tile tile-check
+.PHONY: flat-timing flat-timing-port ir-maps check-scan-inputs check-drc-blackbox test-own-checks
+own-checks: flat-timing ir-maps check-scan-inputs check-drc-blackbox scan-shift-tile tile-check
 
 flat-timing:
 	scripts/flat_timing.sh --instances '$(PORT_INSTANCES)' --work $(BUILD)/flat_timing/swt_tile \
@@ -25,6 +27,16 @@ ir-maps:
 # Backs the top's setup false path to the partitions' scan inputs, from both final netlists
 check-scan-inputs:
 	python3 scripts/check_scan_inputs.py --top $(call results,tile)/6_final.v $(call results,port)/6_final.v
+
+# DRC OVER THE PARTITIONS' SRAMS
+# Stands in for the top's drc where the sign-off judges the partitions' grid vias on SRAMs that have no layout
+# (scripts/check_drc_blackbox.py): every marker of a failed rule must lie over such an SRAM.
+SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+check-drc-blackbox:
+	python3 scripts/check_drc_blackbox.py --run $(SIGNOFF_RUNS)/swt_tile \
+		--top-def $(BUILD)/swt_tile/results/asap7/swt_tile/$(TILE_VARIANT)/6_final.def \
+		--part-def $(PORT_VIEW_DIR)/6_final.def --part-master swt_port --part-lef $(PORT_VIEW_DIR)/swt_port.lef \
+		$(addprefix --lef ,$(SRAM_LEFS))
 
 test-own-checks:
 	scripts/test_own_checks.sh $(BUILD)/test_own_checks

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flat timing, the IR maps and the scan input check must each fail on a bad input; a good one of the same kind
+# Flat timing, the IR maps, the scan input check and the DRC stand-in must each fail on a bad input; a good one of the same kind
 # must pass first.
 set -u
 out=${1:-build/test_own_checks}
@@ -147,5 +147,29 @@ expect "check_scan_inputs with a partition's scan enable from logic" fail "$out/
   "u_leaf1/scan_en is driven by u_leaf0/q"
 scan_case top_missing "$port" "$out/scan_inputs/absent_top.v"
 expect "check_scan_inputs without the top's netlist" fail "$out/scan_inputs/top_missing.log" $? "cannot read"
+
+# DRC OVER THE PARTITIONS' SRAMS
+# A top with a partition upright and one mirrored, each holding one SRAM; the good run's second marker lies over
+# the mirrored copy's SRAM only when the mirror is taken into account.
+blackbox_case() {
+  local name=$1 cases_dir=$cases/drc_blackbox
+  mkdir -p "$out/drc_blackbox"
+  python3 scripts/check_drc_blackbox.py --run "$cases_dir/run_$name" --top-def "$cases_dir/top.def" \
+    --part-def "$cases_dir/part.def" --part-master tiny_part --part-lef "$cases_dir/part.lef" \
+    --lef "$cases_dir/ram.lef" > "$out/drc_blackbox/$name.log" 2>&1
+}
+blackbox_case good
+expect "check_drc_blackbox" pass "$out/drc_blackbox/good.log" $?
+blackbox_case outside
+expect "check_drc_blackbox with a marker beside the SRAM" fail "$out/drc_blackbox/outside.log" $? \
+  "1 markers of the failed rules lie outside the partitions' SRAMs"
+blackbox_case none
+expect "check_drc_blackbox on a run whose drc fails no rule" fail "$out/drc_blackbox/none.log" $? \
+  "fails no deck rule"
+blackbox_case garbled
+expect "check_drc_blackbox with a garbled marker line" fail "$out/drc_blackbox/garbled.log" $? \
+  "is not 'rule x1 y1 x2 y2'"
+blackbox_case absent
+expect "check_drc_blackbox without a run" fail "$out/drc_blackbox/absent.log" $? "cannot read the run's report.json"
 
 exit $failed

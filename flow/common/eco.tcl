@@ -198,7 +198,7 @@ switch $eco_setup {
     setup_vt_swap 8 2000 0.27
   }
   size_vt {
-    setup_size_up 4 2000 60
+    setup_size_up 4 2000 60 extracted
     setup_vt_swap 8 2000 0.27
   }
   default {

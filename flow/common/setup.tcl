@@ -75,8 +75,10 @@ proc setup_vt_swap {rounds paths max_share} {
 # 21 fF with 207 ps of slew at the head of the allocator's worst path on tile_cts_7's tree. Clock gates and the
 # hold cells keep theirs, and no other cell of the don't-use list is chosen.
 #
-# rounds: passes; paths: failing paths read a pass; slew_ps: output slew above which a driver is sized up.
-proc setup_size_up {rounds paths slew_ps} {
+# rounds: passes; paths: failing paths read a pass; slew_ps: output slew above which a driver is sized up;
+# parasitics: placement (estimated again after each pass) or extracted (a routed block's SPEF, which a resized cell
+# keeps: the estimate would replace it, and the resizer then stops at the next buffer with EST-0104).
+proc setup_size_up {rounds paths slew_ps {parasitics placement}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set unit [expr {1e-12 / [sta::unit_scale time]}]
@@ -146,7 +148,9 @@ proc setup_size_up {rounds paths slew_ps} {
       incr count
     }
     incr resized $count
-    estimate_parasitics -placement
+    if {$parasitics eq "placement"} {
+      estimate_parasitics -placement
+    }
     puts [format "setup_size_up: round %d, %d failing paths read, %d cells sized up, worst %.1f ps" $round \
       [llength $ends] $count [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] / $unit}]]
     if {$count == 0} {
