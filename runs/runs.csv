@@ -72,3 +72,6 @@ port_signoff_5,swt_port,signoff,2026-12-23,0.0093,0.0,0.0073,0,0,,,22698,runs/po
 tile_cts_11,swt_tile,place,2026-12-23,-0.0953,-2.7796,,,,,,,runs/tile_cts_11.rst
 tile_cts_11,swt_tile,cts,2026-12-23,-0.1307,-7.5295,0.0124,,,,,,runs/tile_cts_11.rst
 tile_cts_11,swt_tile,grt,2026-12-23,-0.1476,-15.38,-0.0174,0,,,,,runs/tile_cts_11.rst
+tile_route_3,swt_tile,route,2026-12-23,,,,0,0,81284,69.4,11600,runs/tile_route_3.rst
+tile_signoff_2,swt_tile,signoff,2026-12-23,-0.2062,-37.21,-0.0148,0,7998,81284,69.4,215477,runs/tile_route_3.rst
+tile_eco_2,swt_tile,eco,2026-12-23,-0.2079,-31.01,-0.0158,,,81284,69.4,,runs/tile_route_3.rst

@@ -7,36 +7,30 @@ cells per virtual channel in eight 128x64 register files and looks up their outp
 The top (`swt_tile`) joins the six ports and a 256-bit uplink to the central fabric through a 7x7 crossbar and its
 allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequencer drains, clamps and turns off.
 
-![Routed top, run tile_route_2, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
+![Routed top, run tile_route_3, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
 
 ![Routed partition, from the flow's final report image, run port_route_11](doc/figures/port_final.png)
 
-**Status: the partition is signed off; the tile is not.** The partition on the current RTL is routed with no
-detailed-route violation (port_route_11, 1 h 29 min of detailed route on eleven threads), and a flavour-only ECO
-on the routed database (port_eco_3) takes its last three slew pins. Its sign-off run (port_signoff_5, recorded)
-reads SIGNOFF PASS in all three modes: setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps against 47.15 ps, static
-drop 0.143% and 0.172% against 0.4%. The top on the current RTL has reached global route on the partition's
-tree-stage views (tile_cts_10: overflow 0, setup -134.2 ps in the allocator and the uplink, hold -10.5 ps at the
-PCS outputs) and again on the routed partition's views (tile_cts_11: setup -147.6 ps, hold -17.4 ps at two
-endpoints); it is not routed on this RTL, and its detailed route takes
-about three hours.
-The last whole sign-off run of the top is of an older layout, tile_route_2 (tile_signoff_1, SIGNOFF FAIL, 21
-checks pass: setup -273.5 ps in the allocator, hold -47.9 ps, 300 slew pins, drop over 2% on every rail, two LVS
-shorts, seven DRC rules, port skew 204.8 ps at the clamp registers and a partition LEF that differs from the one
-the top was built on). The causes of the shorts, the LEF difference, the DRC via stacks, the drop and the port
-skew are mended in the flow and await a routed top.
+**Status: the partition is signed off; the tile is routed on the current RTL and not signed off.** The partition
+is routed with no detailed-route violation (port_route_11), and a flavour-only ECO on the routed database
+(port_eco_3) takes its last three slew pins. Its sign-off run (port_signoff_5, recorded) reads SIGNOFF PASS in all
+three modes: setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps against 47.15 ps, static drop 0.143% and 0.172%
+against 0.4%.
 
-That top layout is of commit a56898f's RTL. Since then the RTL fixes two findings of the second design review, a
-stalled partner that blocked the uplink (S1, an output stall limit in the top) and a drain that lost
-acknowledged cells (S5, two new partition ports), and registers the allocator's output flags (tile_place_8); the
-benches, review cases, coverage and mutants pass on it. The top's grid is redesigned for the 2% drop (the
-analyser's trial on a placement, tile_grid_1: VDD_P 1.94%, VDD 1.79%, VSS 1.65%), its via stacks are given the
-deck's cut spacing, and the strip copies of the clamp enables get clock trunks of their own, balanced at global
-route (tile_cts_10: within 150 ps of the registers' mean, 6 head buffers). The databases are not in the
-repository. `make` rebuilds both levels from the committed files.
+The top on the same RTL is routed with no violation (tile_route_3: 1 h 07 min of detailed route on ten threads,
+1.72 m of wire) and streamed to GDS with the partition's ECO layout. Its whole sign-off run (tile_signoff_2,
+recorded, 1 h 55 min) reads SIGNOFF FAIL with 22 checks passed. Layout versus schematic, the partition LEF
+(macros) and static drop now pass in substance: they failed only because their pending rows named no miss any
+more, and those rows are removed. The drop is 1.84% on VDD, 1.87% on VDD_P and 1.54% on VSS against 2.0%. Still
+open: setup -206.2 ps in the allocator's grant loop, hold -14.8 ps at 26 endpoints, 48 slew pins, port skew
+191.3 ps at the clamp copies in the strips, clock slew at 22 pins, and two DRC rules whose 7,998 markers all lie
+over the partitions' SRAMs, which have no layout (a row whose reason starts with 'tool:'; the project's
+`check_drc_blackbox` stands in). A flavour-only ECO of the top (tile_eco_2) changed little. The tile bench,
+coverage, mutants and the proofs pass on this RTL.
 
 Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
 figures that involve the SRAMs are estimates, since their views are typical only (timed with 10% derates).
+`make` rebuilds both levels from the committed files; the databases are not in the repository.
 
 ## Targets and measured results
 
@@ -45,19 +39,19 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench`, commit 3b19be8 |
 | Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency`, commit 3b19be8 |
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit 3b19be8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending); the same on tile_signoff_1's layout RTL | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants` on commit cd5d3a1 (the RTL with S1 and S5 fixed); tile_signoff_1 |
-| Line and branch coverage | 90% | passes (7 of 7 items) on commit cd5d3a1 and in tile_signoff_1; partition 100% / 100% | same run; port_signoff_3 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending); in tile_signoff_2 86.7% of all and 100% of the control set, survivors `tile_xbar_slice.sv:48` and `port_framer.sv:115` | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants` on commit cd5d3a1 (the RTL with S1 and S5 fixed); tile_signoff_1 |
+| Line and branch coverage | 90% | passes (7 of 7 items) on commit cd5d3a1; 99.7% of lines and 99.1% of branches in tile_signoff_2; partition 100% / 100% | same run; port_signoff_3 |
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | 0.0 ps (port_route_11); at global route +2.9 ps; routed, in the flow's final report, 0.0 ps with 3 slew pins (port_route_11), and +9.3 ps at sign-off (port_signoff_4, port_signoff_5) | runs/port_route_11.rst, runs/port_signoff_4.rst |
-| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); at global route -177.8 ps, TNS -14.2 ns (tile_cts_8) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
+| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); best -95.3 ps on the routed partition's views (tile_cts_11); routed, -206.2 ps at sign-off (tile_signoff_2) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_11.rst, runs/tile_route_3.rst |
 | Global-route overflow | 0 | 0 (partition, port_route_9); top 1,320 at placement (tile_place_8), 0 at global route after 14 extra iterations (tile_cts_8, 1.88 m) | runs/port_route_9.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
-| Detailed route | no violation | partition 0 after nine passes (port_route_11: 1 h 29 min on 11 threads, 324 mm, with two-cut grid stacks; port_route_10: 4 h 36 min with six); top 0 after nine passes (3 h 02 min on ten threads, 1.67 m, tile_route_2); both streamed to GDS | runs/port_route_11.rst, runs/port_route_10.rst, runs/tile_route_2.rst |
-| SLVT share | at most 28% of cells | 23.0% (partition, placed), 20.7% (top, placed), 21.5% after the top's SLVT swap | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_cts_7.rst |
-| Clock insertion and skew | 600 ps, 100 ps | whole tile, flat: 1,034.9 ps and 332.5 ps over every flop (slow, tile_signoff_1 on port_signoff_3); partition alone 419.1 ps and 75.1 ps (port_signoff_4) | `make flat-timing` on tile_signoff_1, `scripts/flat_timing.sh` on port_signoff_4 |
-| Top timing, routed (sign-off, every mode) | setup and hold met | setup -273.5 ps, TNS -86.6 ns (slow, func, 931 endpoints, `u_alloc`); hold -47.9 ps (fast, func, 100 endpoints, partition outputs into the crossbar); no ECO yet | tile_signoff_1 |
-| Scan shift, every chain of the tile | all pass | 8 of 8 chains (5,949 to 5,956 flops, each from `u_port0` through the six partitions and the top's segment), on the final netlists of both levels | `make scan-shift-tile` on tile_route_2 and port_route_8 |
+| Detailed route | no violation | partition 0 after nine passes (port_route_11: 1 h 29 min on 11 threads, 324 mm, with two-cut grid stacks; port_route_10: 4 h 36 min with six); top 0 after nine passes (tile_route_3: 1 h 07 min on ten threads, 1.72 m); both streamed to GDS | runs/port_route_11.rst, runs/port_route_10.rst, runs/tile_route_3.rst |
+| SLVT share | at most 28% of cells | 23.0% (partition, placed); top 15.6% of 81,284 cells routed, 16.2% after the flavour ECO | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_route_3.rst |
+| Clock insertion and skew | 600 ps, 100 ps | whole tile, flat: 949.4 ps and 306.8 ps over every flop (slow, tile_signoff_2 on port_signoff_5); partition alone 419.1 ps and 75.1 ps (port_signoff_4) | `make flat-timing` on tile_signoff_2, `scripts/flat_timing.sh` on port_signoff_4 |
+| Top timing, routed (sign-off, every mode) | setup and hold met | setup -206.2 ps, TNS -37.2 ns (slow, func, 820 endpoints, `u_alloc`'s grant loop); hold -14.8 ps (fast, 26 endpoints, the worst from `pcs2_rx_valid` into `u_port2`) and -1.7 ps (typical, 3 scan inputs); flavour ECO (tile_eco_2): -207.9 ps, 677 endpoints, hold -15.8 ps | tile_signoff_2, runs/tile_route_3.rst |
+| Scan shift, every chain of the tile | all pass | 8 of 8 chains (6,026 to 6,033 flops each, from `u_port0` through the six partitions and the top's segment, 12,098 cycles), on the final netlists of both levels | `make scan-shift-tile` on tile_route_3 and port_route_11 |
 | Static IR drop, partition | 0.4% | 0.143% VDD, 0.172% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png); 0.103% and 0.151% with the six-cut grid stacks (port_signoff_3) | port_signoff_4 and port_signoff_5, drawn by `scripts/ir_map.py` |
-| Static IR drop, top | 2.0% | 3.01% VDD, 4.35% VDD_P, 3.39% VSS (sign-off `ir`, worst at the partitions, which its voltage file gives as one point each; maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png, none for VDD_P, whose voltage file holds three nodes); the top grid is too weak. The redesigned grid reads VDD_P 1.94%, VDD 1.79%, VSS 1.65% in the analyser's trial on a placement, without the top's own cells (an estimate, not sign-off) | tile_signoff_1, drawn by `make ir-maps`; runs/tile_grid_1.rst |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF PASS, 27 passed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps, no slew pin), on the ECO layout; `swt_tile`: SIGNOFF FAIL, 21 passed, failed slack, electrical, clocks (port skew), macros, lvs, drc and ir, levels open (on the older layouts) | port_signoff_5 (runs/port_eco_3.rst), tile_signoff_1 |
+| Static IR drop, top | 2.0% | 1.84% VDD (at the south strip), 1.87% VDD_P (at `u_port4`), 1.54% VSS (sign-off `ir`, passes; maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png; none for VDD_P, whose voltage file holds three nodes) | tile_signoff_2, drawn by `make ir-maps` |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF PASS, 27 passed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps, no slew pin), on the ECO layout; `swt_tile`: SIGNOFF FAIL, 22 passed; macros, lvs and ir failed only on pending rows that named no miss (removed); open: slack, electrical, clocks (port skew 191.3 ps, clock slew 95.1 ps) and drc (two rules over the partitions' SRAMs, a 'tool:' row with `make check-drc-blackbox` standing in) | port_signoff_5 (runs/port_eco_3.rst), tile_signoff_2 (runs/tile_route_3.rst) |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup +7.2 ps, fast hold +7.3 ps, func_pdoff the same, shift met (PASS) | `scripts/flat_timing.sh` on port_signoff_4 |
 | Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -273.5 ps, fast hold -58.5 ps (func), -35.2 ps (func_pdoff and shift); 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `make flat-timing` on tile_signoff_1 and port_signoff_3 |
 
