@@ -137,10 +137,11 @@ foreach {name side} {setup max hold min} {
 }
 puts "flat_timing: $::env(FLAT_MODE) $::env(FLAT_CORNER)$figures"
 # The worst endpoints of each side, where they miss, so that a miss can be found again without a session of its own
+# (a path's slack property is in the user's unit already)
 foreach {name side} {setup max hold min} {
   foreach path [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -slack_max 0] {
     puts [format "flat_timing: %s %s %s miss %.1f ps from %s to %s" $::env(FLAT_MODE) $::env(FLAT_CORNER) $name \
-      [sta::time_sta_ui [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
   }
 }

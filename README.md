@@ -53,7 +53,7 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Static IR drop, top | 2.0% | 1.84% VDD (at the south strip), 1.87% VDD_P (at `u_port4`), 1.54% VSS (sign-off `ir`, passes; maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png; none for VDD_P, whose voltage file holds three nodes) | tile_signoff_2, drawn by `make ir-maps` |
 | Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF PASS, 27 passed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps, no slew pin), on the ECO layout; `swt_tile`: SIGNOFF FAIL, 22 passed; macros, lvs and ir failed only on pending rows that named no miss (removed); open: slack, electrical, clocks (port skew 191.3 ps, clock slew 95.1 ps) and drc (two rules over the partitions' SRAMs, a 'tool:' row with `make check-drc-blackbox` standing in) | port_signoff_5 (runs/port_eco_3.rst), tile_signoff_2 (runs/tile_route_3.rst) |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup +7.2 ps, fast hold +7.3 ps, func_pdoff the same, shift met (PASS) | `scripts/flat_timing.sh` on port_signoff_4 |
-| Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -273.5 ps, fast hold -58.5 ps (func), -35.2 ps (func_pdoff and shift); 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `make flat-timing` on tile_signoff_1 and port_signoff_3 |
+| Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -206.2 ps (TNS -48.7 ns) and hold -11.8 ps, fast hold -50.1 ps (from `pcs2_rx_valid` to the partition's first register), shift fast hold -43.5 ps; 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `make flat-timing` on tile_signoff_2 and port_signoff_5 |
 
 Cell counts after synthesis: `swt_port` 31,009 at `ROUTE_ENTRIES` = 128 on the routed layout and 30,855 with
 the drain ports (planned 25,000, corrected in the plan); `swt_tile` 45,929 of its own on the routed layout and
@@ -66,28 +66,24 @@ standard cells, 13.7% of the core outside them, tile_route_2).
 
 Each is a row of `signoff/pending`.
 
-- The top's layout predates the RTL with the S1 and S5 fixes and the registered allocator flags; on them the
-  partition is routed and through sign-off (port_route_11, port_signoff_4) and the top has reached global route
-  (tile_cts_10). The top's detailed route takes about three hours, so a rebuild of both levels from sources to
-  sign-off does not fit one working session (port_route_time); the partition's now takes 1 h 29 min.
-- Top sign-off (tile_signoff_1): setup, hold, slew, port skew, the partition LEF, two LVS shorts, DRC in the
-  grid's via stacks and static drop fail (swt_tile:slack, swt_tile:electrical, swt_tile:clocks, swt_tile:macros,
-  swt_tile:lvs, swt_tile:drc, swt_tile:ir). The causes of the shorts and of the LEF difference are mended in the
-  flow and take a new top build.
-- The top's setup is the allocator's logic depth: -95.8 ps at placement on the current RTL, -273.5 ps routed on
-  the older one; sizing has nothing left to give on its worst paths (tile_place_wns).
-- The top's hold: bounded delay chains stand in for the resizer's repair, which stalls on the top; routed, the
-  fast corner misses by 47.9 ps at 100 endpoints without an ECO (tile_hold).
-- Clock insertion is 1,035 ps over every flop of the tile against 600 ps, and skew 333 ps against 100 ps, because
-  the partition's own tree takes about 500 ps against its 250 ps share and the top's registers are delayed to
-  match (tile_clock_insertion).
-- The top's static drop is 3.0 to 4.4% against 2.0%: its M7 to M9 grid does not carry the partitions' current
-  (swt_tile:ir).
-- The top's global route overflows by 1,151 at placement, in the spine, and reaches 0 after the tree only with
-  extra iterations (tile_place_overflow).
-- Mutants that, read from the RTL or traced on the bench, no stimulus at the tile's pins can show: three in the
-  tile's sample and five of the partition's (port_signoff_4); a sixth, new with the drain ports, is now killed by a
-  bench check shown on a hand-mutated copy (port_mutants).
+- The top's setup is the allocator's grant loop: -95.3 ps at placement at best after three attempts, -206.2 ps
+  routed at sign-off, of which the clock took 49.4 ps on the worst path at global route (tile_place_wns,
+  swt_tile:slack). The flavour-only ECO does not move it (tile_eco_2).
+- The top's hold: -14.8 ps at sign-off at 26 endpoints, the PCS inputs into the partitions and scan inputs;
+  flat timing reads -50.1 ps on the same PCS input paths (tile_hold, flat_timing).
+- Clock insertion is 949 ps over every flop of the tile against 600 ps, and skew 307 ps against 100 ps, because
+  the partition's own tree takes about 420 ps against its 250 ps share and the top's registers are delayed to
+  match (tile_clock_insertion); port skew is 191.3 ps at the strip registers, and clock slew 95.1 ps at the
+  typical corner (swt_tile:clocks).
+- 48 slew pins at the ends of long wires, among them a load-balancing leaf of the register tree in the south strip
+  (swt_tile:electrical).
+- DRC: two rules fail only over the partitions' SRAMs, whose layout is empty; the sign-off takes them as their
+  LEF pins at the partition's level but not inside the partition at the top, so the row's reason starts with
+  'tool:' and `make check-drc-blackbox` stands in (swt_tile:drc).
+- The top's global route overflows at placement and reaches 0 only after extra iterations (tile_place_overflow).
+- A rebuild of both levels and both sign-offs takes about 7.5 hours (port_route_time).
+- Mutants that no stimulus at the tile's pins can show (port_mutants and the mutant_* rows).
+- RTL freeze is not declared: the top's setup still asks for an RTL change in the allocator.
 
 ## Building
 
