@@ -93,7 +93,7 @@ with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLa
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what CI uses and runs `make ci` (8 of 8 steps passed on commit 61f7158, run in a clean worktree with an empty HOME, 21 minutes) |
+| `bash .ci/run` | the test command: installs what CI uses and runs `make ci` (8 of 8 steps passed on commit eca8b6f, run in a clean worktree with an empty HOME and four jobs a branch beside a detailed route, 17 minutes) |
 | `make ci` | tile bench and mutants, partition function checks, the partition through placement with the flow and floorplan checks, early sign-off of both levels |
 | `make place-port`, `make tile-place` | a level through placement |
 | `make model` | the Rumur models of the link and the egress pipeline (outside CI, about 5 minutes) |
