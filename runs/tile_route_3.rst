@@ -149,3 +149,33 @@ Slew pins, slow / typical / fast       48 / 6 / 6          10 / 6 / 6
 The worst path did not gain, and why was not read on the variant: most of its gates were SLVT already at global
 route, and its buffers keep their flavour, since the flow uses no SLVT buffer. The remaining slew pins sit at the
 ends of long wires.
+
+Buffer ECO (tile_eco_3)
+-----------------------
+
+``make eco-tile ECO_SOURCE=../eco/6_final ECO_VARIANT=eco2`` on tile_eco_2's database with the same parasitics,
+flow ``flow/common/eco.tcl`` with the top's settings (size-up and SLVT swaps for setup, delay chains of
+``HB1xp67_ASAP7_75t_R`` for hold with a 15 ps margin, timed by the flow's own SDC, which leaves ``scan_en`` free
+so that shift paths count too). The first try stopped with EST-0104 (an inconsistent parasitics state): the
+size-up estimated placement parasitics after each pass over sign-off's extraction. It now keeps the extraction
+(``setup_size_up ... extracted``). The second:
+
+::
+
+    [INFO RSZ-0034] Found 27 slew violations.
+    [INFO RSZ-0038] Inserted 22 buffers in 30 nets.
+    setup_size_up: round 1, 647 failing paths read, 106 cells sized up, worst -199.0 ps
+    setup_size_up: round 4, 426 failing paths read, 2 cells sized up, worst -195.7 ps
+    setup_vt_swap: round 4, 403 failing paths read, 0 cells to SLVT, SLVT 16.3%
+    hold_chains: 2011 cells on 1694 pins, 2 of them ahead of the endpoint on the hold path, 3 pins skipped for setup
+    ECO slack after repair: setup -195.7 ps, TNS -20.4 ns, hold -9.4 ps (flow SDC, on the extraction, new nets
+    without parasitics)
+    ECO cells: 2034 added, 185 resized, 0 moved
+    ECO nets rerouted: 4053
+
+Its detailed route (``scripts/eco_route.sh``) ran out of memory the first time, beside the sign-off run's routing
+check (the kernel stopped the router at 23 GB). Started again on six threads, it converged where port_eco_2 did
+not: 5,281 violations after the first pass (44 minutes), mostly shorts and end-of-line keep-outs on M2 and M3 at
+the new nets, and 620 after the second (29 minutes). The third pass stopped on DRT-1231 at a pin that the ECO did
+not touch, ``u_alloc/oldest_dport_q[39]$_DFF_P_/SE``, as in port_eco_1. The script then mirrors that flop and
+routes the ECO again from its global route; that run was restarted on ten threads.
