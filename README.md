@@ -55,12 +55,12 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup +7.2 ps, fast hold +7.3 ps, func_pdoff the same, shift met (PASS) | `scripts/flat_timing.sh` on port_signoff_4 |
 | Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -206.2 ps (TNS -48.7 ns) and hold -11.8 ps, fast hold -50.1 ps (from `pcs2_rx_valid` to the partition's first register), shift fast hold -43.5 ps; 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `make flat-timing` on tile_signoff_2 and port_signoff_5 |
 
-Cell counts after synthesis: `swt_port` 31,009 at `ROUTE_ENTRIES` = 128 on the routed layout and 30,855 with
-the drain ports (planned 25,000, corrected in the plan); `swt_tile` 45,929 of its own on the routed layout and
-49,759 with the output stall (locked ceiling 51,000 logic cells). Placed: 31,420 partition cells and 62,737 top
-cells on the current RTL (runs/port_route_9.rst, runs/tile_place_7.rst). Die areas: partition 150.66 x 150.66 um
-(22,698 um2, core 21,415 um2, 52.0% utilization at final), top 476.17 x 452.52 um (215,478 um2, core 213,475 um2, 69% utilization with the six partitions; 10,563 um2 of
-standard cells, 13.7% of the core outside them, tile_route_2).
+Cell counts after synthesis: `swt_port` 31,009 at `ROUTE_ENTRIES` = 128 on an earlier layout and 30,855 with
+the drain ports (planned 25,000, corrected in the plan); `swt_tile` 50,376 of its own on the current RTL, of
+which 45,900 logic cells (locked ceiling 51,000 logic cells; tile_signoff_2). Routed: 81,284 top cells (fill and
+taps aside) and 216,330 cells over both levels (tile_signoff_2). Die areas: partition 150.66 x 150.66 um (22,698
+um2, core 21,415 um2, 52.0% utilization at final), top 476.17 x 452.52 um (215,477 um2, core 213,476 um2, 69.4%
+utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3).
 
 ## Open items
 
@@ -100,9 +100,9 @@ with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLa
 | `make fourstate`, `make scan-shift-port`, `make scan-shift-tile`, `make review` | four-state reset check, scan shift simulations of the partition and of the whole tile, directed cases of the second design review |
 | `make stage-port STAGE=route` | one flow stage on the saved database of the stage before |
 | `make tile-cts-repair`, `make tile-grt-report` | the top's tree-stage repair again on its saved tree; the top's global-route timing as sign-off's func mode sees it, a corner a session |
-| `make eco-vt-port` | the partition's flavour-only ECO on its routed database, from a sign-off run's parasitics, as the variant `eco` that its sign-off reads |
+| `make eco-vt-port`, `make eco-vt-tile` | a level's flavour-only ECO on its routed database (the top's also swaps for setup and hold), from a sign-off run's parasitics, as the variant `eco` that its sign-off reads |
 | `make signoff` | both levels from sources to GDS, the partition's ECO and views, the sign-off command at each level and the project's own checks |
-| `make flat-timing`, `make ir-maps`, `make test-own-checks` | flat timing of the whole tile in `sta` and IR maps, both from the sign-off runs' outputs, and their bad-input tests |
+| `make flat-timing`, `make ir-maps`, `make check-drc-blackbox`, `make test-own-checks` | flat timing of the whole tile in `sta`, IR maps and the stand-in for the top's drc over the partitions' SRAMs, both from the sign-off runs' outputs, and their bad-input tests |
 
 ## Documents
 
