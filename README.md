@@ -100,9 +100,9 @@ with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLa
 | `make fourstate`, `make scan-shift-port`, `make scan-shift-tile`, `make review` | four-state reset check, scan shift simulations of the partition and of the whole tile, directed cases of the second design review |
 | `make stage-port STAGE=route` | one flow stage on the saved database of the stage before |
 | `make tile-cts-repair`, `make tile-grt-report` | the top's tree-stage repair again on its saved tree; the top's global-route timing as sign-off's func mode sees it, a corner a session |
-| `make eco-vt-port`, `make eco-vt-tile` | a level's flavour-only ECO on its routed database (the top's also swaps for setup and hold), from a sign-off run's parasitics, as the variant `eco` that its sign-off reads |
+| `make eco-vt-port`, `make eco-vt-tile` | a level's flavour-only ECO on its routed database (the top's also swaps for setup and hold), from a sign-off run's parasitics, as the variant `eco` (the partition's sign-off reads it; the top's with `-D variant=eco`) |
 | `make signoff` | both levels from sources to GDS, the partition's ECO and views, the sign-off command at each level and the project's own checks |
-| `make flat-timing`, `make ir-maps`, `make check-drc-blackbox`, `make test-own-checks` | flat timing of the whole tile in `sta`, IR maps and the stand-in for the top's drc over the partitions' SRAMs, both from the sign-off runs' outputs, and their bad-input tests |
+| `make flat-timing`, `make ir-maps`, `make check-drc-blackbox`, `make test-own-checks` | flat timing of the whole tile in `sta`, IR maps and the stand-in for the top's drc over the partitions' SRAMs, each from the sign-off runs' outputs, and their bad-input tests |
 
 ## Documents
 
