@@ -113,6 +113,12 @@ drc                    two rules, M4.W.3 (7,990 markers) and M4.S.2 (8), in 442 
                        and M6 rules of tile_signoff_1 no longer fail with the cut pitch in the top's grid.
 =====================  ===================================================================================
 
+The worst slew pin's buffer is one of three leaf buffers of the register tree in the south strip
+(``clkbuf_leaf_392``, ``394`` and ``395`` at x = 418, 256 and 95 um) that drive no register, only a
+load-balancing inverter, read on the tree stage's database (``4_1_cts_tree.odb``); most likely the strip
+registers they were built for were moved onto the strip trunks after the tree. The flow does not remove such
+leaves yet.
+
 Read at global route on the same database (``5_1_grt.odb`` with the router's estimate), the worst setup path
 loses 49.4 ps to the clock: its launching register is clocked at 777.7 ps late and the capturing one at 666.4 ps
 early, with 61.9 ps of common path given back. The top's 10,006 registers are clocked between 733 and 954 ps
