@@ -184,4 +184,6 @@ check (the kernel stopped the router at 23 GB). Started again on six threads, it
 not: 5,281 violations after the first pass (44 minutes), mostly shorts and end-of-line keep-outs on M2 and M3 at
 the new nets, and 620 after the second (29 minutes). The third pass stopped on DRT-1231 at a pin that the ECO did
 not touch, ``u_alloc/oldest_dport_q[39]$_DFF_P_/SE``, as in port_eco_1. The script then mirrors that flop and
-routes the ECO again from its global route; that run was restarted on ten threads.
+routes the ECO again from its global route. Restarted on ten threads with that flop mirrored, the route ended
+clean in 51 minutes (3,042 s), seven passes: 5,259, 620, 484, 26, 1, 1 and 0 violations. The first detailed route
+of an ECO on the top thus converges; the partition's (port_eco_2) did not.
