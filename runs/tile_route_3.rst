@@ -187,3 +187,20 @@ not touch, ``u_alloc/oldest_dport_q[39]$_DFF_P_/SE``, as in port_eco_1. The scri
 routes the ECO again from its global route. Restarted on ten threads with that flop mirrored, the route ended
 clean in 51 minutes (3,042 s), seven passes: 5,259, 620, 484, 26, 1, 1 and 0 violations. The first detailed route
 of an ECO on the top thus converges; the partition's (port_eco_2) did not.
+
+Sign-off's ``--only parasitics,slack,electrical`` on the variant (``-D variant=eco2``, ten threads, 8 minutes):
+
+::
+
+    OPEN  electrical   10 of 19 items passed
+            fail slew/func/SS: 8 pins over; worst u_clamp/_0966_/A 0.6829 ns (at most 0.32), wire24304/A 0.6272 ns
+            (7 at the typical corner, 5 at the fast one; no capacitance miss)
+    OPEN  slack        43 of 45 items passed
+            fail setup/func/SS: -0.21328 ns, u_alloc/keep_head_q[50]$_SDFF_PN1_/QN to u_alloc/body_ok_q[89]$_SDFF_PN0_/D;
+            644 of 23754 endpoints miss, by 28.64 ns in all (func_pdoff the same)
+    SIGNOFF PARTIAL swt_tile (not signed off): 1 passed; open: slack, electrical
+
+Hold is met at every corner in every mode, and capacitance too; setup is 7.1 ps worse than tile_signoff_2 at the
+worst endpoint, with 644 failing endpoints against 820 and TNS -28.6 ns against -37.2 ns. The remaining slew pins
+are the clamp block's long nets. The other checks (drc, lvs, clocks and the rest) were not run on this variant
+before the session ended; the configuration still signs off the ``base`` variant.

@@ -25,7 +25,7 @@ more, and those rows are removed. The drop is 1.84% on VDD, 1.87% on VDD_P and 1
 open: setup -206.2 ps in the allocator's grant loop, hold -14.8 ps at 26 endpoints, 48 slew pins, port skew
 191.3 ps at the clamp copies in the strips, clock slew at 22 pins, and two DRC rules whose 7,998 markers all lie
 over the partitions' SRAMs, which have no layout (a row whose reason starts with 'tool:'; the project's
-`check_drc_blackbox` stands in). A flavour-only ECO of the top (tile_eco_2) changed little. The tile bench,
+`check_drc_blackbox` stands in). A flavour-only ECO of the top (tile_eco_2) changed little; a buffer ECO (tile_eco_3: 2,011 hold cells, routed clean in 51 minutes) meets hold at every corner and leaves 8 slew pins in a partial sign-off run (slack and electrical only), with setup at -213.3 ps. The tile bench,
 coverage, mutants and the proofs pass on this RTL.
 
 Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
