@@ -109,10 +109,12 @@ module port_replay
   assign replay_request = rx_peer_ack_valid && rx_peer_retry;
   assign replay_restart = link_up_q && (replay_request || timer_expired);
 
+  // The timer does not run while a replay is active: a restart cancels the flits that are not yet in the output
+  // register, so a timeout shorter than the replay's read latency would restart every replay before its first flit.
   always_ff @(posedge clk) begin
     if (!rst_n || link_down)
       timer <= 16'd0;
-    else if (replay_restart || ack_advance || window_count == 8'd0 || timeout_q == 16'd0)
+    else if (replay_restart || replay_running || ack_advance || window_count == 8'd0 || timeout_q == 16'd0)
       timer <= 16'd0;
     else
       timer <= timer + 16'd1;
@@ -124,6 +126,7 @@ module port_replay
   logic [7:0] replay_pointer;
   logic [7:0] pointer_stepped;
   logic [7:0] pointer_offset;
+  logic [7:0] pointer_next;
   logic       read_issue;
   logic       read_valid;
   logic [7:0] read_seq;
@@ -146,16 +149,14 @@ module port_replay
   always_ff @(posedge clk) begin
     if (!rst_n || link_down) begin
       replay_pointer <= 8'd0;
-    end else if (replay_restart) begin
-      replay_pointer <= ack_new + 8'd1;
     end else begin
-      // Skip flits the partner has acknowledged since the replay started
-      if (ack_advance && (ack_progress > pointer_offset))
-        replay_pointer <= ack_new + 8'd1;
-      else
-        replay_pointer <= pointer_stepped;
+      replay_pointer <= pointer_next;
     end
   end
+
+  // A restart starts after the acknowledgment; a replay skips flits the partner has acknowledged since it started.
+  assign pointer_next = (replay_restart || (ack_advance && (ack_progress > pointer_offset))) ? ack_new + 8'd1
+                                                                                             : pointer_stepped;
 
   assign beat_send_next = !running_next;
   assign tx_replay_active = replay_running;
@@ -304,15 +305,17 @@ module port_replay
   end
 
   // SEQUENCE OF THE NEXT FLIT TO BE SENT
+  // With no replay in the next cycle, the next new number. During a replay, the flit after the one that the output
+  // register takes at this edge: the one read at this edge, else the one the pointer then names, skips included.
   always_ff @(posedge clk) begin
     if (!rst_n || link_down)
       idle_seq <= 8'd0;
-    else if (replay_restart)
-      idle_seq <= ack_new + 8'd1;
-    else if (replay_valid)
-      idle_seq <= replay_seq + 8'd1;
-    else if (write_beat && !replay_running)
-      idle_seq <= next_seq + 8'd1;
+    else if (!running_next)
+      idle_seq <= next_seq + {7'd0, write_beat};
+    else if (read_issue && !replay_restart)
+      idle_seq <= replay_pointer;
+    else
+      idle_seq <= pointer_next;
   end
 
   // EGRESS HOLD
