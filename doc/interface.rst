@@ -16,7 +16,8 @@ Bits       Field            Meaning
 4          ``sop``          data: first beat of a cell. init: ``seen`` (this end has received an init flit)
 5          ``eop``          data: last beat of a cell
 6          ``err``          data: the cell is poisoned
-14:7       ``seq``          data: sequence number. idle and init: the next number to be sent
+14:7       ``seq``          data: sequence number. idle and init: the next number to be sent (during a
+                            replay, that of the next flit to be replayed)
 22:15      ``ack``          cumulative acknowledgment (last data flit accepted in order; 255 after init)
 23         ``retry``        retry request: replay from ``ack`` + 1
 25:24      ``credit_vc``    VC of the credit field
@@ -59,7 +60,8 @@ PCS pins of ports 0 to 2 are on the north edge, of ports 3 to 5 on the south edg
 Port                        Dir    Width  Description
 ==========================  =====  =====  ======================================================================
 ``clk_core``                in     1      clock, 0.943 ns (10 ns in shift)
-``rst_n``                   in     1      tile reset, active low, asynchronous assertion, synchronized inside
+``rst_n``                   in     1      tile reset, active low, sampled on ``clk_core``. It must be held low
+                                          for at least three rising edges of a running ``clk_core``.
 ``pcs<n>_rx_valid``         in     1      a flit is present (n = 0 to 5)
 ``pcs<n>_rx_data``          in     256    flit data
 ``pcs<n>_rx_hdr``           in     34     link header
@@ -90,6 +92,10 @@ Port                        Dir    Width  Description
 ``scan_in``                 in     8      scan chain inputs
 ``scan_out``                out    8      scan chain outputs
 ==========================  =====  =====  ======================================================================
+
+Every output, ``vddp_en`` included, is undefined until the tile reset has reached its register. Counting the first
+edge that samples ``rst_n`` low as edge 1, ``vddp_en``, the clamp enables and the uplink outputs are reset at edge 4,
+and the outputs of ports 0 to 2 at edge 6. The board must therefore keep the regulator off until edge 4.
 
 PCS interface
 ~~~~~~~~~~~~~
@@ -184,7 +190,8 @@ Port                        Dir    Width    Edge    Description
 ``cfg_write``               in     1        inner   1 write, 0 read
 ``cfg_addr``                in     12       inner   register address
 ``cfg_wdata``               in     32       inner
-``cfg_rvalid``              out    1        inner   access done, two edges after ``cfg_valid``
+``cfg_rvalid``              out    1        inner   access done, registered at the edge after the one that samples
+                                                    ``cfg_valid`` (two edges after the top registers ``cfg_valid``)
 ``cfg_rdata``               out    32       inner   read data (0 for a write)
 ``scan_en``                 in     1        inner   scan shift enable
 ``scan_in``                 in     8        inner
@@ -211,8 +218,9 @@ Credits: one ``xbo_credit_*`` increment at most per edge. The top registers it n
 the output's count for that VC one edge later. A credit increment and a debit (grant) in one cycle both take
 effect.
 
-Configuration bus: at most one access in flight. ``cfg_rvalid`` follows ``cfg_valid`` by exactly two edges. A read
-of a counter returns its value before any write in the same access; a write to a counter clears it.
+Configuration bus: at most one access in flight. ``cfg_rvalid`` is registered at the edge after the one that
+samples ``cfg_valid`` (two edges after the top registers ``cfg_valid``). A read of a counter returns its value
+before any write in the same access; a write to a counter clears it.
 
 Port registers
 --------------
@@ -227,21 +235,25 @@ Address     Name                 Access  Reset     Contents
 0x001       ``PORT_STATUS``      RO      0         [1:0] link state (0 INIT, 1 SEEN, 2 UP, 3 LOST), [2] replay
                                                    active, [3] retry request outstanding, [4] ``xbo_hold``,
                                                    [5] quiet after reset
-0x002       ``RETRY_TIMEOUT``    RW      512       [15:0] cycles without acknowledgment progress before a
-                                                   timer replay (0 disables the timer)
+0x002       ``RETRY_TIMEOUT``    RW      512       [15:0] cycles in a row with a flit unacknowledged, no replay
+                                                   active and no acknowledgment progress before a timer
+                                                   replay (0 disables the timer)
 0x003       ``CRC_ERRORS``       RC      0         [15:0] flits with a bad CRC or reserved kind, saturating
 0x004       ``SEQ_ERRORS``       RC      0         [15:0] good data flits ahead of the expected number
 0x005       ``ROUTE_MISSES``     RC      0         [15:0] cells dropped for no route
 0x006       ``FRAME_ERRORS``     RC      0         [15:0] beats dropped for framing errors or a full queue
-0x007       ``REPLAYS``          RC      0         [15:0] replays started (request or timer)
+0x007       ``REPLAYS``          RC      0         [15:0] replays started or restarted (request or timer).
+                                                   A request and an expiry at one edge count once.
 0x008       ``RETRY_REQUESTS``   RC      0         [15:0] retry requests sent
 0x009       ``LINK_QUIET``       RW      256       [15:0] cycles the link stays quiet after the port's reset
-                                                   before its first init flit; must exceed the round trip
+                                                   before its first init flit; must exceed the round trip.
+                                                   A write during the quiet time applies to it at once, and
+                                                   a value already passed ends it.
 0x800+i     ``ROUTE[i]``         RW      0         [3] valid, [2:0] output port; i < ``ROUTE_ENTRIES``
 ==========  ===================  ======  ========  ==========================================================
 
-RC counters saturate at 0xFFFF, and any write clears them. ``ROUTE[i]`` is read back as written. Other addresses
-read 0.
+RC counters saturate at 0xFFFF, and any write clears them. Bits 3:0 of ``ROUTE[i]`` read back as written, and bits
+31:4 read 0. Other addresses read 0.
 
 Top registers (target 7)
 ------------------------
@@ -256,7 +268,8 @@ Address     Name                 Access  Reset     Contents
                                                    3 UP_RELEASE, 4 ON, 5 DRAIN, 6 DOWN_CLOSE, 7 CLAMP,
                                                    8 FAULT), [4] ``vddp_en``, [5] power-good (synchronized),
                                                    [6] clamps closed
-0x003       ``PORT_RESET``       WO      0         [5:0] write 1 to reset that port alone (drain first)
+0x003       ``PORT_RESET``       WO      0         [5:0] write 1 to reset that port alone (drain first),
+                                                   reads 0
 0x004       ``PORT_STATUS``      RO      0         [5:0] ``link_up``, [13:8] output down, [21:16] in reset or
                                                    drain, [29:24] output stalled
 0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open and queued cells
@@ -265,7 +278,7 @@ Address     Name                 Access  Reset     Contents
 0x007       ``NULL_BEATS``       RC      0         [15:0] beats granted to the null sink, those left in
                                                    a port's ingress buffer after its drain included
 0x008       ``CUT_CELLS``        RC      0         [15:0] cells closed with a poisoned tail
-0x009       ``CFG_ERRORS``       RC      0         [15:0] error responses
+0x009       ``CFG_ERRORS``       RC      0         [15:0] error responses and requests dropped for ``err``
 0x00A       ``STALL_LIMIT``      RW      2048      [15:0] cycles in a row that a beat may wait on an output VC
                                                    with no credit or under hold before the output stalls
                                                    (0 turns the watch off)
@@ -276,12 +289,12 @@ effect and gets a done response.
 
 An output of ports 0 to 5 stalls when a beat has waited for it on one VC for ``STALL_LIMIT`` cycles in a row, in
 each of which that VC had no credit or the output was held, the output was not down or had a stalled VC, and no beat
-was granted on that VC. A new limit applies from the next wait. A stalled output counts as down (``PORT_STATUS``
-bit 8 + n) until its port's next reset of any kind, even with its link up. Heads for it go to the null sink with
-their cells and are counted in ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its beats to the null
-sink with no poisoned tail, and the partner ends it when the reset restarts the link. A drain of the port does not
-wait for cells open on the stalled output or for the partner's acknowledgments, only for the port's ingress buffer
-and the cells the port has open.
+was granted on that VC. A new limit, 0 included, applies from the next wait. A stalled output counts as down
+(``PORT_STATUS`` bit 8 + n) until its port's next reset of any kind, even with its link up. Heads for it go to the
+null sink with their cells and are counted in ``NULL_BEATS``. A cell open on the stalled VC sends the rest of its
+beats to the null sink with no poisoned tail, and the partner ends it when the reset restarts the link. A drain of
+the port does not wait for cells open on the stalled output or for the partner's acknowledgments, only for the
+port's ingress buffer and the cells the port has open.
 
 Outcomes where requests meet
 ----------------------------
@@ -305,6 +318,9 @@ Outcomes where requests meet
      - The replay restarts from the new ``ack`` + 1.
    * - Retry request and a timer expiry together
      - One replay, from ``ack`` + 1.
+   * - Retry timer expiry in the cycle the acknowledgment advances
+     - Free. The replay that starts may send a flit that this acknowledgment covers before it skips to the new
+       ``ack`` + 1.
    * - Power-down request during power-up, or power-up request during power-down
      - Waits for the running sequence to end in ON or OFF, then runs.
    * - Power-good falls during power-up, after it was seen high
@@ -362,8 +378,10 @@ First cycles after a reset
 - Tile reset: ``rst_n`` is synchronized in two edges, and every unit of the top registers the result once more, so
   the top acts on its pin three edges late at both ends and all its units leave reset at the same edge. The first
   configuration cell can be offered on the uplink at the first edge at which ``up_rx_ready`` is 1. Ports 0 to 2
-  register their first init flit ``LINK_QUIET`` + 4 edges (260 after reset) after the edge at which the synchronized
-  reset ends.
+  register their first init flit ``LINK_QUIET`` + 5 edges (261 with the reset value) after the first edge that
+  samples ``rst_n`` high. After a pulse shorter than three edges, port control leaves reset before the falling
+  ``link_up`` of ports 0 to 2 reaches it, so it takes the fall for a link loss and resets those ports a second time.
+  Their first init flit then comes later, and configuration accesses to them get error responses meanwhile.
 - Partition reset pin: ``swt_port`` registers ``rst_n`` once before its units, so a port acts on its pin one
   edge late at both ends. Its units are in reset from the second edge that samples ``rst_n`` low, and out of reset
   from the second edge that samples it high. The first configuration access is served when ``cfg_valid`` is sampled

@@ -174,7 +174,8 @@ Initialization
 ~~~~~~~~~~~~~~
 
 After reset a port first stays quiet for ``LINK_QUIET`` cycles: its transmit valid is 0 and it ignores its receive
-pins. ``LINK_QUIET`` must exceed the link's round trip (both PCS and media delays and both ends' pipelines), so
+pins. It acts on the flit sampled at the edge that registers its first init flit, and on every later one.
+``LINK_QUIET`` must exceed the link's round trip (both PCS and media delays and both ends' pipelines), so
 that every flit the partner sent before it could see this reset is gone. The register resets with the port, so its
 reset value, 256, covers the longest round trip that the replay window allows (about 240 cycles). The port then sends init flits every
 cycle, with the ``seen`` bit clear. The link states are:
@@ -218,15 +219,19 @@ received). The receiver keeps the next expected number ``expected``:
   retry-request bit in the next flit it sends, once, and marks a request outstanding until it accepts a flit in
   order again.
 
-The transmitter writes every data flit into the replay buffer at its sequence number before it leaves. A good
-flit of any kind in UP carries the partner's acknowledgment ``ack``, which frees every entry up to ``ack``. A good
-flit with the retry bit set starts a replay from ``ack`` + 1 through the newest flit written; a retry request
-during a replay restarts it from the new ``ack`` + 1. The retry timer starts a replay the same way when flits are
-unacknowledged and the acknowledgment has not advanced for ``RETRY_TIMEOUT`` cycles, which recovers a lost retry
-request. A replayed flit has the same sequence number, data and sideband as the original, and the current
-acknowledgment and credit fields. A replay skips flits acknowledged while it runs, and ends when it has read the
-newest flit written and that read has left the SRAM. A restart cancels every data flit not yet in the output
-register, so the next data flit sent is ``ack`` + 1. An acknowledgment outside the window is ignored.
+The transmitter writes every data flit into the replay buffer at its sequence number before it leaves. A good flit
+of any kind in UP carries the partner's acknowledgment ``ack``, which frees every entry up to ``ack``. A good flit
+with the retry bit set starts a replay from ``ack`` + 1 through the newest flit written; a retry request during a
+replay restarts it from the new ``ack`` + 1. The retry timer starts a replay the same way once it has counted
+``RETRY_TIMEOUT`` cycles, which recovers a lost retry request. It restarts from zero at every replay start or
+restart and at every advance of the acknowledgment. It does not run while a replay is active, while every flit
+written is acknowledged or when ``RETRY_TIMEOUT`` is 0, and after a replay it counts again from zero. It is stopped
+during a replay because a restart cancels the flits not yet in the output register, and a timeout shorter than the
+replay's read latency would otherwise restart every replay before its first flit. A replayed flit has the same
+sequence number, data and sideband as the original, and the current acknowledgment and credit fields. A replay skips
+flits acknowledged while it runs, and ends when it has read the newest flit written and that read has left the SRAM.
+A restart cancels every data flit not yet in the output register, so the next data flit sent is ``ack`` + 1. An
+acknowledgment outside the window is ignored.
 
 Because the window may reach 248, the split at 128 between a flit ahead and an old copy is exact only for smaller
 windows. It decides only whether a retry request is sent: a flit is accepted only when ``seq`` equals ``expected``,
@@ -315,9 +320,10 @@ A wait on output o and VC v is a cycle in which:
 - no beat was granted on (o, v) at the previous edge.
 
 ``tile_stall`` keeps a 16-bit counter for each of ports 0 to 5 and each VC. The counter is loaded from
-``STALL_LIMIT`` in every cycle without a wait and counts down in each cycle with one, so a new limit applies from the
-next wait. When waits on (o, v) have lasted ``STALL_LIMIT`` cycles in a row, (o, v) stalls. A limit of 0 turns the
-watch off. Output 6 is not watched, because the fabric must take ``up_tx`` beats within a bounded time.
+``STALL_LIMIT`` in every cycle without a wait and counts down in each cycle with one, so a new limit, 0 included,
+applies from the next wait. When waits on (o, v) have lasted ``STALL_LIMIT`` cycles in a row, (o, v) stalls. A limit
+of 0 turns the watch off. Output 6 is not watched, because the fabric must take ``up_tx`` beats within a bounded
+time.
 
 A stall is kept until the output's reset, that is the port's reset alone (configuration or link loss), the
 power-down of ports 3 to 5 or a tile reset. While any VC of an output has stalled, the output counts as down:
@@ -400,11 +406,13 @@ All flops use synchronous reset, since ASAP7 scan flops have none. ``rst_n`` and
 partition does with its pin, so that each reset tree has a whole cycle. All units leave reset at the same edge, and
 no handshake between them opens while the logic behind it is still in reset.
 
-- Tile reset (``rst_n``): everything resets at once and needs no drain. The sequencer's clock enable resets to 1,
-  so ports 3 to 5 are clocked and reset too, and their clocks stop when the sequencer leaves reset in OFF. Ports 3
-  to 5 then power up through the sequencer (see `Power sequencer`_). The enable is one register, which the flow
-  places beside the south partitions' clock gates, since those gates are clocked about 550 ps before the top's
-  registers.
+- Tile reset (``rst_n``): nothing resets without a running clock, and no drain is needed. The top's units reset
+  three edges after the first edge that samples the pin low, and ports 0 to 2 two edges later, through port control
+  and their own reset register. After a pulse shorter than three edges, port control leaves reset before their
+  ``link_up`` falls and takes the fall for a link loss. The sequencer's clock enable resets to 1, so ports 3 to 5
+  are clocked and reset too, and their clocks stop when the sequencer leaves reset in OFF. Ports 3 to 5 then power
+  up through the sequencer (see `Power sequencer`_). The enable is one register, which the flow places beside the
+  south partitions' clock gates, since those gates are clocked about 550 ps before the top's registers.
 - Reset of one port alone (configuration, or loss of its link): the drain runs first. The port takes no data flits
   from its link (``xbi_drain``), so the partner keeps them unacknowledged, but their acknowledgments and credits
   are still used. No new heads are granted to the port (heads for it go to the null sink), while the cells in its
