@@ -9,8 +9,8 @@ crossbar joins the six ports and a 256-bit uplink to the central fabric. Ports 3
 ``VDD_P``, that an always-on sequencer in the top can drain, clamp and turn off. Order is kept per VC and no reorder
 state is held.
 
-The port interfaces, registers and every cycle-level rule that verification needs are in the interface
-specification (doc/interface.rst). This document gives the structure, the protocols, the derived sizes and the
+The port interfaces, registers and every cycle-level rule that verification needs are in the Interface
+specification. This document gives the structure, the protocols, the derived sizes and the
 floorplan and clocking.
 
 Levels
@@ -199,7 +199,7 @@ that port alone with a zero drain limit (see `Resets`_), after which both ends i
 and data flits received in INIT are ignored, because they come from a partner that has not yet seen this end's
 reset.
 
-The quiet time was added after the link model (doc/protocol_models.rst) showed two failures without it. In the
+Without the quiet time, the link model (Protocol models, "Link model") finds two failures. In the
 first, a port reset alone reaches UP on the partner's last init flits of the old session and then accepts an old
 data flit. In the second, the reset port's first init flits are lost to CRC errors, the partner's old idle flits move
 the reset port to UP, and both ends stay up in different sessions.
