@@ -123,4 +123,4 @@ reason = "every writable register is 16 bits wide, so write data above bit 15 ha
 [[extra_bench]]
 top = "swt_port_tb"
 files = ["tb/swt_port_link_pkg.sv", "tb/swt_port_tb.sv"]
-plusargs = ["+test=stale_init", "+test=lost_init", "+test=replay_behind", "+test=retry_restart", "+test=ack_replay", "+test=window", "+test=ingress", "+test=registers", "+test=traffic", "+test=resets", "+test=reset_edges"]
+plusargs = ["+test=stale_init", "+test=lost_init", "+test=replay_behind", "+test=retry_restart", "+test=ack_replay", "+test=window", "+test=ingress", "+test=registers", "+test=traffic", "+test=resets", "+test=reset_edges", "+test=retry_short_timeout", "+test=idle_seq_after_replay"]

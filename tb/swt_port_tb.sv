@@ -26,6 +26,8 @@ module swt_port_tb;
   localparam int PORT_RESET_CYCLES = 16;
   localparam int ACK_LATENCY = 6;        // edges from sampling a flit to its acknowledgment on the pins
   localparam int REQUEST_LATENCY = 3;    // edges from sampling a flit to its ingress write and request
+  localparam int TIMER_SLACK = 20;       // edges a timer replay may take from expiry to its first flit on the pins
+  localparam int ACK_REPLAY_LIMIT = 10;  // edges from sampling an acknowledgment to the last flit it covers on the pins
 
   // CLOCK
   real period_ns;
@@ -195,7 +197,11 @@ module swt_port_tb;
   flit_t wire_to_port[$];
   flit_t wire_to_partner[$];
   int tamper_init_unseen;                // corrupt the port's next N init flits with seen 0 on the wire
+  int corrupt_rx_from;                   // flits the port samples from this edge on have a bad CRC
+  int corrupt_rx_until;                  // first edge after the corrupted span
   flit_t driven_flit;
+  bit tx_log_enable;
+  flit_record_t tx_log[$];               // flits on the pcs_tx pins while the log is enabled
 
   // PORT RESET BY THE TOP
   int reset_countdown;                   // cycles until the reset is asserted
@@ -548,6 +554,7 @@ module swt_port_tb;
     credit_event_t credit;
     ingress_entry_t entry;
     beat_t beat;
+    flit_record_t record;
 
     // The units take their reset from the register on rst_n, one edge after the pin
     pin_low = (rst_n === 1'b0);
@@ -703,6 +710,12 @@ module swt_port_tb;
     // Transmit flit: acknowledgment, retry request and data
     if (pcs_tx_valid === 1'b1) begin
       header = pcs_tx_hdr;
+      if (tx_log_enable) begin
+        record.cycle = cycle;
+        record.header = header;
+        record.data = pcs_tx_data;
+        tx_log.push_back(record);
+      end
       if (header.kind == KIND_IDLE || header.kind == KIND_DATA) begin
         if (header.ack !== ack_history[(cycle + RING - ACK_LATENCY + 1) % RING])
           output_fail($sformatf("acknowledgment %0d on the pins, expected %0d from the flits sampled %0d edges before",
@@ -846,6 +859,8 @@ module swt_port_tb;
       to_port = wire_to_port.pop_front();
     else
       to_port = no_flit();
+    if (to_port.valid && cycle + 1 >= corrupt_rx_from && cycle + 1 < corrupt_rx_until)
+      to_port.crc ^= 32'h0000_0100;
     driven_flit = to_port;
     if (probe_armed && to_port.valid && to_port.header[1:0] == KIND_DATA && to_port.data == probe_data) begin
       xbi_latency_probe = cycle + 1;
@@ -1995,6 +2010,203 @@ module swt_port_tb;
     check_full_credit("after the resets");
   endtask
 
+  // TEST: RETRY TIMER SHORTER THAN A REPLAY
+  // The partner takes no data flit and sends no retry request, so only the retry timer brings copies
+  task automatic timer_copies(int timeout);
+    int base;
+    int original;
+    int copies[$];
+    int previous;
+    header_t header;
+    string text;
+    cfg_write_register(ADDR_RETRY_TIMEOUT, 32'(timeout));
+    cfg_expect(ADDR_RETRY_TIMEOUT, 32'(timeout), "RETRY_TIMEOUT");
+    partner.auto_retry = 0;
+    partner.lose_received = 1000000;
+    tx_log.delete();
+    tx_log_enable = 1;
+    base = egress_sent.size();
+    egress_cells(1, 1);
+    wait_sent(base + 1, 100, $sformatf("RETRY_TIMEOUT %0d", timeout));
+    original = egress_first_sent[base];
+    while (cycle < original + 60)
+      @(cycle_done);
+    tx_log_enable = 0;
+
+    text = "";
+    foreach (tx_log[i]) begin
+      header = tx_log[i].header;
+      if (header.kind != KIND_DATA || tx_log[i].cycle <= original)
+        continue;
+      if (header.seq != 8'(base) || tx_log[i].data !== egress_sent[base].data)
+        fail($sformatf("RETRY_TIMEOUT %0d: data flit %0d at edge %0d is not a copy of flit %0d", timeout, header.seq,
+                       tx_log[i].cycle, 8'(base)));
+      copies.push_back(tx_log[i].cycle);
+      text = {text, $sformatf(" %0d", tx_log[i].cycle - original)};
+    end
+    $display("RETRY_TIMEOUT %0d: copies at%s edges after the flit", timeout, text);
+    previous = original;
+    foreach (copies[i]) begin
+      if (copies[i] - previous > timeout + TIMER_SLACK)
+        fail($sformatf("RETRY_TIMEOUT %0d: copy %0d edges after the one before", timeout, copies[i] - previous));
+      previous = copies[i];
+    end
+    if (original + 60 - previous > timeout + TIMER_SLACK)
+      fail($sformatf("RETRY_TIMEOUT %0d: no copy in the last %0d of 60 edges without acknowledgment", timeout,
+                     original + 60 - previous));
+
+    partner.lose_received = 0;
+    partner.auto_retry = 1;
+    wait_idle(1000, $sformatf("RETRY_TIMEOUT %0d", timeout));
+  endtask
+
+  // A reset between the two values, so that the second starts from a fresh link whatever the first left behind
+  task automatic test_retry_short_timeout();
+    start_link(40);
+    wait_until_up(2000, "bring-up");
+    timer_copies(1);
+    port_reset();
+    wait_until_up(2000, "after the reset");
+    timer_copies(2);
+  endtask
+
+  // TEST: IDLE SEQUENCE NUMBER AFTER A TIMER REPLAY
+  // Flits toward the port are corrupted from the edge after the last beat taken on xbo, so the acknowledgment stops
+  // and the timer replays. With hold_ack the partner acknowledges nothing until it holds all 17 beats. With late_timer
+  // the timer is off while the beats go out, so that no replay holds them back, and is set to 5 at the last grant.
+  task automatic idle_seq_round(int span, bit hold_ack, bit late_timer, output bit stuck);
+    int base;
+    int span_start;
+    int acked_cycle;
+    int last_data;
+    int check_from;
+    int copies;
+    int checked;
+    int wrong;
+    int start;
+    bit sent [256];
+    logic [7:0] next_new;
+    header_t header;
+    header_t previous;
+    string what;
+    what = $sformatf("span %0d", span);
+    if (hold_ack)
+      what = {what, ", acknowledgment held"};
+    if (late_timer)
+      what = {what, ", timer from the last grant"};
+    stuck = 1;
+    base = egress_sent.size();
+    next_new = 8'(base + 17);
+    partner.manual_ack = hold_ack;
+    partner.manual_ack_value = 8'(base - 1);
+    if (late_timer)
+      cfg_write_register(ADDR_RETRY_TIMEOUT, 32'd0);
+    tx_log.delete();
+    tx_log_enable = 1;
+    egress_cells(17, 1);
+    start = cycle;
+    while (egress_queue.size() > 0) begin
+      if (cycle > start + 500) begin
+        fail($sformatf("%s: %0d of 17 beats granted", what, 17 - egress_queue.size()));
+        return;
+      end
+      @(cycle_done);
+    end
+    span_start = cycle + xbo_delay + 1;
+    corrupt_rx_from = span_start;
+    corrupt_rx_until = span_start + span;
+    if (late_timer)
+      cfg_write_register(ADDR_RETRY_TIMEOUT, 32'd5);
+    while (acked_total < base + 17) begin
+      if (hold_ack && partner.expected == next_new)
+        partner.manual_ack_value = 8'(next_new - 1);
+      if (cycle > span_start + 2000) begin
+        fail($sformatf("%s: %0d of 17 beats acknowledged", what, acked_total - base));
+        return;
+      end
+      @(cycle_done);
+    end
+    stuck = 0;
+    acked_cycle = cycle;
+    wait_cycles(300);
+    tx_log_enable = 0;
+    corrupt_rx_from = -1;
+    corrupt_rx_until = -1;
+    partner.manual_ack = 0;
+    if (egress_sample_cycle[base + 16] != span_start - 1)
+      fail($sformatf("stimulus, %s: last beat taken at edge %0d, expected %0d", what, egress_sample_cycle[base + 16],
+                     span_start - 1));
+    if (late_timer && egress_sample_cycle[base + 16] - egress_sample_cycle[base] != 16)
+      fail($sformatf("stimulus, %s: 17 beats taken in %0d edges", what,
+                     egress_sample_cycle[base + 16] - egress_sample_cycle[base] + 1));
+
+    // Copies during the replays, each after an idle flit that names it
+    foreach (sent[s])
+      sent[s] = 0;
+    copies = 0;
+    last_data = -1;
+    foreach (tx_log[i]) begin
+      header = tx_log[i].header;
+      if (header.kind != KIND_DATA)
+        continue;
+      if (sent[header.seq]) begin
+        copies++;
+        previous = (i > 0) ? tx_log[i - 1].header : '0;
+        if (i > 0 && tx_log[i - 1].cycle == tx_log[i].cycle - 1 && previous.kind == KIND_IDLE &&
+            previous.seq != header.seq)
+          fail($sformatf("%s: idle flit at edge %0d carries seq %0d, the replayed flit after it is %0d", what,
+                         tx_log[i - 1].cycle, previous.seq, header.seq));
+      end
+      sent[header.seq] = 1;
+      if (tx_log[i].cycle >= acked_cycle)
+        last_data = tx_log[i].cycle;
+    end
+    if (copies == 0)
+      fail($sformatf("stimulus, %s: no replay", what));
+
+    // Nothing left to replay: every idle flit names the next new number
+    if (last_data >= acked_cycle + ACK_REPLAY_LIMIT)
+      fail($sformatf("%s: data flit at edge %0d, %0d edges after every flit was acknowledged", what, last_data,
+                     last_data - acked_cycle));
+    check_from = (last_data + 1 > acked_cycle + ACK_REPLAY_LIMIT) ? last_data + 1 : acked_cycle + ACK_REPLAY_LIMIT;
+    checked = 0;
+    wrong = 0;
+    foreach (tx_log[i]) begin
+      header = tx_log[i].header;
+      if (tx_log[i].cycle < check_from || header.kind != KIND_IDLE)
+        continue;
+      checked++;
+      if (header.seq != next_new) begin
+        if (wrong == 0)
+          fail($sformatf("%s: idle flit at edge %0d carries seq %0d, the next new number is %0d (all acknowledged %0d)",
+                         what, tx_log[i].cycle, header.seq, next_new, acked_cycle));
+        wrong++;
+      end
+    end
+    if (wrong > 0)
+      $display("%s: %0d of %0d idle flits after the replay carry a wrong seq", what, wrong, checked);
+    if (checked < 250)
+      fail($sformatf("%s: only %0d idle flits after the replay", what, checked));
+    wait_window_empty(1000, what);
+  endtask
+
+  task automatic test_idle_seq_after_replay();
+    bit stuck;
+    line_to_port = 12;
+    line_to_partner = 12;
+    start_link(40);
+    wait_until_up(2000, "bring-up");
+    cfg_write_register(ADDR_RETRY_TIMEOUT, 32'd5);
+    cfg_expect(ADDR_RETRY_TIMEOUT, 32'd5, "RETRY_TIMEOUT");
+    for (int late_timer = 1; late_timer >= 0; late_timer--)
+      for (int hold_ack = 0; hold_ack <= 1; hold_ack++)
+        for (int span = 5; span <= 40; span++) begin
+          idle_seq_round(span, hold_ack, late_timer, stuck);
+          if (stuck)
+            return;
+        end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "stale_init": test_stale_init();
@@ -2008,6 +2220,8 @@ module swt_port_tb;
       "traffic": test_traffic();
       "resets": test_resets();
       "reset_edges": test_reset_edges();
+      "retry_short_timeout": test_retry_short_timeout();
+      "idle_seq_after_replay": test_idle_seq_after_replay();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2035,6 +2249,9 @@ module swt_port_tb;
     line_to_port = 0;
     line_to_partner = 0;
     tamper_init_unseen = 0;
+    corrupt_rx_from = -1;
+    corrupt_rx_until = -1;
+    tx_log_enable = 0;
     reset_countdown = -1;
     reset_remaining = 0;
     reset_on_loss = 1;
