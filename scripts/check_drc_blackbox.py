@@ -1,23 +1,15 @@
 #!/usr/bin/env python3
-"""Stand-in for the top's DRC over the partitions' SRAMs.
-
-The SRAMs have no layout (their GDS is empty). At the partition's own level the sign-off's drc takes them as their
-LEF pins, so the grid's via pads on their M4 supply pins merge with the pins. At the top the partition is a block
-with layout, the SRAMs inside it are not replaced by their pins, and each pad stands alone on M4 (216 x 96 nm),
-which the deck's width rules count. This check reads the sign-off run of the top, takes every marker of a rule
-that the run failed, and passes only if each lies over an SRAM of a partition instance, found from the top's DEF,
-the partition's DEF and the SRAMs' LEF sizes. It fails on any marker elsewhere, on a missing or unparsed input,
-and on a run whose drc did not fail on deck rules (nothing to stand in for).
-
-Usage: check_drc_blackbox.py --run RUN_DIR --top-def TOP.def --part-def PART.def --part-master swt_port
-       --lef SRAM.lef [--lef ...] [--tolerance UM]
-"""
 import argparse
 import json
 import re
 import sys
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s*;")
+
+# The SRAMs have no layout, so at the top the partition's grid via pads on their M4 supply pins stand alone
+# instead of merging with the pins, and break these two rules. Any other rule, and these two off those pins, fail.
+COVERED = ("M4.W.3", "M4.S.2")
+PIN_LAYER = "M4"
 
 
 def fail(text):
@@ -26,7 +18,6 @@ def fail(text):
 
 
 def read_def(path, masters):
-    """Components of the given masters, with the DEF's units per micron."""
     units = None
     found = []
     try:
@@ -47,21 +38,44 @@ def read_def(path, masters):
     return units, found
 
 
-def read_sizes(paths):
+def read_macros(paths):
     sizes = {}
+    supplies = {}
     for path in paths:
         try:
             text = open(path).read()
         except OSError as error:
             fail(f"cannot read {path}: {error}")
-        # A macro's own section, from its MACRO line to its END line (PROPERTYDEFINITIONS also name MACRO)
+        # From a MACRO line to its END line, since PROPERTYDEFINITIONS also name MACRO
         for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
+            supplies[name] = supply_shapes(path, name, body)
     if not sizes:
         fail("no MACRO with a SIZE in the LEFs given")
-    return sizes
+    return sizes, supplies
+
+
+def supply_shapes(path, macro, body):
+    shapes = []
+    for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+        if not re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin_body, re.M):
+            continue
+        layer = None
+        for line in pin_body.splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "END":
+                layer = None
+            elif layer == PIN_LAYER:
+                if words[0] != "RECT" or len(words) != 5:
+                    fail(f"{path}: {macro} pin {pin} on {PIN_LAYER} has a shape that is not read: {line.strip()!r}")
+                shapes.append(tuple(float(word) for word in words[1:]))
+    return shapes
 
 
 def place(box, x, y, orient, width, height):
@@ -87,6 +101,8 @@ def main():
     parser.add_argument("--part-lef", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--tolerance", type=float, default=0.05)
+    # A marker must touch the pin itself; this margin covers rounding only
+    parser.add_argument("--pin-tolerance", type=float, default=0.005)
     args = parser.parse_args()
 
     try:
@@ -100,28 +116,50 @@ def main():
              if item.get("name", "").startswith("rule/") and item.get("status") != "pass"]
     if not rules:
         fail("the run's drc fails no deck rule, so there is nothing to stand in for")
+    others = [rule for rule in rules if rule not in COVERED]
+    if others:
+        fail(f"the run fails {', '.join(others)}, which the stand-in does not cover (only {' and '.join(COVERED)})")
 
-    part_sizes = read_sizes([args.part_lef])
+    part_sizes, _ = read_macros([args.part_lef])
     if args.part_master not in part_sizes:
         fail(f"no SIZE of {args.part_master} in {args.part_lef}")
     part_width, part_height = part_sizes[args.part_master]
-    sram_sizes = read_sizes(args.lef)
+    sram_sizes, sram_supplies = read_macros(args.lef)
     top_units, parts = read_def(args.top_def, {args.part_master})
     part_units, srams = read_def(args.part_def, set(sram_sizes))
     if not parts:
         fail(f"no {args.part_master} instance in {args.top_def}")
     if not srams:
         fail(f"no SRAM instance in {args.part_def}")
+    for master in sorted({master for _, master, _, _, _ in srams}):
+        if not sram_supplies.get(master):
+            fail(f"no {PIN_LAYER} shape of a POWER or GROUND pin of {master} in the LEFs given")
 
-    outlines = []
-    for name, master, x, y, orient in srams:
+    def to_top(box, sram, part):
+        _, master, x, y, orient = sram
         width, height = sram_sizes[master]
-        local = place((0, 0, width, height), x / part_units, y / part_units, orient, width, height)
-        for part, _, px, py, porient in parts:
-            outlines.append((part, name, place(local, px / top_units, py / top_units, porient, part_width,
-                                                part_height)))
+        local = place(box, x / part_units, y / part_units, orient, width, height)
+        _, _, px, py, porient = part
+        return place(local, px / top_units, py / top_units, porient, part_width, part_height)
 
-    counts = {rule: [0, 0] for rule in rules}
+    srams_in_top = []
+    for sram in srams:
+        width, height = sram_sizes[sram[1]]
+        for part in parts:
+            srams_in_top.append((to_top((0, 0, width, height), sram, part),
+                                 [to_top(shape, sram, part) for shape in sram_supplies[sram[1]]]))
+    pin_count = sum(len(pins) for _, pins in srams_in_top)
+
+    def inside(marker, box, tol=args.tolerance):
+        return (box[0] - tol <= marker[0] and marker[2] <= box[2] + tol and
+                box[1] - tol <= marker[1] and marker[3] <= box[3] + tol)
+
+    def touches(marker, box, tol=args.pin_tolerance):
+        return (box[0] - tol <= marker[2] and marker[0] <= box[2] + tol and
+                box[1] - tol <= marker[3] and marker[1] <= box[3] + tol)
+
+    counts = {rule: [0, 0, 0] for rule in rules}
+    off_pin = []
     outside = []
     try:
         lines = open(f"{args.run}/drc/violations.txt").read().splitlines()
@@ -137,21 +175,32 @@ def main():
             x1, y1, x2, y2 = (float(word) for word in words[1:])
         except ValueError:
             fail(f"violations.txt line {number} has no coordinates: {line!r}")
-        tol = args.tolerance
-        inside = any(box[0] - tol <= min(x1, x2) and max(x1, x2) <= box[2] + tol and
-                     box[1] - tol <= min(y1, y2) and max(y1, y2) <= box[3] + tol for _, _, box in outlines)
-        counts[words[0]][0 if inside else 1] += 1
-        if not inside:
+        marker = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+        hosts = [pins for outline, pins in srams_in_top if inside(marker, outline)]
+        if not hosts:
+            counts[words[0]][2] += 1
             outside.append(line)
-    for rule, (inside, out) in counts.items():
-        print(f"{rule}: {inside} markers over SRAMs of the partitions, {out} elsewhere")
-        if inside + out == 0:
+        elif any(touches(marker, pin) for pins in hosts for pin in pins):
+            counts[words[0]][0] += 1
+        else:
+            counts[words[0]][1] += 1
+            off_pin.append(line)
+    for rule, (on, off, out) in counts.items():
+        print(f"{rule}: {on} markers on the SRAMs' {PIN_LAYER} supply pins, {off} over SRAMs off those pins, "
+              f"{out} outside the SRAMs")
+        if on + off + out == 0:
             fail(f"the run fails {rule}, and violations.txt has no marker of it")
+    for line in (off_pin + outside)[:10]:
+        print(f"not on a supply pin: {line}")
+    if off_pin:
+        print(f"check_drc_blackbox: FAIL: {len(off_pin)} markers of the failed rules lie over the partitions' SRAMs "
+              f"off their {PIN_LAYER} supply pins")
     if outside:
-        for line in outside[:10]:
-            print(f"elsewhere: {line}")
-        fail(f"{len(outside)} markers of the failed rules lie outside the partitions' SRAMs")
-    print(f"check_drc_blackbox: PASS ({len(outlines)} SRAM outlines in {len(parts)} partition instances)")
+        print(f"check_drc_blackbox: FAIL: {len(outside)} markers of the failed rules lie outside the partitions' SRAMs")
+    if off_pin or outside:
+        sys.exit(1)
+    print(f"check_drc_blackbox: PASS ({pin_count} {PIN_LAYER} supply pin shapes of {len(srams_in_top)} SRAMs "
+          f"in {len(parts)} partition instances)")
 
 
 if __name__ == "__main__":

@@ -24,13 +24,15 @@ ir-maps:
 	exit $$status
 
 # SCAN INPUTS
-# Backs the top's setup false path to the partitions' scan inputs, from both final netlists
+# Backs the top's setup false path to the partitions' scan inputs, from the netlists of both layouts of record
 check-scan-inputs:
-	python3 scripts/check_scan_inputs.py --top $(call results,tile)/6_final.v $(call results,port)/6_final.v
+	python3 scripts/check_scan_inputs.py --top $(dir $(call results,tile))$(TILE_VARIANT)/6_final.v \
+		$(dir $(call results,port))$(PORT_VARIANT)/6_final.v
 
 # DRC OVER THE PARTITIONS' SRAMS
 # Stands in for the top's drc where the sign-off judges the partitions' grid vias on SRAMs that have no layout
-# (scripts/check_drc_blackbox.py): every marker of a failed rule must lie over such an SRAM.
+# (scripts/check_drc_blackbox.py): only M4.W.3 and M4.S.2 may fail, and each of their markers must lie on an M4
+# supply pin of such an SRAM.
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 check-drc-blackbox:
 	python3 scripts/check_drc_blackbox.py --run $(SIGNOFF_RUNS)/swt_tile \

@@ -152,11 +152,11 @@ expect "check_scan_inputs without the top's netlist" fail "$out/scan_inputs/top_
 # A top with a partition upright and one mirrored, each holding one SRAM; the good run's second marker lies over
 # the mirrored copy's SRAM only when the mirror is taken into account.
 blackbox_case() {
-  local name=$1 cases_dir=$cases/drc_blackbox
+  local name=$1 run=${2:-$1} lef=${3:-ram.lef} cases_dir=$cases/drc_blackbox
   mkdir -p "$out/drc_blackbox"
-  python3 scripts/check_drc_blackbox.py --run "$cases_dir/run_$name" --top-def "$cases_dir/top.def" \
+  python3 scripts/check_drc_blackbox.py --run "$cases_dir/run_$run" --top-def "$cases_dir/top.def" \
     --part-def "$cases_dir/part.def" --part-master tiny_part --part-lef "$cases_dir/part.lef" \
-    --lef "$cases_dir/ram.lef" > "$out/drc_blackbox/$name.log" 2>&1
+    --lef "$cases_dir/$lef" > "$out/drc_blackbox/$name.log" 2>&1
 }
 blackbox_case good
 expect "check_drc_blackbox" pass "$out/drc_blackbox/good.log" $?
@@ -171,5 +171,14 @@ expect "check_drc_blackbox with a garbled marker line" fail "$out/drc_blackbox/g
   "is not 'rule x1 y1 x2 y2'"
 blackbox_case absent
 expect "check_drc_blackbox without a run" fail "$out/drc_blackbox/absent.log" $? "cannot read the run's report.json"
+blackbox_case rule
+expect "check_drc_blackbox with another rule over an SRAM" fail "$out/drc_blackbox/rule.log" $? \
+  "the run fails M4.S.1, which the stand-in does not cover"
+blackbox_case offpin
+expect "check_drc_blackbox with markers over an SRAM off its supply pins" fail "$out/drc_blackbox/offpin.log" $? \
+  "2 markers of the failed rules lie over the partitions' SRAMs off their M4 supply pins"
+blackbox_case nosupply good ram_nosupply.lef
+expect "check_drc_blackbox with an SRAM LEF without M4 supply pins" fail "$out/drc_blackbox/nosupply.log" $? \
+  "no M4 shape of a POWER or GROUND pin of tiny_ram"
 
 exit $failed
