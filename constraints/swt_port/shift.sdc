@@ -24,5 +24,6 @@ set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # TEST
-# Shift holds the scan enable high, so every register takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan_en at 1, but it takes no case analysis here. With a 1 on their SE, the timer carries no rising
+# edge through the clock gates, and so times no register behind one. Func holds it at 0, so this mode alone
+# times its own nets to the SE pins and the gates' test enables, against the input budget above.

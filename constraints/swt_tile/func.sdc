@@ -56,11 +56,12 @@ set_output_delay {*}$outside -min 0 $control_outputs
 set_false_path -setup -to [get_pins {u_port*/scan_in*}]
 set_false_path -setup -to [get_ports scan_out*]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Sign-off holds scan_en at 0 in this mode and times it in shift.
+  # Sign-off holds scan_en at 0 in this mode and times it in shift, where it takes no case analysis.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # The flow leaves scan_en free so that shift paths get hold repair. Its setup counts only in shift, at 10 ns:
-  # in this mode its 330 ps budget into each partition's own 330 ps leaves nothing for the wire across the die.
+  # The flow leaves scan_en free so that shift paths get hold repair. Its setup is timed only in sign-off's shift
+  # mode, at 10 ns: in this mode its 330 ps budget into each partition's own 330 ps leaves nothing for the wire
+  # across the die.
   set_false_path -setup -from [get_ports scan_en]
   # Static in every mode (see TEST above), so it has no timed path here.
   set_false_path -from [get_ports test_mode]

@@ -11,10 +11,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST
-# Shift holds the scan enable high, so every register takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode keeps the switched domain on and its clamps open.
 set_case_analysis 1 [get_ports test_mode]
+# Shift holds scan_en at 1, but it takes no case analysis here. With a 1 on their SE, the timer carries no rising
+# edge through the clock gates, and so times no register behind one, nor the partitions of ports 3 to 5.
+# Func and func_pdoff hold it at 0, so this mode alone times its own nets to the SE pins, the gates' test enables
+# and the partitions' scan_en pins, against its input budget below.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

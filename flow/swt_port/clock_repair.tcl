@@ -19,8 +19,9 @@ port_registers_balance clk_core_regs 25.0
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 
-# Sign-off holds the scan enable at 0 in this mode and times its setup in shift mode, at 10 ns. Here only its hold
-# counts: the clock gates' test enables, clocked ahead of their registers, would otherwise take the setup repair.
+# Sign-off holds the scan enable at 0 in func and times its setup and hold in shift, at 10 ns, where it takes no
+# case analysis. Here only its hold counts: the clock gates' test enables, clocked ahead of their registers, would
+# otherwise take the setup repair.
 set_false_path -setup -from [get_ports scan_en]
 
 # Shift links restitched by the tree's arrivals, so that hold repair buffers fewer of them
