@@ -157,22 +157,15 @@ check-flow-port:
 		$(openroad) scripts/check_flow.tcl | tee $(call reports,port)/check_flow.txt
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the partition's ECO and views between them, the top's chain of ECOs, the
-# command at each level (each in its default folder, where the top's check of levels finds the partition's run) and
-# the project's own checks.
-# The top's layout of record is the last of its ECOs, each on the one before with sign-off's extraction of it:
-#   eco   drivers of slew misses and cells on failing paths to their SLVT twins, no new wire (tile_eco_2);
-#   eco2  port buffers, the resizer's slew repair, buffers halfway on slew nets, size-up, delay chains (tile_eco_3);
-#   eco3  clock clean-up, strong drivers for slow clock nets and long slew nets (tile_eco_4);
-#   eco4  sign-off's constraints, stage sizing, triple M7 spacing on long nets (tile_eco_5);
-#   eco5  the config's settings: as eco4 with triple spacing on M2 to M7.
-# Each earlier ECO gets the settings that made it, since flow/common/eco.tcl has grown since. The chain stops at the
-# variant that signoff/swt_tile.toml names (TILE_VARIANT), which the whole sign-off judges.
-ECO2_ARGS = ECO_SETUP=size_vt ECO_TIMING=flow ECO_REPAIR_DESIGN=1 ECO_CLOCK_CLEANUP=0 ECO_CLOCK_SLEW_PS= \
-	ECO_NET_RULE=none ECO_SLEW_SPAN=1e9 ECO_SLEW_CLOCK_NETS=1
-ECO3_ARGS = ECO_SETUP=size_vt ECO_TIMING=flow ECO_NET_RULE=none
-ECO4_ARGS = ECO_NET_RULE=m7_space
+# Every level from a clean checkout to GDS, the partition's ECO and views between them, the top's ECO, the command at
+# each level (each in its default folder, where the top's check of levels finds the partition's run) and the project's
+# own checks. The layouts are built first and a failed build stops the target. Every check then runs whatever the ones
+# before it gave, and the target ends with the highest exit status among them.
+# The top's layout of record is its ECO (variant eco), timed by sign-off's extraction of the base layout and by
+# sign-off's constraints, with the settings in flow/swt_tile/config.mk.
 TILE_SIGNOFF = signoff run signoff/swt_tile.toml -j $(NUM_CORES)
+SIGNOFF_STATUS = $(BUILD)/signoff/status.txt
+record_status = status=$$?; echo "$(1) $$status" >> $(SIGNOFF_STATUS)
 .PHONY: signoff own-checks eco-chain-tile
 signoff:
 	$(MAKE) final-port
@@ -180,28 +173,20 @@ signoff:
 		--out $(BUILD)/signoff/swt_port_base
 	$(MAKE) eco-vt-port ECO_PARASITICS=$(BUILD)/signoff/swt_port_base/parasitics
 	$(MAKE) abstract-port ABSTRACT_VARIANT=eco
-	-signoff run signoff/swt_port.toml -j $(NUM_CORES)
 	$(MAKE) final-tile
 	$(MAKE) eco-chain-tile
-	-$(TILE_SIGNOFF)
-	$(MAKE) own-checks
+	$(MAKE) abstract-tile ABSTRACT_VARIANT=$(TILE_VARIANT)
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_STATUS)
+	signoff run signoff/swt_port.toml -j $(NUM_CORES); $(call record_status,swt_port)
+	$(TILE_SIGNOFF); $(call record_status,swt_tile)
+	$(MAKE) -k own-checks; $(call record_status,own-checks)
+	cat $(SIGNOFF_STATUS)
+	exit $$(sort -k2 -n $(SIGNOFF_STATUS) | tail -1 | cut -d' ' -f2)
 
 eco-chain-tile:
 	$(TILE_SIGNOFF) -D variant=base --only parasitics --out $(BUILD)/signoff/swt_tile_base
-	$(MAKE) eco-vt-tile ECO_VARIANT=eco ECO_PARASITICS=$(BUILD)/signoff/swt_tile_base/parasitics
-	$(MAKE) eco-tile ECO_SOURCE=../eco/6_final ECO_VARIANT=eco2 ECO_PARASITICS=$(BUILD)/signoff/swt_tile_base/parasitics \
-		$(ECO2_ARGS)
-	$(TILE_SIGNOFF) -D variant=eco2 --only parasitics,slack --out $(BUILD)/signoff/swt_tile_eco2
-	$(MAKE) eco-tile ECO_SOURCE=../eco2/6_final ECO_VARIANT=eco3 ECO_PARASITICS=$(BUILD)/signoff/swt_tile_eco2/parasitics \
-		$(ECO3_ARGS)
-	$(if $(filter eco4 eco5,$(TILE_VARIANT)),$(TILE_SIGNOFF) -D variant=eco3 --only parasitics,slack \
-		--out $(BUILD)/signoff/swt_tile_eco3)
-	$(if $(filter eco4 eco5,$(TILE_VARIANT)),$(MAKE) eco-tile ECO_SOURCE=../eco3/6_final ECO_VARIANT=eco4 \
-		ECO_PARASITICS=$(BUILD)/signoff/swt_tile_eco3/parasitics $(ECO4_ARGS))
-	$(if $(filter eco5,$(TILE_VARIANT)),$(TILE_SIGNOFF) -D variant=eco4 --only parasitics,slack \
-		--out $(BUILD)/signoff/swt_tile_eco4)
-	$(if $(filter eco5,$(TILE_VARIANT)),$(MAKE) eco-tile ECO_SOURCE=../eco4/6_final ECO_VARIANT=eco5 \
-		ECO_PARASITICS=$(BUILD)/signoff/swt_tile_eco4/parasitics)
+	$(MAKE) eco-tile ECO_VARIANT=eco ECO_PARASITICS=$(BUILD)/signoff/swt_tile_base/parasitics
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci check-flow-port

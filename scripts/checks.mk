@@ -2,16 +2,18 @@
 SC_BUILD := $(BUILD)/sc
 SC_OPENROAD := openroad -no_init -no_splash -exit -threads 3
 FOURSTATE_NETLISTS ?=
-PORT_ODB = $(lastword $(wildcard $(call results,port)/3_place.odb $(call results,port)/6_final.odb))
+# The layouts of record, the variants that the sign-off files name
+PORT_VARIANT ?= $(shell sed -n 's/^variant = "\(.*\)"$$/\1/p' signoff/swt_port.toml)
+PORT_ODB ?= $(dir $(call results,port))$(PORT_VARIANT)/6_final.odb
 
 .PHONY: fourstate scan-shift-port scan-shift-tile test-sim-checks
 
 fourstate:
 	scripts/fourstate_reset.sh --out $(SC_BUILD)/fourstate$(if $(FOURSTATE_NETLISTS),-netlist --netlist $(FOURSTATE_NETLISTS))
 
-# The partition's latest scanned database, written out as Verilog
+# The partition's layout of record, written out as Verilog
 scan-shift-port:
-	test -n "$(PORT_ODB)" || { echo "scan shift: FAIL, swt_port has no placed database"; exit 1; }
+	test -f "$(PORT_ODB)" || { echo "scan shift: FAIL, no database $(PORT_ODB)"; exit 1; }
 	mkdir -p $(SC_BUILD)/port
 	rm -f $(SC_BUILD)/port/swt_port.v
 	NETLIST_ODB=$(PORT_ODB) \
@@ -20,13 +22,13 @@ scan-shift-port:
 	test -s $(SC_BUILD)/port/swt_port.v || { cat $(SC_BUILD)/port/write_netlist.log; exit 1; }
 	scripts/scan_shift.sh swt_port $(SC_BUILD)/port $(SC_BUILD)/port/swt_port.v
 
-# The top's latest database and the partition's, each written out as Verilog; chain k runs through the top's
+# The layouts of record of the top and the partition, each written out as Verilog; chain k runs through the top's
 # segment and the six partitions.
-TILE_SCAN_ODB = $(lastword $(wildcard $(call results,tile)/3_place.odb $(call results,tile)/4_cts.odb $(call results,tile)/6_final.odb))
+TILE_SCAN_ODB ?= $(dir $(call results,tile))$(TILE_VARIANT)/6_final.odb
 
 scan-shift-tile:
-	test -n "$(TILE_SCAN_ODB)" || { echo "scan shift: FAIL, swt_tile has no placed database"; exit 1; }
-	test -n "$(PORT_ODB)" || { echo "scan shift: FAIL, swt_port has no placed database"; exit 1; }
+	test -f "$(TILE_SCAN_ODB)" || { echo "scan shift: FAIL, no database $(TILE_SCAN_ODB)"; exit 1; }
+	test -f "$(PORT_ODB)" || { echo "scan shift: FAIL, no database $(PORT_ODB)"; exit 1; }
 	mkdir -p $(SC_BUILD)/tile
 	rm -f $(SC_BUILD)/tile/swt_tile.v $(SC_BUILD)/tile/swt_port.v
 	NETLIST_ODB=$(TILE_SCAN_ODB) NETLIST_OUT=$(SC_BUILD)/tile/swt_tile.v \
