@@ -677,6 +677,8 @@ module swt_tile (
   logic [6:0]              out_reset;
   logic [5:0][3:0]         out_stall;
   logic [5:0][3:0]         stall_wait;
+  logic [6:0][3:0]         owner_release;
+  logic [6:0][3:0]         owner_wait;
   logic [5:0]              port_stall;
   logic [15:0]             stall_limit;
   logic [7:0]              in_open;
@@ -735,7 +737,9 @@ module swt_tile (
     .cut              (cut),
     .out_reset        (out_reset),
     .out_stall        (out_stall),
+    .owner_release    (owner_release),
     .stall_wait       (stall_wait),
+    .owner_wait       (owner_wait),
     .in_open          (in_open),
     .out_open         (out_open),
     .in_pending       (in_pending),
@@ -747,13 +751,15 @@ module swt_tile (
   );
 
   tile_stall u_stall (
-    .clk         (clk_core),
-    .rst_n       (tile_rst_n),
-    .stall_limit (stall_limit),
-    .stall_wait  (stall_wait),
-    .out_reset   (out_reset[5:0]),
-    .out_stall   (out_stall),
-    .port_stall  (port_stall)
+    .clk           (clk_core),
+    .rst_n         (tile_rst_n),
+    .stall_limit   (stall_limit),
+    .stall_wait    (stall_wait),
+    .owner_wait    (owner_wait),
+    .out_reset     (out_reset[5:0]),
+    .out_stall     (out_stall),
+    .owner_release (owner_release),
+    .port_stall    (port_stall)
   );
 
   tile_xbar u_xbar (

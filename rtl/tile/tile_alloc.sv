@@ -60,7 +60,9 @@ module tile_alloc #(
   input  logic [7:0]       cut,
   input  logic [6:0]       out_reset,
   input  logic [5:0][3:0]  out_stall,                 // stalled output VCs: cells open there are released
+  input  logic [6:0][3:0]  owner_release,             // cut the cell open on (o, v), whose owner sent nothing
   output logic [5:0][3:0]  stall_wait,                // a beat waits for (o, v), which has no credit or is held
+  output logic [6:0][3:0]  owner_wait,                // a beat waits for (o, v), whose owner has no beat for it
   output logic [7:0]       in_open,
   output logic [6:0]       out_open,
   output logic [7:0]       in_pending,                // beats queued or granted and not yet read
@@ -679,6 +681,29 @@ module tile_alloc #(
   assign in_grant_vc = pick_vc_q;
   assign in_grant_poison = pick_poison_q;
 
+  // OWNER RELEASE
+  // A release names an output VC and cuts the cell that the owner table shows there. It is dropped when a beat
+  // was granted on that VC at the previous edge, which the table does not show yet, so that a cell opened after
+  // the counted wait is never cut.
+  logic [7:0][3:0]        owner_cut_q;
+
+  always_ff @(posedge clk) begin
+    logic released;
+    if (!rst_n_q) begin
+      owner_cut_q <= '0;
+    end else begin
+      for (int i = 0; i < REQUESTERS; i++) begin
+        for (int v = 0; v < VCS; v++) begin
+          released = 1'b0;
+          for (int o = 0; o < OUTPUTS; o++) begin
+            released = released | (own_at_q[i][v][o] & owner_release[o][v] & ~out_taken_q[o][v]);
+          end
+          owner_cut_q[i][v] <= own_q[i][v] & released;
+        end
+      end
+    end
+  end
+
   // STATE UPDATE FROM THE REGISTERED GRANT
   logic [7:0][3:0]        own_next;
   logic [7:0][3:0][2:0]   own_out_next;
@@ -714,8 +739,8 @@ module tile_alloc #(
           end
         end
 
-        // Cut: close what the requester has open with poisoned tails
-        if (cut_q[i] && own_next[i][v]) begin
+        // Cut or owner release
+        if ((cut_q[i] || owner_cut_q[i][v]) && own_next[i][v]) begin
           owed_next[i][v] = 1'b1;
           discard_next[i][v] = 1'b1;
         end
@@ -917,19 +942,22 @@ module tile_alloc #(
   end
 
   // STALL WATCH
-  // The oldest beat of each requester and VC, and each poisoned tail owed, marks its output VC as wanted. The
-  // request pins and hold are registered here a second time, apart from the request register, so the watch adds
-  // no gate to the request or grant stage. A wanted output VC that is watched, has no credit or is held, and had
-  // no beat granted at the previous edge is registered as a wait for tile_stall to count.
+  // The oldest beat of each requester and VC, each poisoned tail owed and each response of the register node
+  // marks its output VC as wanted. The request pins and hold are registered here a second time, apart from the
+  // request register, so the watch adds no gate to the request or grant stage. A wanted output VC that is
+  // watched, has no credit or is held, and had no beat granted at the previous edge is registered as a wait for
+  // tile_stall to count.
   logic [6:0][3:0]        oldest_valid_q;
   logic [5:0][3:0][2:0]   oldest_dport_q;
   logic [2:0]             up_oldest_dport_q;
+  logic [3:0]             rn_oldest_valid_q;
   logic [5:0]             hold_q;
-  logic [5:0][3:0]        wanted;
+  logic [6:0][3:0]        wanted;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       oldest_valid_q <= '0;
+      rn_oldest_valid_q <= 4'd0;
       hold_q <= 6'd0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
@@ -937,6 +965,7 @@ module tile_alloc #(
       end
       for (int v = 0; v < VCS; v++) begin
         oldest_valid_q[UPLINK][v] <= up_req0_valid && up_req0_vc == 2'(v);
+        rn_oldest_valid_q[v] <= rn_req_valid && rn_req_vc == 2'(v);
       end
       hold_q <= xbo_hold;
     end
@@ -953,13 +982,17 @@ module tile_alloc #(
   end
 
   always_comb begin
-    for (int o = 0; o < PORTS; o++) begin
+    for (int o = 0; o < OUTPUTS; o++) begin
       for (int v = 0; v < VCS; v++) begin
         wanted[o][v] = 1'b0;
         for (int p = 0; p < PORTS; p++) begin
           wanted[o][v] = wanted[o][v] | (oldest_valid_q[p][v] & oldest_dport_q[p][v] == 3'(o));
         end
-        wanted[o][v] = wanted[o][v] | (oldest_valid_q[UPLINK][v] & up_oldest_dport_q == 3'(o));
+        if (o == UPLINK) begin
+          wanted[o][v] = wanted[o][v] | rn_oldest_valid_q[v];
+        end else begin
+          wanted[o][v] = wanted[o][v] | (oldest_valid_q[UPLINK][v] & up_oldest_dport_q == 3'(o));
+        end
         for (int i = 0; i < REQUESTERS; i++) begin
           wanted[o][v] = wanted[o][v] | (owed_q[i][v] & own_out_q[i][v] == 3'(o));
         end
@@ -985,6 +1018,43 @@ module tile_alloc #(
       for (int o = 0; o < PORTS; o++) begin
         for (int v = 0; v < VCS; v++) begin
           stall_wait[o][v] <= wanted[o][v] & watched[o] & (~credit_one_q[o][v] | hold_q[o]) & ~out_taken_q[o][v];
+        end
+      end
+    end
+  end
+
+  // OWNER WATCH
+  // A partner may stop in mid-cell with its link up, and its open cell would then hold the output VC for good,
+  // on the uplink output too. An owner sends while it has a beat or an owed tail on the cell's VC. The uplink
+  // sends while any beat is at the head of its FIFO or a response of the register node waits, since the FIFO is
+  // one queue for every VC and a configuration cell at its head waits for that response. A wanted output VC that
+  // is up, whose owner does not send and which had no beat granted at the previous edge, is registered as a wait
+  // for tile_stall to count.
+  logic [6:0][3:0]        sending;
+  logic [6:0][3:0]        owner_idle;
+
+  always_comb begin
+    for (int i = 0; i < UPLINK; i++) begin
+      sending[i] = oldest_valid_q[i] | owed_q[i];
+    end
+    sending[UPLINK] = {VCS{oldest_valid_q[UPLINK] != 4'd0 || rn_oldest_valid_q != 4'd0}} | owed_q[UPLINK];
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int v = 0; v < VCS; v++) begin
+        owner_idle[o][v] = 1'b0;
+        for (int i = 0; i <= UPLINK; i++) begin
+          owner_idle[o][v] = owner_idle[o][v] | (own_q[i][v] & own_at_q[i][v][o] & ~sending[i][v]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      owner_wait <= '0;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        for (int v = 0; v < VCS; v++) begin
+          owner_wait[o][v] <= wanted[o][v] & ~out_down_q[o] & owner_idle[o][v] & ~out_taken_q[o][v];
         end
       end
     end

@@ -219,7 +219,7 @@ module tile_pwrseq (
       if (request_write) begin
         request_q <= request_data;
       end
-      vddp_en_q <= powered_next || test_mode;
+      vddp_en_q <= powered_next;
       clock_on_q <= clocked_next || test_mode;
       clamps_closed_q <= clamp_close;
       switch_down_q <= state_next != UP_RELEASE && state_next != ON;
@@ -228,9 +228,10 @@ module tile_pwrseq (
   end
 
   // OUTPUTS
+  // Test mode holds the rail on through scan shift, when vddp_en_q takes scan data.
   assign request = request_q;
   assign state = state_q;
-  assign vddp_en = vddp_en_q;
+  assign vddp_en = vddp_en_q || test_mode;
   assign clock_on = clock_on_q;
   assign clamps_closed = clamps_closed_q;
   assign switch_down = switch_down_q;
