@@ -116,8 +116,10 @@ the fabric may offer a beat in the same cycle that ready falls. ``up_tx_valid`` 
 it is taken. The uplink input is one FIFO for every VC and for configuration cells, so the central fabric must
 take ``up_tx`` beats within a bounded time whatever ``up_rx_ready`` does. A beat at the head of the FIFO for an
 output that returns no credits, or stays held, waits until the output stalls on the beat's VC (``STALL_LIMIT``), a
-head also until it stalls on any VC, and then goes to the null sink. ``up_rx_ready`` so stays low for at most about
-``STALL_LIMIT`` cycles for each output VC that stalls.
+head also until it stalls on any VC, and then goes to the null sink. A beat that waits for an output VC, the uplink
+output included, on which a cell stays open while its sender sends nothing more goes on after ``STALL_LIMIT`` cycles,
+when the tile closes that cell with a poisoned tail. ``up_rx_ready`` so stays low for at most about ``STALL_LIMIT``
+cycles for each output VC that stalls or cell that is cut. No sender is obliged to finish a cell it has started.
 
 Configuration cells
 ~~~~~~~~~~~~~~~~~~~
@@ -280,8 +282,9 @@ Address     Name                 Access  Reset     Contents
 0x008       ``CUT_CELLS``        RC      0         [15:0] cells closed with a poisoned tail
 0x009       ``CFG_ERRORS``       RC      0         [15:0] error responses and requests dropped for ``err``
 0x00A       ``STALL_LIMIT``      RW      2048      [15:0] cycles in a row that a beat may wait on an output VC
-                                                   with no credit or under hold before the output stalls
-                                                   (0 turns the watch off)
+                                                   with no credit or under hold before the output stalls,
+                                                   or behind a cell whose sender sends nothing before that
+                                                   cell is cut (0 turns both watches off)
 ==========  ===================  ======  ========  ==========================================================
 
 A ``PORT_RESET`` write to a port already in reset or drain, or to a switched port while ``VDD_P`` is not ON, has no
@@ -355,6 +358,11 @@ Outcomes where requests meet
    * - Uplink body beat of a cell open on another VC of a stalled output, with no credit on that VC
      - The beat waits ``STALL_LIMIT`` cycles, that VC stalls, and the rest of the cell goes to the null sink with no
        poisoned tail. The FIFO and the configuration cells behind it then move on.
+   * - A sender (link partner or fabric) leaves a cell open and sends nothing more on its VC while a beat, an owed
+       tail or a configuration response waits for that output VC
+     - After ``STALL_LIMIT`` cycles in a row the cell is closed with a poisoned tail (``CUT_CELLS``) and the waiting
+       beats go on. The output stays up. Later beats of that cell go to the null sink up to its tail
+       (``NULL_BEATS``), and the sender's next head starts a new cell.
    * - Port reset while the port's output is stalled
      - The drain waits up to ``DRAIN_LIMIT`` for the port's ingress buffer and the cells the port has open, but not
        for cells open on its output or for acknowledgments. The output stays watched, so another of its VCs can

@@ -322,8 +322,27 @@ A wait on output o and VC v is a cycle in which:
 ``tile_stall`` keeps a 16-bit counter for each of ports 0 to 5 and each VC. The counter is loaded from
 ``STALL_LIMIT`` in every cycle without a wait and counts down in each cycle with one, so a new limit, 0 included,
 applies from the next wait. When waits on (o, v) have lasted ``STALL_LIMIT`` cycles in a row, (o, v) stalls. A limit
-of 0 turns the watch off. Output 6 is not watched, because the fabric must take ``up_tx`` beats within a bounded
-time.
+of 0 turns the watch off. Output 6 has no stall counters, because the fabric must take ``up_tx`` beats within a
+bounded time.
+
+A partner may also stop in the middle of a cell with its link up (a hung accelerator, or a cable pulled after the
+head), and no rule obliges it to finish the cell. Its open cell would then hold the output VC, and every beat
+behind it, for good. We therefore watch the owner of every open cell as well, on outputs 0 to 6. An owner wait on
+(o, v) is a cycle in which:
+
+- the oldest beat of some requester on v is for o, a poisoned tail for o is owed on v, or (for output 6) a
+  response of the register node waits on v;
+- o is not down;
+- the requester that owns (o, v) has no beat and no owed tail on v. The uplink counts as sending while any beat is
+  at the head of its FIFO or a response of the register node waits, since the FIFO is one queue for every VC;
+- no beat was granted on (o, v) at the previous edge.
+
+``tile_stall`` counts owner waits with a second counter for each output VC, loaded and counted like the first, so
+``STALL_LIMIT`` and its 0 apply in the same way. When owner waits on (o, v) have lasted ``STALL_LIMIT`` cycles in a
+row, the owner's cell is cut as a drain cuts it: a poisoned tail closes it (``CUT_CELLS``), the owner's discard bit
+sends any later beats of that cell to the null sink (``NULL_BEATS``) up to its tail, and the output does not stall.
+The release is dropped if a beat was granted on (o, v) at the previous edge, so that a cell opened after the counted
+wait is never cut. A gap of ``STALL_LIMIT`` cycles between two beats of a cell is so treated as a stopped sender.
 
 A stall is kept until the output's reset, that is the port's reset alone (configuration or link loss), the
 power-down of ports 3 to 5 or a tile reset. While any VC of an output has stalled, the output counts as down:
