@@ -492,7 +492,12 @@ Clocks and test
 - Full scan, eight chains in each partition and eight in the top, stitched by location. Tile chain k runs through the
   top's segment k and then chain k of ``u_port0`` to ``u_port5``. ICG test enables take ``scan_en``.
 - Modes: ``func``; ``func_pdoff``, with ports 3 to 5 clamped by case analysis on the clamp enables only (their clock
-  gates stay free, so their clock pins stay clocked); ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+  gates stay free, so their clock pins stay clocked); ``shift`` (``scan_en`` = 1, ``test_mode`` = 1). The shift
+  constraints hold ``test_mode`` by case analysis but leave ``scan_en`` free, so that its nets to the scan flops and
+  the clock gates' test enables are timed at 10 ns. With ``scan_en`` held at 1 the timer passes no rising edge
+  through the clock gates and would time no register behind one.
+- In test mode ``vddp_en`` and the clamp enables are combined with ``test_mode`` after their registers, which the
+  scan chains pass through, so ``VDD_P`` stays on and the clamps open through shift and capture.
 
 Floorplan
 ---------
