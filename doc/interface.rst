@@ -3,7 +3,8 @@ Interface specification
 
 This is what the tile and its partition show at their ports and registers. Times are in clock edges of
 ``clk_core``. An input is sampled at a rising edge; an output changes just after one. Every output of both levels
-comes from a register, through nothing but buffers and, on ``u_port3`` to ``u_port5``, the clamps.
+comes from a register, through nothing but buffers and, on ``u_port3`` to ``u_port5``, the clamps. ``vddp_en`` also
+passes an OR with ``test_mode``, which is static.
 
 Link header and CRC
 -------------------

@@ -68,5 +68,14 @@ status=$?
 [ $status -eq 0 ] || fail "the simulation stopped with status $status, see $out/shift.log"
 
 python3 "$root/scripts/scan_chains.py" --table "$out/chains.txt" --log "$out/shift.log" | tee "$out/compare.log"
-[ "${PIPESTATUS[0]}" -eq 0 ] || fail "see $out/compare.log"
+chains_status=${PIPESTATUS[0]}
+
+# PINS FIXED IN TEST MODE
+if [ "$top" = swt_tile ]; then
+  checked=$(grep -m 1 '^pin vddp_en checked' "$out/shift.log")
+  [ -n "$checked" ] || fail "vddp_en was not checked, see $out/shift.log"
+  first=$(grep -m 1 '^pin .* at shift cycle' "$out/shift.log")
+  [ -z "$first" ] || fail "${first#pin }; ${checked#pin }"
+fi
+[ "$chains_status" -eq 0 ] || fail "see $out/compare.log"
 echo "scan shift: PASS, $(wc -l < "$out/chains.txt") chains of $top"

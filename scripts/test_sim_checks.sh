@@ -2,11 +2,12 @@
 # Each simulation check must fail on a bad input; this plants one in a copy and wants the failure it names.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-if [ $# -ne 1 ]; then
-  echo "usage: test_sim_checks.sh PORT_NETLIST"
+if [ $# -lt 1 ] || [ $# -gt 2 ]; then
+  echo "usage: test_sim_checks.sh PORT_NETLIST [TILE_NETLIST]"
   exit 2
 fi
 netlist=$1
+tile_netlist=${2:-$root/build/sc/tile/swt_tile.v}
 out=$root/build/sc/test_checks
 failed=0
 mkdir -p "$out"
@@ -68,5 +69,49 @@ expect_failure "scan_shift with a flop out of shift" "$out/held.log" $? "bits wr
 
 "$root/scripts/scan_shift.sh" swt_port "$out/missing" "$out/missing.v" > "$out/missing.log" 2>&1
 expect_failure "scan_shift without a netlist" "$out/missing.log" $? "no netlist"
+
+# VDD_P ENABLE FROM A CHAIN FLOP
+# The driver of vddp_en goes to a spare net and a buffer from a scan flop of the top drives the pin instead, so the
+# chains still trace and shift and only the check of the pin can fail.
+rm -f "$out/vddp_en.v"
+if [ ! -f "$tile_netlist" ]; then
+  echo "FAIL  no tile netlist $tile_netlist to plant vddp_en from a chain flop in (make scan-shift-tile writes it)"
+  failed=1
+else
+  python3 - "$tile_netlist" "$out/vddp_en.v" <<'PYTHON'
+import re
+import sys
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+start = re.search(r"^\s*module\s+swt_tile\b", text, re.M).start()
+header = text.index(";", start) + 1
+end = text.index("endmodule", header)
+module = text[header:end]
+assign = re.search(r"^\s*assign\s+vddp_en\s*=[^;]*;", module, re.M)
+if assign:
+    module = module[:assign.start()] + module[assign.end():]
+else:
+    module, count = re.subn(r"\.(Y|Q|QN|H|L)\(\s*vddp_en\s*\)", r".\1(planted_vddp_en_open)", module, count=1)
+    if count != 1:
+        sys.exit("no driver of vddp_en in swt_tile")
+flops = [re.search(r"\.QN\(([^()]*)\)", item.group()) for item in
+         re.finditer(r"^\s*SDF[HL]x\w+\s[^;]*;", module, re.M)]
+flops = [item.group(1) for item in flops if item and item.group(1).strip()]
+if not flops:
+    sys.exit("no scan flop in swt_tile")
+module = ("\n  wire planted_vddp_en_open;" + module +
+          f"  BUFx2_ASAP7_75t_R planted_vddp_en (.A({flops[0]}), .Y(vddp_en));\n")
+open(target, "w").write(text[:header] + module + text[end:])
+PYTHON
+  if [ ! -f "$out/vddp_en.v" ]; then
+    echo "FAIL  vddp_en could not be planted in $tile_netlist"
+    failed=1
+  else
+    SCAN_SIM=verilator "$root/scripts/scan_shift.sh" swt_tile "$out/vddp_en" "$out/vddp_en.v" "$netlist" \
+      > "$out/vddp_en.log" 2>&1
+    expect_failure "scan_shift of the tile with vddp_en from a chain flop" "$out/vddp_en.log" $? "vddp_en" \
+      "at shift cycle"
+  fi
+fi
 
 exit $failed

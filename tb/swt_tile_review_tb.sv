@@ -14,6 +14,8 @@ module swt_tile_review_tb;
   localparam int PORT_STATUS = 'h001;
 
   // Top registers
+  localparam int TILE_ID = 'h000;
+  localparam logic [31:0] TILE_ID_VALUE = 32'h5357_0001;
   localparam int PWR_CTRL = 'h001;
   localparam int PORT_RESET = 'h003;
   localparam int TILE_PORT_STATUS = 'h004;
@@ -532,12 +534,15 @@ module swt_tile_review_tb;
     case (case_name)
       "s1": case_s1();
       "s1_second_vc": case_s1_second_vc();
+      "s1_open_cell": case_s1_open_cell();
+      "s1_open_uplink": case_s1_open_uplink();
       "s2": case_s2();
       "s4": case_s4();
       "s5": case_s5();
       "s6": case_s6();
       default: begin
-        miss($sformatf("unknown case '%s' (s1, s1_second_vc, s2, s4, s5 or s6)", case_name));
+        miss($sformatf("unknown case '%s' (s1, s1_second_vc, s1_open_cell, s1_open_uplink, s2, s4, s5 or s6)",
+                       case_name));
         conclude();
       end
     endcase
@@ -800,6 +805,260 @@ module swt_tile_review_tb;
     for (int v = 0; v < 2; v++)
       void'(send_cell(UPLINK, v, 1, 4));
     cfg_write(TARGET_TOP, STALL_LIMIT, 32'd2048);
+  endtask
+
+  // S1, OPEN CELLS: PARTNERS THAT STOP IN MID-CELL
+  // A partner sends two beats of a 4-beat cell and then only idle flits, with acknowledgments and credits as usual
+  // and its link up. It need not ever send the rest, so nothing behind the cell may wait for it forever.
+  function automatic bit cell_left_open(int port, ref_cell data_cell, int output_port);
+    return model.open_cell[output_port][data_cell.vc] == data_cell &&
+           model.beats_open(output_port, data_cell.vc) == 2 && partner[port].script.size() == 0 &&
+           partner[port].unacknowledged() == 0;
+  endfunction
+
+  task automatic send_open_cell(int port, ref_cell data_cell, int output_port, output bit opened);
+    int start;
+    partner[port].script_beat(data_cell, 0);
+    partner[port].script_beat(data_cell, 1);
+    start = cycle;
+    while (!cell_left_open(port, data_cell, output_port) && cycle - start < 2000)
+      @(posedge clk_core);
+    opened = cell_left_open(port, data_cell, output_port);
+    note($sformatf("%0d beats of %s out at output %0d, %0d flits of partner %0d unacknowledged",
+                   model.beats_open(output_port, data_cell.vc), data_cell.describe(), output_port,
+                   partner[port].unacknowledged(), port));
+
+    // The tile may close the cell with a poisoned tail
+    data_cell.state = CELL_MAY_LOSE;
+  endtask
+
+  // Only where the tile never moved on, so that the case can end
+  task automatic close_open_cell(int port, ref_cell data_cell);
+    phase($sformatf("partner %0d sends the last two beats of its cell so that the case can end", port));
+    partner[port].script_beat(data_cell, 2);
+    partner[port].script_beat(data_cell, 3);
+  endtask
+
+  function automatic string open_cell_fate(ref_cell data_cell, int output_port);
+    if (model.open_cell[output_port][data_cell.vc] == data_cell)
+      return $sformatf("open at output %0d after %0d beats", output_port, model.beats_open(output_port, data_cell.vc));
+    return cell_fate(data_cell);
+  endfunction
+
+  function automatic string read_fate(config_request item);
+    if (item == null)
+      return "still on the fabric";
+    if (!item.done)
+      return "taken and not answered";
+    return $sformatf("answered 0x%h at cycle %0d", item.read_data, item.done_cycle);
+  endfunction
+
+  // PORT_RESET through the uplink, then a cell each way through the port
+  task automatic check_port_back(int port, int other);
+    localparam int VC = 1;
+    config_request reset_item;
+    ref_cell outgoing;
+    ref_cell incoming;
+    logic [31:0] value;
+    int start;
+    phase($sformatf("port %0d reset by configuration through the uplink", port));
+    reset_port(port, reset_item);
+    wait_request(reset_item);
+    if (!reset_item.done) begin
+      miss($sformatf("PORT_RESET of port %0d not answered", port));
+      return;
+    end
+    wait_port_restart(port);
+    wait_links(1 << port);
+    program_routes(1 << port);
+    cfg_read(TARGET_TOP, TILE_PORT_STATUS, value);
+    note($sformatf("PORT_RESET of port %0d answered at cycle %0d; tile PORT_STATUS 0x%h", port,
+                   reset_item.done_cycle, value));
+    if (!value[port] || value[8 + port] || value[16 + port])
+      miss($sformatf("tile PORT_STATUS 0x%h after the reset of port %0d, expected its link up and its output up",
+                     value, port));
+
+    outgoing = send_cell(port, VC, other, 4);
+    incoming = send_cell(UPLINK, VC, port, 4);
+    start = cycle;
+    while ((outgoing.state != CELL_DELIVERED || incoming.state != CELL_DELIVERED) && cycle - start < 1500)
+      @(posedge clk_core);
+    if (outgoing.state != CELL_DELIVERED || incoming.state != CELL_DELIVERED)
+      miss($sformatf("port %0d after its reset: cell to output %0d %s, cell from the uplink %s", port, other,
+                     cell_fate(outgoing), cell_fate(incoming)));
+  endtask
+
+  // Output 1 keeps its credits, so the uplink head for it on vc 1 waits only for the cell open there.
+  task automatic case_s1_open_cell();
+    localparam int LIMIT = 190;
+    localparam int VC = 1;
+    localparam int CELLS = 60;
+    localparam int READ_VC = 2;
+    localparam int MARGIN = 200;         // grants, the null sink and the FIFO behind the stall
+    localparam int WINDOW = 5000;
+
+    // One output VC stops the FIFO, so ready may stay low about one limit. Behind it the 240 beats and the
+    // read enter at one beat per edge.
+    localparam int READY_BOUND = LIMIT + MARGIN;
+    localparam int DELIVERY_BOUND = LIMIT + MARGIN + 4 * CELLS + 1;
+    ref_cell open_cell;
+    ref_cell blocked;
+    ref_cell port2_cells[$];
+    config_request read_item;
+    config_request status_item;
+    bit opened;
+    int taken;
+    int delivered;
+    int ready_longest;
+    int ready_longest_start;
+    int moved_cycle;
+    bring_up();
+    cfg_write(TARGET_TOP, STALL_LIMIT, LIMIT);
+    cfg_write(0, ROUTE_BASE + 0, {28'd0, 1'b1, 3'd1});
+
+    phase("partner 0 sends the head and the second beat of a 4-beat cell for port 1 on vc 1, then only idles");
+    open_cell = model.create(0, VC, 16'd0, 4);
+    send_open_cell(0, open_cell, 1, opened);
+    if (!opened) begin
+      miss("the first two beats of the cell from port 0 did not leave port 1; the case did not set up");
+      return;
+    end
+    wait_cycles(50);
+
+    phase("uplink: a cell for port 1 on vc 1, 60 cells for port 2 on every vc, then a read of TILE_ID on vc 2");
+    blocked = send_cell(UPLINK, VC, 1, 4);
+    for (int i = 0; i < CELLS; i++)
+      port2_cells.push_back(send_cell(UPLINK, i % NUM_VC, 2, 4));
+    read_item = null;
+    while (blocked.offer_cycle < 0)
+      @(posedge clk_core);
+    taken = blocked.offer_cycle;
+    blocked.state = CELL_MAY_LOSE;
+
+    ready_longest = 0;
+    ready_longest_start = -1;
+    moved_cycle = -1;
+    delivered = 0;
+    while (cycle - taken < WINDOW && moved_cycle < 0) begin
+      @(posedge clk_core);
+
+      // The read goes onto the fabric behind the last cell
+      if (read_item == null && uplink.data_queue.size() == 0)
+        read_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(TILE_ID), '0, 0, READ_VC);
+      if (ready_low_start >= 0 && cycle - ready_low_start + 1 > ready_longest) begin
+        ready_longest = cycle - ready_low_start + 1;
+        ready_longest_start = ready_low_start;
+      end
+      delivered = 0;
+      foreach (port2_cells[i])
+        if (port2_cells[i].state == CELL_DELIVERED)
+          delivered++;
+      if (delivered == CELLS && read_item != null && read_item.done)
+        moved_cycle = cycle;
+    end
+    note($sformatf("cell for port 1 taken at cycle %0d; up_rx_ready low at most %0d cycles in a row, from cycle %0d (%0s)",
+                   taken, ready_longest, ready_longest_start, ready_low_start >= 0 ? "still low" : "ended"));
+    note($sformatf("%0d of %0d cells for port 2 delivered; read of TILE_ID %0s; cell for port 1 %s; cell from port 0 %s",
+                   delivered, CELLS, read_fate(read_item), cell_fate(blocked), open_cell_fate(open_cell, 1)));
+
+    if (moved_cycle < 0) begin
+      miss({$sformatf("uplink FIFO held %0d cycles by %s at its head, waiting on output 1 vc %0d ", cycle - taken,
+                      blocked.describe(), VC),
+            $sformatf("where %s stays open after 2 beats; up_rx_ready low %0d cycles from cycle %0d; ",
+                      open_cell.describe(), ready_longest, ready_longest_start),
+            $sformatf("%0d of %0d cells for port 2 delivered, read of TILE_ID %0s", delivered, CELLS,
+                      read_item == null ? "never taken" : "never answered")});
+      close_open_cell(0, open_cell);
+      while (read_item == null || !read_item.done) begin
+        @(posedge clk_core);
+        if (read_item == null && uplink.data_queue.size() == 0)
+          read_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(TILE_ID), '0, 0, READ_VC);
+        if (cycle - taken > 2 * WINDOW) begin
+          miss("uplink FIFO still held after the cell from port 0 ended");
+          return;
+        end
+      end
+    end else begin
+      if (moved_cycle - taken > DELIVERY_BOUND)
+        miss({$sformatf("the cells for port 2 and the read took %0d cycles behind the head for output 1, ",
+                        moved_cycle - taken),
+              $sformatf("bound %0d (limit %0d)", DELIVERY_BOUND, LIMIT)});
+      if (ready_longest > READY_BOUND)
+        miss($sformatf("up_rx_ready low %0d cycles in a row from cycle %0d, bound %0d (limit %0d on one output vc)",
+                       ready_longest, ready_longest_start, READY_BOUND, LIMIT));
+    end
+    if (read_item.read_data != TILE_ID_VALUE)
+      miss($sformatf("TILE_ID read 0x%h, expected 0x%h", read_item.read_data, TILE_ID_VALUE));
+    status_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(TILE_PORT_STATUS), '0);
+    wait_request(status_item);
+    note($sformatf("tile PORT_STATUS 0x%h before port 0's reset", status_item.read_data));
+
+    check_port_back(0, 2);
+  endtask
+
+  // The cell is left open on output 6, where other ports' cells and the register node's responses on vc 1 wait.
+  task automatic case_s1_open_uplink();
+    localparam int LIMIT = 190;
+    localparam int VC = 1;
+    localparam int CELLS = 4;            // from each of ports 1 and 2
+    localparam int MARGIN = 200;
+    localparam int WINDOW = 20000;
+
+    // One wait of the limit, as for the uplink FIFO, then the 32 beats and the response at one beat per edge
+    localparam int BOUND = LIMIT + MARGIN + 2 * 4 * CELLS + 1;
+    ref_cell open_cell;
+    ref_cell waiting[$];
+    config_request read_item;
+    bit opened;
+    int start;
+    int delivered;
+    int moved_cycle;
+    bring_up();
+    cfg_write(TARGET_TOP, STALL_LIMIT, LIMIT);
+
+    phase("partner 0 sends the head and the second beat of a 4-beat cell for the uplink on vc 1, then only idles");
+    open_cell = model.create(0, VC, 16'(UPLINK), 4);
+    send_open_cell(0, open_cell, UPLINK, opened);
+    if (!opened) begin
+      miss("the first two beats of the cell from port 0 did not leave on up_tx; the case did not set up");
+      return;
+    end
+    wait_cycles(50);
+
+    phase("ports 1 and 2 send 4 cells each for the uplink on vc 1; a read of TILE_ID on vc 1");
+    start = cycle;
+    for (int i = 0; i < CELLS; i++)
+      for (int source = 1; source <= 2; source++)
+        waiting.push_back(send_cell(source, VC, UPLINK, 4));
+    read_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(TILE_ID), '0, 0, VC);
+    moved_cycle = -1;
+    delivered = 0;
+    while (cycle - start < WINDOW && moved_cycle < 0) begin
+      @(posedge clk_core);
+      delivered = 0;
+      foreach (waiting[i])
+        if (waiting[i].state == CELL_DELIVERED)
+          delivered++;
+      if (delivered == waiting.size() && read_item.done)
+        moved_cycle = cycle;
+    end
+    note($sformatf("%0d of %0d cells for the uplink on vc %0d delivered; read of TILE_ID %0s; cell from port 0 %s",
+                   delivered, waiting.size(), VC, read_fate(read_item), open_cell_fate(open_cell, UPLINK)));
+
+    if (moved_cycle < 0) begin
+      miss({$sformatf("output 6 vc %0d held %0d cycles by %s open after 2 beats: ", VC, cycle - start,
+                      open_cell.describe()),
+            $sformatf("%0d of %0d cells from ports 1 and 2 came out on up_tx, read of TILE_ID %0s", delivered,
+                      waiting.size(), read_item.done ? "answered" : "not answered")});
+      close_open_cell(0, open_cell);
+      wait_request(read_item);
+    end else if (moved_cycle - start > BOUND)
+      miss($sformatf("the cells from ports 1 and 2 and the response on vc %0d took %0d cycles, bound %0d (limit %0d)",
+                     VC, moved_cycle - start, BOUND, LIMIT));
+    if (read_item.done && read_item.read_data != TILE_ID_VALUE)
+      miss($sformatf("TILE_ID read 0x%h, expected 0x%h", read_item.read_data, TILE_ID_VALUE));
+
+    check_port_back(0, UPLINK);
   endtask
 
   // S2: POWER-GOOD FALLS WITH A CELL FROM PORT 3 OPEN ON PORT 0
