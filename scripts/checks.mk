@@ -38,6 +38,6 @@ scan-shift-tile:
 	test -s $(SC_BUILD)/tile/swt_tile.v && test -s $(SC_BUILD)/tile/swt_port.v || { cat $(SC_BUILD)/tile/write_*.log; exit 1; }
 	SCAN_SIM=verilator scripts/scan_shift.sh swt_tile $(SC_BUILD)/tile $(SC_BUILD)/tile/swt_tile.v $(SC_BUILD)/tile/swt_port.v
 
-# Plants a bad input for each check; uses the netlist that scan-shift-port wrote
+# Plants a bad input for each check; uses the netlists that scan-shift-port and scan-shift-tile wrote
 test-sim-checks:
-	scripts/test_sim_checks.sh $(SC_BUILD)/port/swt_port.v
+	scripts/test_sim_checks.sh $(SC_BUILD)/port/swt_port.v $(SC_BUILD)/tile/swt_tile.v

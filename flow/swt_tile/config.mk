@@ -6,12 +6,13 @@ export DESIGN_NICKNAME = swt_tile
 export PLATFORM = asap7
 
 # PARTITION VIEWS
-# The placed partition's abstract, else the stand-in that tile.mk writes from the port table. Synthesis reads only
-# the port-only stub and the views' pin lists, so the stand-in serves there; tile.mk stops every later stage until
-# the real views exist.
-# The partition's views from its ECO once they are written, else from its own run (the tree stage's, early on)
+# The base layout is built on the partition's global-route views (early), so that it can run while the partition
+# routes; its ECOs read the views of the partition's layout of record (eco). Both LEFs block every layer that the
+# partition uses over its whole outline, so they differ only in timing. Before any view exists the stand-in that
+# tile.mk writes from the port table serves synthesis, which reads only the stub and the pin lists; tile.mk stops
+# every later stage until the real views exist.
 PORT_RESULTS = $(PROJECT_DIR)/build/swt_port/results/asap7/swt_port
-PORT_ABSTRACT = $(PORT_RESULTS)/$(if $(wildcard $(PORT_RESULTS)/eco/swt_port.lef),eco,base)
+PORT_ABSTRACT = $(PORT_RESULTS)/$(if $(filter eco%,$(FLOW_VARIANT)),eco,early)
 export PORT_VIEWS ?= $(if $(wildcard $(PORT_ABSTRACT)/swt_port.lef),$(PORT_ABSTRACT),$(PROJECT_DIR)/build/swt_tile/standin)
 export PORT_LEF = $(PORT_VIEWS)/swt_port.lef
 export PORT_LIB_SLOW = $(PORT_VIEWS)/swt_port_slow.lib
@@ -123,6 +124,6 @@ export ECO_VT_TIMING = 1
 export ECO_SDC = $(PROJECT_DIR)/constraints/swt_tile/func.sdc
 
 # FINISHING
-export ADDITIONAL_GDS = $(PORT_VIEWS)/6_final.gds
+export ADDITIONAL_GDS = $(PORT_RESULTS)/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
