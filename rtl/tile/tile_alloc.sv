@@ -684,7 +684,8 @@ module tile_alloc #(
   // OWNER RELEASE
   // A release names an output VC and cuts the cell that the owner table shows there. It is dropped when a beat
   // was granted on that VC at the previous edge, which the table does not show yet, so that a cell opened after
-  // the counted wait is never cut.
+  // the counted wait is never cut. The release and the watch below read the owner's output as a number, which keeps
+  // their loads off the one-hot copy that the grant loop starts from.
   logic [7:0][3:0]        owner_cut_q;
 
   always_ff @(posedge clk) begin
@@ -696,7 +697,7 @@ module tile_alloc #(
         for (int v = 0; v < VCS; v++) begin
           released = 1'b0;
           for (int o = 0; o < OUTPUTS; o++) begin
-            released = released | (own_at_q[i][v][o] & owner_release[o][v] & ~out_taken_q[o][v]);
+            released = released | ((own_out_q[i][v] == 3'(o)) & owner_release[o][v] & ~out_taken_q[o][v]);
           end
           owner_cut_q[i][v] <= own_q[i][v] & released;
         end
@@ -1042,7 +1043,7 @@ module tile_alloc #(
       for (int v = 0; v < VCS; v++) begin
         owner_idle[o][v] = 1'b0;
         for (int i = 0; i <= UPLINK; i++) begin
-          owner_idle[o][v] = owner_idle[o][v] | (own_q[i][v] & own_at_q[i][v][o] & ~sending[i][v]);
+          owner_idle[o][v] = owner_idle[o][v] | (own_q[i][v] & (own_out_q[i][v] == 3'(o)) & ~sending[i][v]);
         end
       end
     end
