@@ -38,6 +38,24 @@ scan-shift-tile:
 	test -s $(SC_BUILD)/tile/swt_tile.v && test -s $(SC_BUILD)/tile/swt_port.v || { cat $(SC_BUILD)/tile/write_*.log; exit 1; }
 	SCAN_SIM=verilator scripts/scan_shift.sh swt_tile $(SC_BUILD)/tile $(SC_BUILD)/tile/swt_tile.v $(SC_BUILD)/tile/swt_port.v
 
+# The layouts of record of the top and the partition, each written out as Verilog, for both four-state benches
+.PHONY: fourstate-netlist
+FOURSTATE_FINAL := $(SC_BUILD)/fourstate_final
+FOURSTATE_NETLIST_TIMEOUT ?= 3600
+
+fourstate-netlist:
+	test -f "$(TILE_SCAN_ODB)" || { echo "fourstate: FAIL, no database $(TILE_SCAN_ODB)"; exit 1; }
+	test -f "$(PORT_ODB)" || { echo "fourstate: FAIL, no database $(PORT_ODB)"; exit 1; }
+	mkdir -p $(FOURSTATE_FINAL)
+	rm -f $(FOURSTATE_FINAL)/swt_tile.v $(FOURSTATE_FINAL)/swt_port.v
+	NETLIST_ODB=$(TILE_SCAN_ODB) NETLIST_OUT=$(FOURSTATE_FINAL)/swt_tile.v \
+		$(SC_OPENROAD) scripts/write_netlist.tcl > $(FOURSTATE_FINAL)/write_tile.log 2>&1
+	NETLIST_ODB=$(PORT_ODB) NETLIST_OUT=$(FOURSTATE_FINAL)/swt_port.v \
+		$(SC_OPENROAD) scripts/write_netlist.tcl > $(FOURSTATE_FINAL)/write_port.log 2>&1
+	test -s $(FOURSTATE_FINAL)/swt_tile.v && test -s $(FOURSTATE_FINAL)/swt_port.v || { cat $(FOURSTATE_FINAL)/write_*.log; exit 1; }
+	FOURSTATE_TIMEOUT=$(FOURSTATE_NETLIST_TIMEOUT) scripts/fourstate_reset.sh --out $(FOURSTATE_FINAL)/sim \
+		--netlist $(FOURSTATE_FINAL)/swt_tile.v $(FOURSTATE_FINAL)/swt_port.v
+
 # Plants a bad input for each check; uses the netlists that scan-shift-port and scan-shift-tile wrote
 test-sim-checks:
 	scripts/test_sim_checks.sh $(SC_BUILD)/port/swt_port.v $(SC_BUILD)/tile/swt_tile.v

@@ -6,7 +6,7 @@ TILE_VARIANT ?= $(shell sed -n 's/^variant = "\(.*\)"$$/\1/p' signoff/swt_tile.t
 PORT_INSTANCES := u_port0 u_port1 u_port2 u_port3 u_port4 u_port5
 
 .PHONY: flat-timing flat-timing-port ir-maps check-scan-inputs check-drc-blackbox test-own-checks
-own-checks: flat-timing ir-maps check-scan-inputs check-drc-blackbox scan-shift-tile tile-check
+own-checks: flat-timing ir-maps check-scan-inputs check-drc-blackbox scan-shift-port scan-shift-tile fourstate-netlist tile-check
 
 flat-timing:
 	scripts/flat_timing.sh --instances '$(PORT_INSTANCES)' --work $(BUILD)/flat_timing/swt_tile \

@@ -50,12 +50,41 @@ if cmp -s "$root/rtl/tile/tile_uplink_rx.sv" "$out/rtl/tile/tile_uplink_rx.sv"; 
   echo "FAIL  the reset of up_rx_ready was not removed"
   failed=1
 else
-  "$root/scripts/fourstate_reset.sh" --rtl "$out/rtl" --out "$out/fourstate" > "$out/fourstate.log" 2>&1
+  "$root/scripts/fourstate_reset.sh" --rtl "$out/rtl" --bench reset --out "$out/fourstate" > "$out/fourstate.log" 2>&1
   expect_failure "fourstate_reset" "$out/fourstate.log" $? "up_rx_ready unknown from cycle"
 fi
 
 "$root/scripts/fourstate_reset.sh" --netlist "$out/missing.v" --out "$out/fourstate_missing" > "$out/fourstate_missing.log" 2>&1
 expect_failure "fourstate_reset without a netlist" "$out/fourstate_missing.log" $? "no netlist"
+
+# SPINE CLAMPS OPEN
+rm -rf "$out/rtl_open"
+cp -r "$root/rtl" "$out/rtl_open"
+sed -i "s/^\( *\)assign open = !close_q || test_mode;/\1assign open = 1'b1;/" "$out/rtl_open/tile/tile_clamp.sv"
+if cmp -s "$root/rtl/tile/tile_clamp.sv" "$out/rtl_open/tile/tile_clamp.sv"; then
+  echo "FAIL  the spine clamps of ports 3 to 5 were not opened"
+  failed=1
+else
+  "$root/scripts/fourstate_reset.sh" --rtl "$out/rtl_open" --bench power --out "$out/power_open" \
+    > "$out/power_open.log" 2>&1
+  expect_failure "fourstate power cycle with the spine clamps open" "$out/power_open.log" $? \
+    "clamped_xbi_valid not held at 0 by its clamp"
+fi
+
+# CLAMPS LATE AFTER A POWER-GOOD FALL
+# Twelve edges in FAULT close the clamps 16 edges after the fall instead of within eight.
+rm -rf "$out/rtl_late"
+cp -r "$root/rtl" "$out/rtl_late"
+sed -i "s/^\( *localparam logic \[3:0\] FAULT_CYCLES *= *\)4'd4;/\14'd12;/" "$out/rtl_late/tile/tile_pwrseq.sv"
+if cmp -s "$root/rtl/tile/tile_pwrseq.sv" "$out/rtl_late/tile/tile_pwrseq.sv"; then
+  echo "FAIL  the clamps were not delayed after a power-good fall"
+  failed=1
+else
+  "$root/scripts/fourstate_reset.sh" --rtl "$out/rtl_late" --bench power --out "$out/power_late" \
+    > "$out/power_late.log" 2>&1
+  expect_failure "fourstate power cycle with late clamps on a regulator fault" "$out/power_late.log" $? \
+    "pcs3_tx_valid not held at 0 by its clamp"
+fi
 
 # CUT CHAIN
 plant SI 3000 "$out/cut.v"
