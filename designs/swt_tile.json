@@ -63,7 +63,8 @@
       "+test=power",
       "+test=power_cycles",
       "+test=resets",
-      "+test=hotspots"
+      "+test=hotspots",
+      "+test=open_cells"
     ]
   },
   "spec": "doc/interface.rst",

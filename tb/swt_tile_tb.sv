@@ -659,6 +659,8 @@ module swt_tile_tb;
         test_power_cycles();
       "resets":
         test_resets();
+      "open_cells":
+        test_open_cells();
       default: begin
         model.fail($sformatf("unknown test %s", test_name));
         conclude();
@@ -1046,8 +1048,89 @@ module swt_tile_tb;
       end
       wait_advance(start_sequence, 40);
     end
+    settle();
+    replay_every_number();
     line_rate_check("after a full window", 98.0, 'h7F, 256);
   endtask
+
+  // Each port replays runs of flits whose newest alone is on VC 3, in rounds that together take in every sequence
+  // number. A sideband row written by the wrong flits holds the newest flit's sideband, which differs from that of
+  // every other flit replayed, and the partner compares each replayed flit with the one it took.
+  task automatic replay_every_number();
+    localparam int ROUNDS = 2;
+    localparam int ROUND_FLITS = 140;
+    bit replayed[NUM_PORTS][256];
+    logic [7:0] first[NUM_PORTS];
+    logic [7:0] newest[NUM_PORTS];
+    int checked_before[NUM_PORTS];
+    int start;
+    bit done;
+    phase($sformatf("every port replays every sequence number, %0d flits a round, the newest alone on vc 3",
+                    ROUND_FLITS));
+    foreach (replayed[p, s])
+      replayed[p][s] = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        first[p] = 8'(partner[p].tile_top + 1);
+        checked_before[p] = partner[p].old_copies_checked;
+        partner[p].ack_frozen = 1;
+      end
+
+      // one source for each port
+      for (int p = 0; p < NUM_PORTS; p++)
+        send_window_cells((p + 1) % NUM_PORTS, p, ROUND_FLITS - 1);
+      settle();
+      for (int p = 0; p < NUM_PORTS; p++)
+        void'(send_cell((p + 1) % NUM_PORTS, 3, p, 1));
+      settle();
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        newest[p] = partner[p].tile_top;
+        if (8'(newest[p] - first[p] + 1) != 8'(ROUND_FLITS))
+          model.fail($sformatf("port %0d sent flits %0d to %0d in a round of %0d", p, first[p], newest[p],
+                               ROUND_FLITS));
+        partner[p].discard_idle = 1;
+      end
+
+      // replayed numbers at the pins
+      start = cycle;
+      do begin
+        @(negedge clk_core);
+        done = 1;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          link_header_t header;
+          header = pcs_tx_hdr[p];
+          if (pcs_tx_valid[p] === 1'b1 && header.kind == FLIT_DATA)
+            replayed[p][header.seq] = 1;
+          if (!replayed[p][newest[p]] || partner[p].old_copies_checked - checked_before[p] < ROUND_FLITS)
+            done = 0;
+        end
+      end while (!done && cycle - start < 2 * ROUND_FLITS + 200);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (partner[p].old_copies_checked - checked_before[p] < ROUND_FLITS)
+          model.fail($sformatf("partner %0d checked %0d replayed flits of %0d", p,
+                               partner[p].old_copies_checked - checked_before[p], ROUND_FLITS));
+        partner[p].ack_frozen = 0;
+      end
+      wait_cycles(50);
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int s = 0; s < 256; s++)
+        if (!replayed[p][s]) begin
+          model.fail($sformatf("port %0d never replayed sequence number %0d", p, s));
+          break;
+        end
+  endtask
+
+  // Cells of 1 to 4 beats on VCs 0 to 2
+  function automatic void send_window_cells(int source, int dest, int beats);
+    int length;
+    for (int i = 0; beats > 0; i++) begin
+      length = (1 + i % 4 < beats) ? 1 + i % 4 : beats;
+      void'(send_cell(source, i % 3, dest, length));
+      beats -= length;
+    end
+  endfunction
 
   task automatic wait_windows_full(int timeout = 1500);
     int start;
@@ -2114,5 +2197,143 @@ module swt_tile_tb;
     wait_cycles(300);
     settle();
   endtask
+
+  // OPEN CELLS
+  // A sender leaves a 4-beat cell open after two beats and sends nothing more on its VC, with its link up, and
+  // another port sends a cell for the same output VC. After STALL_LIMIT cycles of waits the tile must close the
+  // open cell with a poisoned tail, let the waiting cell go on and keep the output up. Over the four rounds every
+  // output, the uplink's included, has a cell left open on every VC.
+  localparam int OPEN_LIMIT = 150;
+
+  task automatic test_open_cells();
+    logic [31:0] value;
+    bring_up();
+    cfg_write(TARGET_TOP, STALL_LIMIT, OPEN_LIMIT);
+    cfg_take(TARGET_TOP, CUT_CELLS, value);
+    cfg_take(TARGET_TOP, NULL_BEATS, value);
+    for (int round = 0; round < NUM_VC; round++)
+      open_cell_round(round);
+    cfg_expect(TARGET_TOP, TILE_PORT_STATUS, 32'h0000_003F, 32'h3F3F_3F3F);
+    line_rate_check("after open cells", 98.0, 'h7F, 256);
+  endtask
+
+  // Output o takes VC (o + round + 1) mod 4 from sender (o + offset) mod 7, the uplink being sender 6, so no
+  // sender has two cells open on one VC. A waiting cell comes from a port with nothing else on its VC.
+  task automatic open_cell_round(int round);
+    localparam int MARGIN = 32;          // crossing, release and tail
+    int offsets[NUM_VC] = '{1, 2, 5, 3};
+    int sender[NUM_ENDPOINTS];
+    int vc[NUM_ENDPOINTS];
+    int waiter[NUM_ENDPOINTS];
+    ref_cell open[NUM_ENDPOINTS];
+    ref_cell waiting[NUM_ENDPOINTS];
+    int arrival_cycle[NUM_ENDPOINTS];
+    bit busy[NUM_ENDPOINTS][NUM_VC];
+    int start;
+    int shortest;
+    int longest;
+    bit all_arrived;
+
+    // senders and waiters
+    foreach (busy[e, v])
+      busy[e][v] = 0;
+    for (int o = 0; o < NUM_ENDPOINTS; o++) begin
+      sender[o] = (o + offsets[round]) % NUM_ENDPOINTS;
+      vc[o] = (o + round + 1) % NUM_VC;
+      busy[sender[o]][vc[o]] = 1;
+    end
+    for (int o = 0; o < NUM_ENDPOINTS; o++) begin
+      waiter[o] = -1;
+      for (int k = 0; k < NUM_PORTS && waiter[o] < 0; k++) begin
+        int candidate;
+        candidate = (sender[o] + 3 + k) % NUM_PORTS;
+        if (candidate != o && !busy[candidate][vc[o]])
+          waiter[o] = candidate;
+      end
+      busy[waiter[o]][vc[o]] = 1;
+    end
+
+    phase($sformatf("round %0d: every output has a cell left open after two beats", round));
+    for (int o = 0; o < NUM_ENDPOINTS; o++) begin
+      open[o] = model.create(sender[o], vc[o], 16'(o), 4);
+      send_beats(open[o], 0, 2);
+    end
+    for (int o = 0; o < NUM_ENDPOINTS; o++)
+      wait_open_beats(o, vc[o], 2);
+
+    // no cut while nothing waits
+    if (round == 0)
+      wait_cycles(OPEN_LIMIT + 20);
+    for (int o = 0; o < NUM_ENDPOINTS; o++) begin
+      if (model.open_cell[o][vc[o]] != open[o])
+        model.fail($sformatf("%s closed with no beat waiting behind it", open[o].describe()));
+      open[o].expect_cut = 1;
+    end
+
+    phase($sformatf("round %0d: a cell from another port waits behind each open cell", round));
+    for (int o = 0; o < NUM_ENDPOINTS; o++) begin
+      waiting[o] = send_cell(waiter[o], vc[o], o, 2);
+      arrival_cycle[o] = -1;
+    end
+    start = cycle;
+    do begin
+      @(posedge clk_core);
+      all_arrived = 1;
+      for (int o = 0; o < NUM_ENDPOINTS; o++) begin
+        if (arrival_cycle[o] < 0 && waiting[o].state == CELL_DELIVERED)
+          arrival_cycle[o] = cycle;
+        all_arrived &= arrival_cycle[o] >= 0;
+      end
+    end while (!all_arrived && cycle - start < 4 * OPEN_LIMIT);
+
+    // bounds from the limit
+    shortest = 4 * OPEN_LIMIT;
+    longest = 0;
+    for (int o = 0; o < NUM_ENDPOINTS; o++) begin
+      int waited;
+      if (open[o].state != CELL_CUT)
+        model.fail($sformatf("%s still open at output %0d %0d cycles after a cell came to wait behind it",
+                             open[o].describe(), o, cycle - start));
+      if (arrival_cycle[o] < 0) begin
+        model.fail($sformatf("%s not delivered in %0d cycles behind %s", waiting[o].describe(), cycle - start,
+                             open[o].describe()));
+        continue;
+      end
+      waited = arrival_cycle[o] - waiting[o].offer_cycle;
+      shortest = (waited < shortest) ? waited : shortest;
+      longest = (waited > longest) ? waited : longest;
+      if (waited < OPEN_LIMIT || waited > OPEN_LIMIT + MARGIN)
+        model.fail($sformatf("%s delivered %0d cycles after its head left, expected %0d to %0d", waiting[o].describe(),
+                             waited, OPEN_LIMIT, OPEN_LIMIT + MARGIN));
+    end
+    if (longest > 0)
+      $display("round %0d: cells behind open cells delivered %0d to %0d cycles after their heads left, limit %0d",
+               round, shortest, longest, OPEN_LIMIT);
+
+    // The uplink ends its cell before any configuration cell, which may take the same VC
+    phase($sformatf("round %0d: the rest of each open cell goes to the null sink, and each sender's next cell arrives",
+                    round));
+    for (int o = 0; o < NUM_ENDPOINTS; o++)
+      send_beats(open[o], 2, 2);
+    start = cycle;
+    while ((uplink.script.size() > 0 || uplink.current_script != null) && cycle - start < 500)
+      @(posedge clk_core);
+    for (int o = 0; o < NUM_ENDPOINTS; o++)
+      void'(send_cell(sender[o], vc[o], o, 3));
+    settle();
+
+    // counters
+    expect_counter(TARGET_TOP, CUT_CELLS, NUM_ENDPOINTS, "CUT_CELLS");
+    expect_counter(TARGET_TOP, NULL_BEATS, 2 * NUM_ENDPOINTS, "NULL_BEATS");
+  endtask
+
+  // Beats first to first + count - 1 of a cell, from its port's partner or the uplink
+  function automatic void send_beats(ref_cell data_cell, int first, int count);
+    if (data_cell.source == UPLINK)
+      for (int i = first; i < first + count; i++)
+        script_uplink(data_cell, i);
+    else
+      script_cell(data_cell.source, data_cell, first, count);
+  endfunction
 
 endmodule
