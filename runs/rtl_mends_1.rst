@@ -34,11 +34,25 @@ Case                          RTL of d4e9afa                                  me
 six earlier review cases      PASS                                            PASS
 ============================  ==============================================  ============================
 
-The sign-off bench (``tb/swt_tile_tb.sv``) does not reach the owner watch, so the sign-off's mutant run on the
+The sign-off bench (``tb/swt_tile_tb.sv``) did not reach the owner watch, so the sign-off's mutant run on the
 mended RTL (``--only lock,design,bench,coverage,mutants``) left two survivors in it (``tile_stall.sv:94``, the
 counter's decrement, and ``tile_alloc.sv:1045``, ``sending`` stuck at 1) and one new survivor in the partition's
 replay buffer (``port_replay.sv:228``, one sideband row's write select inverted): 23 of 30 caught against 26,
-mutants FAIL; bench and coverage PASS.
+mutants FAIL; bench and coverage PASS. Two bench changes answer them:
+
+- ``+test=open_cells``, a twelfth run: with ``STALL_LIMIT`` 150, over four rounds every VC of the seven outputs
+  gets a cell left open after two beats, and a cell for each from another port must arrive 150 to 182 cycles after
+  its head left (166 to 170 measured), the open cell must end poisoned, and ``CUT_CELLS`` and ``NULL_BEATS`` must
+  count them.
+- A last phase of ``window`` replays every sequence number on every port, with only the newest flit on VC 3, so a
+  sideband row that takes another flit's sideband shows in the partner's copy check.
+
+Mutants 20 and 31 fail ``open_cells`` and 24 fails ``window`` on the sign-off's mutant netlist, and a hand-mutated
+copy of each file fails the same run. The whole check then reads 26 of 30 caught (86.7%) and 20 of 20 in control
+logic, coverage 99.68% of lines and 99.14% of branches, 21 min 38 s on three threads; the four survivors are those
+on the pending list (``tile_xbar_slice.sv:48``, ``port_framer.sv:115``, ``tile_alloc.sv:880``,
+``port_ingress.sv:92``). The bench's twelve runs take 25.9 s on the RTL. ``open_cells`` makes 10 of the 28
+requester and VC pairs owners, so a mutant in another pair's term of the watch could still survive.
 
 Retry timer shorter than the replay's read latency (partition)
 --------------------------------------------------------------
