@@ -71,10 +71,9 @@ for {set column 0} {$column < 3} {incr column} {
   }
 }
 
-# Allocator at the spine's middle, with the port control whose drain and stop bits enter its grant stage. The stall
-# and owner counters read only its registered waits and stay free: in the allocator's box their 52 counters left a
-# column of 55 to 65 gcells over capacity at x = 271 um through 25 global-route iterations.
-guide allocator {u_alloc. u_portctl.} [list [list $allocator_x0 $south_top $allocator_x1 $north_bottom]]
+# Allocator at the spine's middle, with the port control whose drain and stop bits enter its grant stage, and the
+# output stall and owner counters that read its registers
+guide allocator {u_alloc. u_portctl. u_stall.} [list [list $allocator_x0 $south_top $allocator_x1 $north_bottom]]
 
 # Uplink, its slice, register node and sequencer at the west end
 guide west {u_xbar.u_uplink_slice. u_uplink. u_regnode. u_pwrseq.} \
