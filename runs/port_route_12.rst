@@ -1,0 +1,49 @@
+port_route_12: the partition rebuilt on the mended replay buffer
+================================================================
+
+The partition rebuilt from synthesis in an empty build folder on ten threads, on the RTL of commit c6aa29a (the
+retry timer held while a replay runs, idle flits with the next number to be sent; runs/rtl_mends_1.rst), with the
+flow of port_route_11 unchanged. Commands: ``make final-port NUM_CORES=10``, then ``make early-views-port``
+(the global route's views for the top's base layout), then the chain of ``make signoff``: sign-off's extraction of
+the base layout (``--only parasitics``), ``make eco-vt-port`` and ``make abstract-port ABSTRACT_VARIANT=eco``,
+each on six threads. The detailed route shared the machine with the top's synthesis, placement and tree and with
+bench runs, so its time is not the partition's own.
+
+========================================  ==================  ==================
+Figure                                    port_route_11       port_route_12
+========================================  ==================  ==================
+Setup WNS at placement (slow)             0.0 ps              0.0 ps
+Setup WNS at global route (report)        +2.9 ps             +2.9 ps
+Hold buffers at global route              573                 630
+Global-route overflow                     0                   0
+Detailed route, first pass                15,395, 17 min      15,936, 20 min
+Detailed route, passes                    9                   9
+Detailed route, stage time                1 h 29 min (11)     2 h 03 min (10, shared)
+Wire after detailed route                 324 mm              330 mm
+Setup worst slack, final report           +0.03 ps            +17.7 ps
+Slew pins in the final report (slow)      3                   0
+========================================  ==================  ==================
+
+::
+
+    [INFO DRT-0199]   Number of violations = 15936.
+    [INFO DRT-0199]   Number of violations = 2646.
+    [INFO DRT-0199]   Number of violations = 2164.
+    [INFO DRT-0199]   Number of violations = 99.
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 18:46:42, elapsed time = 02:02:46, memory = 16162.61 (MB), peak = 19066.56 (MB)
+
+SLVT is 24.3% of the placed cells. The final report reads setup WNS 0 and TNS 0 (worst slack +17.7 ps), no slew,
+capacitance or fanout violator, and one hold violation at the flow's own corner, which sign-off judges with its
+own extraction.
+
+The floorplan check on ``6_final.odb`` (the last step of ``make final-port``) passed every row up to the scan
+chains (6,371 scan flops in eight chains of 796 and 797, laid west to east) and then ran for 38 minutes in its
+routing-layer rows, which decode every signal wire in Tcl. It was stopped so that the chain could go on, and run
+again on its own (see below).
+
+The global route's views (folder ``early``) block M1 to M6 over the whole outline, as the final views do.
