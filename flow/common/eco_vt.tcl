@@ -78,8 +78,9 @@ foreach line $kept {
 }
 puts "ECO cells swapped to SLVT: [llength $swapped], drivers left: [llength $kept]"
 set timing [expr {[info exists ::env(ECO_VT_TIMING)] && $::env(ECO_VT_TIMING)}]
+# With no slew driver to swap, the variant is the source unchanged, so that the layout of record exists.
 if {!$timing && ![llength $swapped]} {
-  error "ECO: no slew driver to swap"
+  puts "ECO: no slew driver to swap, the variant is the source database unchanged"
 }
 if {$timing} {
   source $::env(PROJECT_DIR)/flow/common/setup.tcl
