@@ -7,46 +7,40 @@ cells per virtual channel in eight 128x64 register files and looks up their outp
 The top (`swt_tile`) joins the six ports and a 256-bit uplink to the central fabric through a 7x7 crossbar and its
 allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequencer drains, clamps and turns off.
 
-![Routed top, run tile_route_3, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
+![Routed top, run tile_route_3 on the RTL before the mends, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
 
-![Routed partition, from the flow's final report image, run port_route_11](doc/figures/port_final.png)
+![Routed partition, from the flow's final report image, run port_route_12](doc/figures/port_final.png)
 
-**Status: the partition is signed off; the tile is routed on the current RTL and not signed off.** The partition
-is routed with no detailed-route violation (port_route_11), and a flavour-only ECO on the routed database
-(port_eco_3) takes its last three slew pins. Its sign-off run (port_signoff_5, recorded) reads SIGNOFF PASS in all
-three modes: setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps against 47.15 ps, static drop 0.143% and 0.172%
-against 0.4%.
+**Status: the RTL of both levels is mended for four faults; the partition is rebuilt on it; the top on it is
+placed and not yet routed or signed off.** Four faults were mended at their causes, each with a test in the
+project's benches that fails on the RTL before the mend and passes after it (runs/rtl_mends_1.rst):
 
-The top on the same RTL is routed with no violation (tile_route_3: 1 h 07 min of detailed route on ten threads,
-1.72 m of wire) and streamed to GDS with the partition's ECO layout. Two buffer ECOs on it follow: the first
-(tile_eco_3) added hold chains and slew buffers, the second (tile_eco_4) took out the buffer that the first put on
-a clock net, removed dead register-tree leaves and gave slow clock nets and long slew nets stronger drivers. The
-second was the layout of record (variant `eco3`) until the third below. Its whole sign-off run (tile_signoff_4, recorded, 1 h 31 min,
-sign-off 1.6d) reads SIGNOFF OPEN with 25 checks passed; every failed item is on the pending list. Hold is met at
-every corner in every mode (+10.7 ps at the fast corner). Layout versus schematic, routing and the partition LEF
-pass. The static drop is 1.86% on VDD, 1.87% on VDD_P and 1.54% on VSS, against 2.0%.
+- an open cell whose sender stops sending no longer holds its output VC, or the uplink FIFO behind it, without
+  bound: after `STALL_LIMIT` cycles of waits the tile cuts it with a poisoned tail, on every output including the
+  uplink's (review cases `s1_open_cell`, `s1_open_uplink`; bench run `open_cells`);
+- the retry timer does not run during a replay, so `RETRY_TIMEOUT` 1 and 2 send copies (partition bench
+  `retry_short_timeout`);
+- idle flits carry the next number to be sent after a replay that the acknowledgment overtakes
+  (`idle_seq_after_replay`);
+- `vddp_en` is `vddp_en_q` or `test_mode` after the register, so scan shift no longer drives the rail enable (the
+  tile's scan shift checks `vddp_en` at every shift edge, not yet run on final netlists).
 
-Still open on it:
-- setup -212.7 ps at 601 endpoints, most in the allocator's grant loop;
-- 5 slew pins at the ends of long nets that run on M3 beside each other between a partition and the die's edge;
-- port skew 191.8 ps at the clamp copies in the strips;
-- clock slew 101.3 ps at 11 pins;
-- two DRC rules whose 7,998 markers all lie over the partitions' SRAMs, which have no layout. This is a row whose
-  reason starts with 'tool:'; the project's `check_drc_blackbox` stands in and passes.
+The partition was rebuilt from synthesis on this RTL and routed with no violation (port_route_12, final report +17.7
+ps, no slew pin). The top on this RTL is synthesized and placed (tile_place_9, placed WNS -82.5 ps with the
+allocator's guide widened); its tree and global route are running, and it is not yet routed or signed off. The
+tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20 caught).
 
-A third ECO (tile_eco_5) times its repairs by sign-off's own constraints, which the flow's SDC does not match at
-the port budgets, and sizes up slow high-fanout stages. It routed clean, and its whole sign-off run (tile_signoff_5,
-recorded) reads SIGNOFF OPEN with the same 25 checks passed: setup -199.0 ps at 532 endpoints, hold +8.1 ps, clock
-slew 97.7 ps at 11 pins, port skew 191.9 ps, 5 slew pins (worst 0.557 ns). It is the layout of record from here
-(variant `eco4`); the table's tile rows still give tile_signoff_4's figures where they name it
-(runs/tile_eco_5.rst). Its M7 spacing missed the slew nets, which run on M3; a fourth ECO with spacing on M2 to M7
-was prepared and not routed. A cycle-for-cycle restructuring of the grant loop, proven equal at the allocator's pins, takes
-about 42 ps off it at synthesis and is kept apart (runs/alloc_study_1.rst). The tile bench, coverage, mutants and
-the proofs pass on this RTL.
+The top's sign-off figures in the table below come from its earlier layout of record, tile_eco_5, on the RTL before
+the mends (commit d4e9afa, sign-off run tile_signoff_5: SIGNOFF OPEN, 25 passed, setup -199.0 ps at 532 endpoints,
+hold +8.1 ps, 5 slew pins, clock slew 97.7 ps, port skew 191.9 ps). Its databases are no longer built, and the rows
+that rest on it say so. The chain of four ECOs that made it (settings in the Makefile's `eco-chain-tile` at commit
+d4e9afa, scripts `flow/common/eco.tcl` and `flow/common/eco_vt.tcl`) stays in the tree; `make signoff` now builds
+the top as its base layout and one ECO (variant `eco`) with the settings in `flow/swt_tile/config.mk`.
 
-**RTL freeze: commit fc300f9** (the RTL of both levels' layouts of record; `rtl/` has not changed since). From here
-an RTL change needs a reason from a report, a review or a failing test, named in its commit and in `runs/`, and CI
-runs coverage at both levels.
+**RTL:** the freeze of commit fc300f9 ended with the four mends (commits c6aa29a, d4ee795 and 5b36f88, the last
+moving the owner watch's loads off the grant loop's start registers with the same function). An RTL change still
+needs a reason from a report, a review or a failing test, named in its commit and in `runs/`, and CI runs coverage
+at both levels.
 
 Figures are from the runs that each row names, and the commit of each run is in its record. Timing and power
 figures that involve the SRAMs are estimates, since their views are typical only (timed with 10% derates).
