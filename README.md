@@ -53,55 +53,61 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Permutation line rate | at least 99.9% | 99.98% | bench `test=workload`, `signoff run signoff/swt_tile.toml --only bench`, commit 3b19be8 |
 | Acknowledgment latency | at most 8 cycles | 6 | bench `test=latency`, commit 3b19be8 |
 | Cut-through head latency | at most 16 cycles | 12 | bench `test=latency`, commit 3b19be8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115` and, in the control set, `tile_uplink_rx.sv:393`, each read from the RTL as unobservable at the pins (signoff/pending); in tile_signoff_2 86.7% of all and 100% of the control set, survivors `tile_xbar_slice.sv:48` and `port_framer.sv:115` | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants` on commit cd5d3a1 (the RTL with S1 and S5 fixed); tile_signoff_1 |
-| Line and branch coverage | 90% | passes (7 of 7 items) on commit cd5d3a1; 99.7% of lines and 99.1% of branches in tile_signoff_2; partition 100% / 100% | same run; port_signoff_3 |
-| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | 0.0 ps (port_route_11); at global route +2.9 ps; routed, in the flow's final report, 0.0 ps with 3 slew pins (port_route_11), and +9.3 ps at sign-off (port_signoff_4, port_signoff_5) | runs/port_route_11.rst, runs/port_signoff_4.rst |
-| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); best -95.3 ps on the routed partition's views (tile_cts_11); routed, -206.2 ps at sign-off (tile_signoff_2) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_11.rst, runs/tile_route_3.rst |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 on the mended RTL; survivors `tile_xbar_slice.sv:48`, `port_framer.sv:115`, `tile_alloc.sv:880` and `port_ingress.sv:92`, each read from the RTL or traced as unobservable at the pins (signoff/pending); 23 of 30 before the bench's `open_cells` run and last `window` phase | `signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants` on the bench of commit 4ba1281 (runs/rtl_mends_1.rst) |
+| Line and branch coverage | 90% | 99.68% of lines and 99.14% of branches on the mended RTL (7 of 7 items); partition 100% / 100% on the RTL before the mends | same run; port_signoff_3 |
+| Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | 0.0 ps on the mended RTL (port_route_12); at global route +2.9 ps; routed, in the flow's final report, worst slack +17.7 ps with no slew pin; before the mends 0.0 ps and +9.3 ps at sign-off (port_route_11, port_signoff_5) | runs/port_route_12.rst, runs/port_route_11.rst |
+| Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); -95.3 ps on the routed partition's views (tile_cts_11); on the mended RTL -82.5 ps, TNS -4.06 ns, 149 endpoints with the allocator's guide 120 um wide (tile_place_9); routed, -206.2 ps at sign-off on the RTL before the mends (tile_signoff_2) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_11.rst, runs/tile_place_9.rst, runs/tile_route_3.rst |
 | Global-route overflow | 0 | 0 (partition, port_route_9); top 1,320 at placement (tile_place_8), 0 at global route after 14 extra iterations (tile_cts_8, 1.88 m) | runs/port_route_9.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
-| Detailed route | no violation | partition 0 after nine passes (port_route_11: 1 h 29 min on 11 threads, 324 mm, with two-cut grid stacks; port_route_10: 4 h 36 min with six); top 0 after nine passes (tile_route_3: 1 h 07 min on ten threads, 1.72 m); both streamed to GDS | runs/port_route_11.rst, runs/port_route_10.rst, runs/tile_route_3.rst |
-| SLVT share | at most 28% of cells | 23.0% (partition, placed); top 15.6% of 81,284 cells routed, 16.2% after the flavour ECO | `scripts/vt_share.py`, runs/port_route_7.rst, runs/tile_route_3.rst |
-| Clock insertion and skew | 600 ps, 100 ps | whole tile, flat: 949.3 ps and 306.4 ps over every flop (slow, tile_eco_4 on port_signoff_5; the same on tile_signoff_3, 949.4 ps and 306.8 ps on tile_signoff_2); partition alone 419.1 ps and 75.1 ps (port_signoff_4) | `scripts/flat_timing.sh` on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst), on port_signoff_4 |
-| Top timing, routed (sign-off, every mode) | setup and hold met | setup -212.7 ps, TNS -25.6 ns (slow, func, 601 endpoints: 348 in `u_alloc`'s grant loop, 231 from the input `up_tx_ready`); hold met at every corner (+10.7 ps fast, +35.4 ps slow, +19.7 ps typical), on the second buffer ECO (tile_signoff_4); the first read -213.3 ps and +7.7 ps (tile_signoff_3), the routed layout before them -206.2 ps and hold -14.8 ps (tile_signoff_2) | tile_signoff_4 (runs/tile_eco_5.rst), tile_signoff_3 (runs/tile_eco_4.rst), tile_signoff_2 (runs/tile_route_3.rst) |
-| Scan shift, every chain of the tile | all pass | 8 of 8 chains (6,026 to 6,033 flops each, from `u_port0` through the six partitions and the top's segment, 12,098 cycles), on the final netlists of both levels | `make scan-shift-tile` on tile_route_3 and port_route_11 |
+| Detailed route | no violation | partition on the mended RTL 0 after nine passes (port_route_12: 2 h 03 min on ten threads beside other runs, 330 mm); before the mends 0 after nine passes (port_route_11: 1 h 29 min on 11 threads), top 0 after nine passes (tile_route_3: 1 h 07 min on ten threads, 1.72 m); the top on the mended RTL is not yet routed | runs/port_route_12.rst, runs/port_route_11.rst, runs/tile_route_3.rst |
+| SLVT share | at most 28% of cells | 24.3% (partition placed, port_route_12); top 18.7% placed on the mended RTL (tile_place_9), 15.6% of 81,284 cells routed before the mends | `scripts/vt_share.py`, runs/port_route_12.rst, runs/tile_place_9.rst, runs/tile_route_3.rst |
+| Clock insertion and skew | 600 ps, 100 ps | on the RTL before the mends, whole tile, flat: 949.3 ps and 306.4 ps over every flop (slow, tile_eco_4 on port_signoff_5; the same on tile_signoff_3, 949.4 ps and 306.8 ps on tile_signoff_2); partition alone 419.1 ps and 75.1 ps (port_signoff_4) | `scripts/flat_timing.sh` on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst), on port_signoff_4 |
+| Top timing, routed (sign-off, every mode) | setup and hold met | on the RTL before the mends: setup -199.0 ps, TNS -21.95 ns (532 endpoints: 343 in `u_alloc`, 180 from `up_tx_ready`), hold +8.1 ps fast, on the third buffer ECO (tile_signoff_5); setup -212.7 ps, TNS -25.6 ns (slow, func, 601 endpoints: 348 in `u_alloc`'s grant loop, 231 from the input `up_tx_ready`); hold met at every corner (+10.7 ps fast, +35.4 ps slow, +19.7 ps typical), on the second buffer ECO (tile_signoff_4); the first read -213.3 ps and +7.7 ps (tile_signoff_3), the routed layout before them -206.2 ps and hold -14.8 ps (tile_signoff_2) | tile_signoff_5 and tile_signoff_4 (runs/tile_eco_5.rst), tile_signoff_3 (runs/tile_eco_4.rst), tile_signoff_2 (runs/tile_route_3.rst) |
+| Scan shift, every chain of the tile | all pass, `vddp_en` = 1 at every shift edge | not run on the mended RTL's layouts of record (the top is not yet routed); before the mends 8 of 8 chains (6,026 to 6,033 flops each, 12,098 cycles) on the base layouts, not the ECO layouts of record, and without the `vddp_en` check (row scan_shift_final) | `make scan-shift-tile` on tile_route_3 and port_route_11 |
 | Static IR drop, partition | 0.4% | 0.143% VDD, 0.172% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png); 0.103% and 0.151% with the six-cut grid stacks (port_signoff_3) | port_signoff_4 and port_signoff_5, drawn by `scripts/ir_map.py` |
-| Static IR drop, top | 2.0% | 1.86% VDD, 1.87% VDD_P (at `u_port4`), 1.54% VSS (sign-off `ir`, passes, tile_signoff_4); maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png from tile_signoff_2 (1.84%, 1.87%, 1.54%); none for VDD_P, whose voltage file holds three nodes | tile_signoff_4, tile_signoff_2, drawn by `make ir-maps` |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF PASS, 27 passed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps, no slew pin), on the ECO layout; `swt_tile`: SIGNOFF OPEN, 25 passed, on the second buffer ECO (every failed item pending); open: slack (setup), electrical (5 slew pins), clocks (port skew 191.8 ps, clock slew 101.3 ps) and drc (two rules over the partitions' SRAMs, a 'tool:' row with `make check-drc-blackbox` standing in) | port_signoff_5 (runs/port_eco_3.rst), tile_signoff_4 (runs/tile_eco_5.rst) |
+| Static IR drop, top | 2.0% | on the RTL before the mends, 1.86% VDD, 1.87% VDD_P (at `u_port4`), 1.54% VSS (sign-off `ir`, passes, tile_signoff_4); maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png from tile_signoff_2 (1.84%, 1.87%, 1.54%); none for VDD_P, whose voltage file holds three nodes | tile_signoff_4, tile_signoff_2, drawn by `make ir-maps` |
+| Four-state power cycling on the final netlists | passes | not run on final netlists: passes on the elaborated RTL and on the top's synthesis netlist with a placed partition netlist (row fourstate_netlist) | `make fourstate`, `make fourstate-netlist` (runs/rtl_mends_1.rst) |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF PASS, 27 passed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps, no slew pin), on the ECO layout; `swt_tile`: not run on the mended RTL; on the RTL before the mends SIGNOFF OPEN, 25 passed, on the third buffer ECO (every failed item pending); open: slack (setup -199.0 ps), electrical (5 slew pins), clocks (port skew 191.9 ps, clock slew 97.7 ps) and drc (two rules over the partitions' SRAMs, a 'tool:' row with `make check-drc-blackbox` standing in) | port_signoff_5 (runs/port_eco_3.rst), tile_signoff_5 (runs/tile_eco_5.rst) |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup +7.2 ps, fast hold +7.3 ps, func_pdoff the same, shift met (PASS) | `scripts/flat_timing.sh` on port_signoff_4 |
-| Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | func slow setup -212.7 ps (TNS -31.6 ns), slow hold met (+28.2 ps), fast hold -9.2 ps at five endpoints (PCS inputs of ports 1 and 2 into the partition's first register; -17.9 ps on tile_signoff_3, -50.1 ps on tile_signoff_2), shift fast hold -2.1 ps at one endpoint; 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `scripts/flat_timing.sh` on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst) |
+| Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | on the RTL before the mends, func slow setup -212.7 ps (TNS -31.6 ns), slow hold met (+28.2 ps), fast hold -9.2 ps at five endpoints (PCS inputs of ports 1 and 2 into the partition's first register; -17.9 ps on tile_signoff_3, -50.1 ps on tile_signoff_2), shift fast hold -2.1 ps at one endpoint; 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `scripts/flat_timing.sh` on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst) |
 
 Cell counts after synthesis: `swt_port` 31,009 at `ROUTE_ENTRIES` = 128 on an earlier layout and 30,855 with
-the drain ports (planned 25,000, corrected in the plan); `swt_tile` 50,376 of its own on the current RTL, of
-which 45,900 logic cells (locked ceiling 51,000 logic cells; tile_signoff_2). Routed: 81,284 top cells (fill and
+the drain ports (planned 25,000, corrected in the plan); `swt_tile` 53,776 of its own on the mended RTL with 10,742
+flops (tile_place_9), and 50,376 before the mends, of which 45,900 logic cells (locked ceiling 51,000 logic cells;
+tile_signoff_2). Routed: 81,284 top cells (fill and
 taps aside) and 216,330 cells over both levels (tile_signoff_2). Die areas: partition 150.66 x 150.66 um (22,698
 um2, core 21,415 um2, 52.0% utilization at final), top 476.17 x 452.52 um (215,477 um2, core 213,476 um2, 69.4%
 utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3).
 
 ## Open items
 
-Each is a row of `signoff/pending`.
+Each is a row of `signoff/pending`, except where said.
 
-- The top's setup is the allocator's grant loop: -95.3 ps at placement at best after three attempts, -212.7 ps
-  routed at sign-off on the layout of record, of which the clock takes about 50 ps on the worst path
-  (tile_place_wns, swt_tile:slack). A fourth attempt, a cycle-for-cycle restructuring proven equal, takes about
-  42 ps off at synthesis and is not adopted (alloc_study_1). Smaller misses come from the input `up_tx_ready` into
-  the uplink (-39.8 ps), from the strip copies of the clamp enables into the crossbar (-48.2 ps) and from single
-  PCS inputs; the flow's SDC does not show the input misses, since its port budgets reference another clock pin.
-- The top's hold is met at sign-off; flat timing still reads -9.2 ps at PCS inputs of ports 1 and 2 and -2.1 ps
-  at one shift path, inside the partitions (tile_hold, flat_timing).
-- Clock insertion is 949 ps over every flop of the tile against 600 ps, and skew 306 ps against 100 ps, because
-  the partition's own tree takes about 420 ps against its 250 ps share and the top's registers are delayed to
-  match (tile_clock_insertion); port skew is 191.8 ps at the strip registers, and clock slew 101.3 ps at the
-  typical corner behind a crossbar clock gate and the partition trunks (swt_tile:clocks).
-- 5 slew pins at the ends of long nets that run on M3 beside each other between a partition and the die's edge,
-  where 34 of 39 fF couple to the neighbours (swt_tile:electrical).
+- The top on the mended RTL is placed and not yet routed, so none of its sign-off checks, flat timing, IR maps,
+  scan shift, four-state netlist runs or the narrowed drc stand-in has run on it (scan_shift_final,
+  fourstate_netlist; the rows below give the figures of the layout of commit d4e9afa).
+- The top's setup is the allocator's grant loop: -82.5 ps at placement at best (tile_place_9) after three earlier
+  attempts, -199.0 ps routed at sign-off on the RTL before the mends, of which the clock takes about 50 ps on the
+  worst path (tile_place_wns, swt_tile:slack). A cycle-for-cycle restructuring, proven equal, takes about 42 ps off
+  at synthesis and is not adopted (alloc_study_1). Smaller misses come from the input `up_tx_ready` into the uplink,
+  from the strip copies of the clamp enables into the crossbar and from single PCS inputs.
+- The top's hold was met at sign-off before the mends; flat timing read -17.5 ps at a PCS input of port 2 inside
+  the partition (tile_hold, flat_timing).
+- Clock insertion was 949 ps over every flop of the tile against 600 ps, and skew 306 ps against 100 ps, because
+  the partition's own tree takes about 420 ps against its 250 ps share (tile_clock_insertion); port skew 191.9 ps
+  at the strip registers and clock slew 97.7 ps (swt_tile:clocks).
+- 5 slew pins at the ends of long nets that run on M3 beside each other between a partition and the die's edge
+  (swt_tile:electrical).
 - DRC: two rules fail only over the partitions' SRAMs, whose layout is empty; the sign-off takes them as their
   LEF pins at the partition's level but not inside the partition at the top, so the row's reason starts with
-  'tool:' and `make check-drc-blackbox` stands in (swt_tile:drc).
-- The top's global route overflows at placement and reaches 0 only after extra iterations (tile_place_overflow).
-- A rebuild of both levels and both sign-offs takes about 7.5 hours (port_route_time).
+  'tool:' and `make check-drc-blackbox`, now narrowed to those two rules at the SRAMs' M4 supply pins, stands in
+  (swt_tile:drc).
+- The top's global route overflows at placement and, on the mended RTL with the allocator's 100 um guide, did not
+  converge after the tree (tile_place_overflow, tile_place_9).
+- A rebuild of both levels and both sign-offs does not fit one session (port_route_time).
 - Mutants that no stimulus at the tile's pins can show (port_mutants and the mutant_* rows).
-- The allocator's grant loop would need an RTL change (a reason under the RTL freeze); none that closes it is
-  known (tile_place_wns).
+- Not on the pending list: `rtl/port/port_replay.sv` uses `replay_running` before its declaration; the flow's and
+  the sign-off's readers accept it, a plain `read_slang` does not. The project's floorplan check on the partition's
+  final database takes over 38 minutes in its routing-layer rows (runs/port_route_12.rst).
 
 ## Building
 
@@ -115,12 +121,13 @@ with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLa
 | `make ci` | tile bench, coverage and mutants, partition function checks and coverage, the partition through placement with the flow and floorplan checks, early sign-off of both levels |
 | `make place-port`, `make tile-place` | a level through placement |
 | `make model` | the Rumur models of the link and the egress pipeline (outside CI, about 5 minutes) |
-| `make fourstate`, `make scan-shift-port`, `make scan-shift-tile`, `make review` | four-state reset check, scan shift simulations of the partition and of the whole tile, directed cases of the second design review |
+| `make fourstate`, `make fourstate-netlist`, `make scan-shift-port`, `make scan-shift-tile`, `make review` | four-state reset and power-cycling benches on the RTL and on the netlists of both layouts of record, scan shift simulations of the partition and of the whole tile on the layouts of record (the tile's with `vddp_en` checked), directed cases of the second design review |
 | `make stage-port STAGE=route` | one flow stage on the saved database of the stage before |
 | `make tile-cts-repair`, `make tile-grt-report` | the top's tree-stage repair again on its saved tree; the top's global-route timing as sign-off's func mode sees it, a corner a session |
 | `make eco-vt-port`, `make eco-vt-tile` | a level's flavour-only ECO on its routed database (the top's also swaps for setup and hold), from a sign-off run's parasitics, as the variant `eco` (the partition's sign-off reads it; the top's with `-D variant=eco`) |
-| `make signoff` | both levels from sources to GDS, the partition's ECO and views, the top's chain of ECOs up to the layout of record (`make eco-chain-tile`, each ECO with its own settings), the sign-off command at each level and the project's own checks |
+| `make signoff` | both levels from sources to GDS: the partition, its global-route views (`make early-views-port`) on which the top's base layout is built, its ECO and final views, the top's base layout and one ECO (`make eco-chain-tile`, variant `eco`), the top's views (`make abstract-tile`); then the sign-off command at each level and every own check (`make -k own-checks`), ending with the highest exit status among them. The earlier chain of four top ECOs is in the Makefile of commit d4e9afa |
 | `make eco-tile ECO_SOURCE=.. ECO_VARIANT=.. ECO_PARASITICS=..` | one buffer ECO of the top on a routed variant, with sign-off's extraction of it, as a new variant |
+| `make abstract-port`, `make abstract-tile` (`ABSTRACT_VARIANT=`) | a level's LEF and slow, fast and typical Liberty views, each corner in a session of its own |
 | `make flat-timing`, `make ir-maps`, `make check-drc-blackbox`, `make test-own-checks` | flat timing of the whole tile in `sta`, IR maps and the stand-in for the top's drc over the partitions' SRAMs, each from the sign-off runs' outputs, and their bad-input tests |
 
 ## Documents
