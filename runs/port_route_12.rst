@@ -46,4 +46,6 @@ chains (6,371 scan flops in eight chains of 796 and 797, laid west to east) and 
 routing-layer rows, which decode every signal wire in Tcl. It was stopped so that the chain could go on, and run
 again on its own (see below).
 
-The global route's views (folder ``early``) block M1 to M6 over the whole outline, as the final views do.
+The global route's views (folder ``early``) block M1 to M6 over the whole outline, and their LEF is the same file,
+byte for byte, as the LEF written from the ECO's final database (``diff`` finds no line), so the top's base layout
+is built on the final footprint, pins and blockages, and only its timing views differ.
