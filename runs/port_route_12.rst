@@ -49,3 +49,27 @@ again on its own (see below).
 The global route's views (folder ``early``) block M1 to M6 over the whole outline, and their LEF is the same file,
 byte for byte, as the LEF written from the ECO's final database (``diff`` finds no line), so the top's base layout
 is built on the final footprint, pins and blockages, and only its timing views differ.
+
+Sign-off (port_signoff_6)
+-------------------------
+
+The whole sign-off on the ECO variant (``make eco-vt-port`` found no slew driver to swap in sign-off's extraction
+of the base layout, so the variant is the base database unchanged) first read SIGNOFF FAIL on ``record`` alone: the
+shift mode now times ``scan_en`` and every register behind a clock gate, so the timed endpoints went from 45,033 to
+52,048, the exceptions from 2 to 1, and the cell area from 5,891.2 to 6,030.9 um2. Run again with ``--record``
+(six threads, 21 minutes), it reads SIGNOFF PASS, 27 passed, and wrote ``runs/signoff.csv``.
+
+================================  ==================  ==================
+Figure                            port_signoff_5      port_signoff_6
+================================  ==================  ==================
+Setup, slow                       +9.3 ps             +12.9 ps
+Hold, fast                        +7.3 ps             +2.3 ps (func and shift)
+Port skew, slow                   30.6 ps             25.8 ps
+Slew, worst                       under 0.32 ns       0.298 ns, 0 pins over
+Static drop VDD / VSS             0.143% / 0.172%     0.139% / 0.151%
+Power                             not read            133.0 mW
+Mutants, all / control            28 / 17 of 30 / 20  28 / 17 of 30 / 20
+================================  ==================  ==================
+
+The five survivors are those of row port_mutants. The project's floorplan check on ``6_final.odb``, run again on
+its own at low priority, had not finished its routing-layer rows when this record was written.

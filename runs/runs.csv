@@ -81,3 +81,11 @@ tile_eco_4,swt_tile,eco,2026-12-23,-0.2127,-25.55,0.0107,,0,,,,runs/tile_eco_4.r
 tile_signoff_4,swt_tile,signoff,2026-12-23,-0.2127,-25.55,0.0107,0,7998,83588,69.4,215477,runs/tile_eco_5.rst
 tile_eco_5,swt_tile,eco,2026-12-23,-0.1990,-21.95,0.0081,,0,,,,runs/tile_eco_5.rst
 tile_signoff_5,swt_tile,signoff,2026-12-23,-0.1990,-21.95,0.0081,0,7998,83595,69.4,215477,runs/tile_eco_5.rst
+port_route_12,swt_port,place,2026-12-24,0.0,0.0,,,,,,,runs/port_route_12.rst
+port_route_12,swt_port,grt,2026-12-24,0.0029,0.0,,0,,,,,runs/port_route_12.rst
+port_route_12,swt_port,drt,2026-12-24,,,,,0,,,,runs/port_route_12.rst
+port_route_12,swt_port,final,2026-12-24,0.0177,0.0,,0,0,,,22698,runs/port_route_12.rst
+port_signoff_6,swt_port,signoff,2026-12-24,0.0129,0.0,0.0023,0,0,,,22698,runs/port_route_12.rst
+tile_place_9,swt_tile,place,2026-12-24,-0.0825,-4.0616,,1227,,,,,runs/tile_place_9.rst
+tile_place_9,swt_tile,cts,2026-12-24,-0.0852,-5.5801,0.0109,,,,,,runs/tile_place_9.rst
+tile_place_9,swt_tile,grt,2026-12-24,,,,0,,,,,runs/tile_place_9.rst
