@@ -25,8 +25,9 @@ project's benches that fails on the RTL before the mend and passes after it (run
 - `vddp_en` is `vddp_en_q` or `test_mode` after the register, so scan shift no longer drives the rail enable (the
   tile's scan shift checks `vddp_en` at every shift edge, not yet run on final netlists).
 
-The partition was rebuilt from synthesis on this RTL and routed with no violation (port_route_12, final report +17.7
-ps, no slew pin). The top on this RTL is synthesized and placed (tile_place_9, placed WNS -82.5 ps with the
+The partition was rebuilt from synthesis on this RTL and routed with no violation (port_route_12), and its sign-off
+run on the ECO layout (port_signoff_6, recorded) reads SIGNOFF PASS in all three modes: setup +12.9 ps, hold +2.3
+ps, port skew 25.8 ps against 47.15 ps, static drop 0.139% and 0.151% against 0.4%. The top on this RTL is synthesized and placed (tile_place_9, placed WNS -82.5 ps with the
 allocator's guide widened); its tree and global route are running, and it is not yet routed or signed off. The
 tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20 caught).
 
@@ -63,10 +64,10 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Clock insertion and skew | 600 ps, 100 ps | on the RTL before the mends, whole tile, flat: 949.3 ps and 306.4 ps over every flop (slow, tile_eco_4 on port_signoff_5; the same on tile_signoff_3, 949.4 ps and 306.8 ps on tile_signoff_2); partition alone 419.1 ps and 75.1 ps (port_signoff_4) | `scripts/flat_timing.sh` on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst), on port_signoff_4 |
 | Top timing, routed (sign-off, every mode) | setup and hold met | on the RTL before the mends: setup -199.0 ps, TNS -21.95 ns (532 endpoints: 343 in `u_alloc`, 180 from `up_tx_ready`), hold +8.1 ps fast, on the third buffer ECO (tile_signoff_5); setup -212.7 ps, TNS -25.6 ns (slow, func, 601 endpoints: 348 in `u_alloc`'s grant loop, 231 from the input `up_tx_ready`); hold met at every corner (+10.7 ps fast, +35.4 ps slow, +19.7 ps typical), on the second buffer ECO (tile_signoff_4); the first read -213.3 ps and +7.7 ps (tile_signoff_3), the routed layout before them -206.2 ps and hold -14.8 ps (tile_signoff_2) | tile_signoff_5 and tile_signoff_4 (runs/tile_eco_5.rst), tile_signoff_3 (runs/tile_eco_4.rst), tile_signoff_2 (runs/tile_route_3.rst) |
 | Scan shift, every chain of the tile | all pass, `vddp_en` = 1 at every shift edge | not run on the mended RTL's layouts of record (the top is not yet routed); before the mends 8 of 8 chains (6,026 to 6,033 flops each, 12,098 cycles) on the base layouts, not the ECO layouts of record, and without the `vddp_en` check (row scan_shift_final) | `make scan-shift-tile` on tile_route_3 and port_route_11 |
-| Static IR drop, partition | 0.4% | 0.143% VDD, 0.172% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png); 0.103% and 0.151% with the six-cut grid stacks (port_signoff_3) | port_signoff_4 and port_signoff_5, drawn by `scripts/ir_map.py` |
+| Static IR drop, partition | 0.4% | 0.139% VDD, 0.151% VSS on the mended RTL (port_signoff_6); before, 0.143% VDD, 0.172% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png); 0.103% and 0.151% with the six-cut grid stacks (port_signoff_3) | port_signoff_4 and port_signoff_5, drawn by `scripts/ir_map.py` |
 | Static IR drop, top | 2.0% | on the RTL before the mends, 1.86% VDD, 1.87% VDD_P (at `u_port4`), 1.54% VSS (sign-off `ir`, passes, tile_signoff_4); maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png from tile_signoff_2 (1.84%, 1.87%, 1.54%); none for VDD_P, whose voltage file holds three nodes | tile_signoff_4, tile_signoff_2, drawn by `make ir-maps` |
 | Four-state power cycling on the final netlists | passes | not run on final netlists: passes on the elaborated RTL and on the top's synthesis netlist with a placed partition netlist (row fourstate_netlist) | `make fourstate`, `make fourstate-netlist` (runs/rtl_mends_1.rst) |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port`: SIGNOFF PASS, 27 passed (setup +9.3 ps, hold +7.3 ps, port skew 30.6 ps, no slew pin), on the ECO layout; `swt_tile`: not run on the mended RTL; on the RTL before the mends SIGNOFF OPEN, 25 passed, on the third buffer ECO (every failed item pending); open: slack (setup -199.0 ps), electrical (5 slew pins), clocks (port skew 191.9 ps, clock slew 97.7 ps) and drc (two rules over the partitions' SRAMs, a 'tool:' row with `make check-drc-blackbox` standing in) | port_signoff_5 (runs/port_eco_3.rst), tile_signoff_5 (runs/tile_eco_5.rst) |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port` on the mended RTL: SIGNOFF PASS, 27 passed (setup +12.9 ps, hold +2.3 ps, port skew 25.8 ps, no slew pin, drop 0.139% and 0.151%), on the ECO layout (port_signoff_6; port_signoff_5 before the mends); `swt_tile`: not run on the mended RTL; on the RTL before the mends SIGNOFF OPEN, 25 passed, on the third buffer ECO (every failed item pending); open: slack (setup -199.0 ps), electrical (5 slew pins), clocks (port skew 191.9 ps, clock slew 97.7 ps) and drc (two rules over the partitions' SRAMs, a 'tool:' row with `make check-drc-blackbox` standing in) | port_signoff_6 (runs/port_route_12.rst), tile_signoff_5 (runs/tile_eco_5.rst) |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup +7.2 ps, fast hold +7.3 ps, func_pdoff the same, shift met (PASS) | `scripts/flat_timing.sh` on port_signoff_4 |
 | Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | on the RTL before the mends, func slow setup -212.7 ps (TNS -31.6 ns), slow hold met (+28.2 ps), fast hold -9.2 ps at five endpoints (PCS inputs of ports 1 and 2 into the partition's first register; -17.9 ps on tile_signoff_3, -50.1 ps on tile_signoff_2), shift fast hold -2.1 ps at one endpoint; 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `scripts/flat_timing.sh` on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst) |
 
