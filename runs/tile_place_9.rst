@@ -36,3 +36,26 @@ Failing endpoints                     not read        229             416       
 ====================================  ==============  ==============  ==============  ==============
 
 The placed WNS target of -47 ps stays missed (row tile_place_wns).
+
+Tree and global route of the fourth placement
+---------------------------------------------
+
+After the tree (``make stage-tile STAGE=cts``, six threads, 30 minutes): worst setup -85.2 ps, TNS -5.58 ns, hold
++10.9 ps, with 7,449 hold cells on 5,889 pins. The partition pins come at 354.3 to 373.5 ps, the top's registers at
+776.0 ps, and the three strip trunks at 768.8 to 784.8 ps, within 9 ps of the registers' mean (150 ps after it on
+tile_cts_11). Global route (``make stage-tile STAGE=grt``, six threads, 59 minutes) reached 0 overflow after 12
+extra iterations, 1.94 m of wire:
+
+::
+
+    M2   2121071   747840   35.26%   0 / 0 / 0
+    M3   2717367   751357   27.65%   0 / 0 / 0
+    M6   1424574   371952   26.11%   0 / 0 / 0
+    Total  11804956  3079168  26.08%  0 / 0 / 0
+
+Its repair added 756 slew buffers on 464 nets and 3,593 hold cells on 1,364 pins. The flow's own report then reads
+worst setup -122.5 ps, TNS -24.0 ns, and hold -33.4 ps (tile_cts_11: -147.6 ps, -15.4 ns, hold -17.4 ps). These are
+the flow SDC's figures on the global route's estimate; sign-off's func-mode view of it (``make tile-grt-report``)
+was not run. The database ``5_1_grt.odb`` is saved; detailed route was not started, since it would not end
+within the session.
+

@@ -27,8 +27,9 @@ project's benches that fails on the RTL before the mend and passes after it (run
 
 The partition was rebuilt from synthesis on this RTL and routed with no violation (port_route_12), and its sign-off
 run on the ECO layout (port_signoff_6, recorded) reads SIGNOFF PASS in all three modes: setup +12.9 ps, hold +2.3
-ps, port skew 25.8 ps against 47.15 ps, static drop 0.139% and 0.151% against 0.4%. The top on this RTL is synthesized and placed (tile_place_9, placed WNS -82.5 ps with the
-allocator's guide widened); its tree and global route are running, and it is not yet routed or signed off. The
+ps, port skew 25.8 ps against 47.15 ps, static drop 0.139% and 0.151% against 0.4%. The top on this RTL is synthesized, placed, clocked and globally routed with no overflow (tile_place_9:
+placed WNS -82.5 ps with the allocator's guide widened, -122.5 ps and hold -33.4 ps in the flow's report at global
+route); it is not yet detail-routed or signed off. The
 tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20 caught).
 
 The top's sign-off figures in the table below come from its earlier layout of record, tile_eco_5, on the RTL before
@@ -83,7 +84,7 @@ utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3)
 
 Each is a row of `signoff/pending`, except where said.
 
-- The top on the mended RTL is placed and not yet routed, so none of its sign-off checks, flat timing, IR maps,
+- The top on the mended RTL is globally routed and not yet detail-routed, so none of its sign-off checks, flat timing, IR maps,
   scan shift, four-state netlist runs or the narrowed drc stand-in has run on it (scan_shift_final,
   fourstate_netlist; the rows below give the figures of the layout of commit d4e9afa).
 - The top's setup is the allocator's grant loop: -82.5 ps at placement at best (tile_place_9) after three earlier
@@ -102,8 +103,9 @@ Each is a row of `signoff/pending`, except where said.
   LEF pins at the partition's level but not inside the partition at the top, so the row's reason starts with
   'tool:' and `make check-drc-blackbox`, now narrowed to those two rules at the SRAMs' M4 supply pins, stands in
   (swt_tile:drc).
-- The top's global route overflows at placement and, on the mended RTL with the allocator's 100 um guide, did not
-  converge after the tree (tile_place_overflow, tile_place_9).
+- The top's global route overflows at placement and reaches 0 only after extra iterations (12 on the mended RTL
+  with the allocator's guide 120 um wide; with the 100 um guide it did not converge) (tile_place_overflow,
+  tile_place_9).
 - A rebuild of both levels and both sign-offs does not fit one session (port_route_time).
 - Mutants that no stimulus at the tile's pins can show (port_mutants and the mutant_* rows).
 - Not on the pending list: `rtl/port/port_replay.sv` uses `replay_running` before its declaration; the flow's and
