@@ -84,9 +84,9 @@ utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3)
 
 Each is a row of `signoff/pending`, except where said.
 
-- The top on the mended RTL is globally routed and not yet detail-routed, so none of its sign-off checks, flat timing, IR maps,
-  scan shift, four-state netlist runs or the narrowed drc stand-in has run on it (scan_shift_final,
-  fourstate_netlist; the rows below give the figures of the layout of commit d4e9afa).
+- The top on the mended RTL is globally routed and not yet detail-routed, so none of its sign-off checks, flat
+  timing, IR maps, scan shift, four-state netlist runs or the narrowed drc stand-in has run on it
+  (scan_shift_final, fourstate_netlist; the rows below give the figures of the layout of commit d4e9afa).
 - The top's setup is the allocator's grant loop: -82.5 ps at placement at best (tile_place_9) after three earlier
   attempts, -199.0 ps routed at sign-off on the RTL before the mends, of which the clock takes about 50 ps on the
   worst path (tile_place_wns, swt_tile:slack). A cycle-for-cycle restructuring, proven equal, takes about 42 ps off
