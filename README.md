@@ -11,8 +11,8 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 ![Routed partition, from the flow's final report image, run port_route_12](doc/figures/port_final.png)
 
-**Status: the RTL of both levels is mended for four faults; the partition is rebuilt on it; the top on it is
-placed and not yet routed or signed off.** Four faults were mended at their causes, each with a test in the
+**Status: the RTL of both levels is mended for four faults; the partition is rebuilt and signed off on it; the top
+on it is globally routed and not yet detail-routed or signed off.** Four faults were mended at their causes, each with a test in the
 project's benches that fails on the RTL before the mend and passes after it (runs/rtl_mends_1.rst):
 
 - an open cell whose sender stops sending no longer holds its output VC, or the uplink FIFO behind it, without
@@ -27,10 +27,11 @@ project's benches that fails on the RTL before the mend and passes after it (run
 
 The partition was rebuilt from synthesis on this RTL and routed with no violation (port_route_12), and its sign-off
 run on the ECO layout (port_signoff_6, recorded) reads SIGNOFF PASS in all three modes: setup +12.9 ps, hold +2.3
-ps, port skew 25.8 ps against 47.15 ps, static drop 0.139% and 0.151% against 0.4%. The top on this RTL is synthesized, placed, clocked and globally routed with no overflow (tile_place_9:
-placed WNS -82.5 ps with the allocator's guide widened, -122.5 ps and hold -33.4 ps in the flow's report at global
-route); it is not yet detail-routed or signed off. The
-tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20 caught).
+ps, port skew 25.8 ps against 47.15 ps, static drop 0.139% and 0.151% against 0.4%. The top on this RTL is
+synthesized, placed, clocked and globally routed with no overflow (tile_place_9: placed WNS -82.5 ps with the
+allocator's guide widened, -122.5 ps and hold -33.4 ps in the flow's report at global route); it is not yet
+detail-routed or signed off. The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
+caught).
 
 The top's sign-off figures in the table below come from its earlier layout of record, tile_eco_5, on the RTL before
 the mends (commit d4e9afa, sign-off run tile_signoff_5: SIGNOFF OPEN, 25 passed, setup -199.0 ps at 532 endpoints,
