@@ -55,7 +55,20 @@ extra iterations, 1.94 m of wire:
 
 Its repair added 756 slew buffers on 464 nets and 3,593 hold cells on 1,364 pins. The flow's own report then reads
 worst setup -122.5 ps, TNS -24.0 ns, and hold -33.4 ps (tile_cts_11: -147.6 ps, -15.4 ns, hold -17.4 ps). These are
-the flow SDC's figures on the global route's estimate; sign-off's func-mode view of it (``make tile-grt-report``)
-was not run. The database ``5_1_grt.odb`` is saved; detailed route was not started, since it would not end
+the flow SDC's figures on the global route's estimate. Sign-off's func-mode view of it (``make tile-grt-report``,
+one corner a session) reads:
+
+::
+
+    corner slow, func mode, global-route parasitics
+    worst slack max -122.5
+    tns max -27667.4
+    worst slack min 16.9
+    setup: 800 failing endpoints (u_alloc 436, u_uplink 264, u_xbar 84, u_clamp 10, single ones in ports 0, 1, 3, 4)
+    corner fast: setup met (+102.5 ps), hold +5.9 ps
+    max slew: 8 pins over 320 ps at both corners, the worst u_clamp/_2259_/A1 394.6 ps (slow)
+
+So hold is met at both corners on the estimate, and the misses are the allocator's grant loop, the uplink's
+``up_tx_ready`` input and the strip clamp copies, as before the mends. The database ``5_1_grt.odb`` is saved; detailed route was not started, since it would not end
 within the session.
 
