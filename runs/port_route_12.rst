@@ -73,3 +73,14 @@ Mutants, all / control            28 / 17 of 30 / 20  28 / 17 of 30 / 20
 
 The five survivors are those of row port_mutants. The project's floorplan check on ``6_final.odb``, run again on
 its own at low priority, had not finished its routing-layer rows when this record was written.
+
+Floorplan check on the final database, mended
+---------------------------------------------
+
+The routing-layer rows of ``scripts/check_floorplan.tcl`` compared the wire decoder's opcode, which Tcl receives as
+a number (``END_DECODE`` is 12), with the name ``END_DECODE``, so the loop never ended on a net with no wire above
+the top layer: the 38 minutes above were an endless loop, not a slow decode. With the comparison made against
+``$odb::dbWireDecoder_END_DECODE`` the check on the ECO's ``6_final.odb`` reads PASS in 10 s on one thread. Its
+own test (``make test-checks-port``) now plants a signal wire on M7 in a copy of the base ``6_final.odb``
+(``scripts/damage_routing.tcl``) and wants "FAIL  signal wires up to"; the routed case had no planted input
+before, since the other cases use the placed database, which has no wires. All six cases of the test pass.

@@ -248,7 +248,9 @@ foreach net [$block getNets] {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set step [$decoder next]] ne "END_DECODE"} {
+  # next returns the opcode as a number; END_DECODE is the constant, not its name (compared with the name, the loop
+  # never ended on a net with no wire above the top layer).
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       lappend high [$net getName]

@@ -110,8 +110,7 @@ Each is a row of `signoff/pending`, except where said.
 - A rebuild of both levels and both sign-offs does not fit one session (port_route_time).
 - Mutants that no stimulus at the tile's pins can show (port_mutants and the mutant_* rows).
 - Not on the pending list: `rtl/port/port_replay.sv` uses `replay_running` before its declaration; the flow's and
-  the sign-off's readers accept it, a plain `read_slang` does not. The project's floorplan check on the partition's
-  final database takes over 38 minutes in its routing-layer rows (runs/port_route_12.rst).
+  the sign-off's readers accept it, a plain `read_slang` does not.
 
 ## Building
 
