@@ -192,8 +192,10 @@ signoff:
 	cat $(SIGNOFF_STATUS)
 	exit $$(sort -k2 -n $(SIGNOFF_STATUS) | tail -1 | cut -d' ' -f2)
 
+# The ECO reads sign-off's extraction, its func-mode constraints (timing/func/SS/effective.sdc) and its typical-corner
+# clock slews (timing/func/TT/sta.tsv), so the base run takes the slack check beside the extraction.
 eco-chain-tile:
-	$(TILE_SIGNOFF) -D variant=base --only parasitics --out $(BUILD)/signoff/swt_tile_base
+	$(TILE_SIGNOFF) -D variant=base --only parasitics,slack,electrical --out $(BUILD)/signoff/swt_tile_base
 	$(MAKE) eco-tile ECO_VARIANT=eco ECO_PARASITICS=$(BUILD)/signoff/swt_tile_base/parasitics
 
 # CONTINUOUS INTEGRATION
