@@ -1,0 +1,85 @@
+tile_route_4: the top on the mended RTL routed, its base sign-off timing and the one ECO (tile_eco_6)
+====================================================================================================
+
+Detailed route of tile_place_9's global route (``make stage-tile STAGE="do-5_2_route do-5_3_fillcell do-5_route
+do-5_route.sdc" NUM_CORES=10``, then ``do-finish`` and ``do-gds``), flow of commit 1b81a91 (the floorplan
+check's mend of commit c0dd382 does not touch the flow). The global route was made on the partition's
+global-route views (``early``, port_route_12); the finish and GDS read the views and GDS of the partition's ECO
+layout of record (``eco``, port_signoff_6), whose LEF is the same file.
+
+Detailed route
+--------------
+
+Ten passes, 1 h 43 min of routing (1 h 48 min for the stage) on ten threads, with two short single-thread runs
+beside it (the floorplan check's test and the partition's scan shift), 27.6 GB at the peak:
+
+::
+
+    pass  violations  elapsed
+       1      48,593  21 min 39 s
+       2      15,261  27 min 42 s
+       3      13,556  17 min 23 s
+       4       1,882  12 min 18 s
+       5         511   4 min 18 s
+       6         159   2 min 32 s
+       7          70   1 min 22 s
+       8          38   2 min 17 s
+       9          38   3 min 22 s
+      10           0   9 min 31 s
+    Total wire length = 1782502 um.
+    Total number of vias = 1146716.
+    [INFO ANT-0002] Found 0 net violations.
+
+=====================================  ==================  ==================
+Figure                                 tile_route_3        tile_route_4
+                                       (before the mends)
+=====================================  ==================  ==================
+Detailed-route violations              0 (41,558 first)    0 (48,593 first)
+Passes                                 9                   10
+Wire                                   1.72 m, 1,063,106   1.78 m, 1,146,716
+                                       vias                vias
+Antenna violations (flow's check)      0                   0
+Detailed route time                    1 h 07 min          1 h 43 min
+Top cells (fill and taps aside)        81,284              81,467
+SLVT share (scripts/vt_share.py)       15.6%               15.9%
+=====================================  ==================  ==================
+
+The route took half as long again as tile_route_3's: its first three passes took 67 minutes against about 40,
+with more violations at the start (48,593), which follows the global route's 1.94 m against 1.88 m and the
+twelve extra iterations it needed (tile_place_9).
+
+Finishing: fill 19 s, the final report 14 s (``SKIP_REPORT_METRICS``), then the GDS with the six partition
+instances from the partition's ECO GDS.
+
+Sign-off's timing of the routed base layout
+-------------------------------------------
+
+``signoff run signoff/swt_tile.toml -j 10 -D variant=base --only parasitics,slack,electrical --out
+build/signoff/swt_tile_base`` (9 min 8 s), the extraction and constraints that the ECO reads:
+
+- parasitics: every loaded net of 86,901 extracted at each corner;
+- setup at the slow corner -205.7 ps in func and func_pdoff (1,145 of 24,834 endpoints in func, TNS -55.75 ns);
+  typical and fast corners meet setup (+83.5 ps, +143.0 ps), shift meets setup (+491.7 ps);
+- hold -36.6 ps slow, -26.4 ps typical, -25.0 ps fast (38, 53 and 90 endpoints in func), the worst from
+  ``u_port0/cfg_rdata[12]`` to ``u_regnode/cfg_rdata_q[12]`` and from the input ``pcs2_rx_valid`` to
+  ``u_port2/pcs_rx_valid``;
+- 57 slew pins at the slow corner (11 typical, 10 fast), the worst ``u_clamp/wire9398/A`` at 533.5 ps against 320
+  ps, and one capacitance pin, ``u_alloc/_28508_/Y`` at 23.5 fF against 23.04 fF.
+
+The failing setup endpoints at the slow corner (func) by start point and by block:
+
+==================================  =========  ==================  =========
+Start point                         Endpoints  Block of endpoint   Endpoints
+==================================  =========  ==================  =========
+``u_alloc/keep_head_q``             332        ``u_alloc``         785
+``up_tx_ready`` (input)             223        ``u_uplink``        224
+``u_alloc/keep_body_q``             193        ``u_xbar``          117
+``u_alloc/rst_n_q`` (local reset)   188        ``u_clamp``         9
+``u_clamp/gen_clamp`` copies        116        partitions          10
+others                              93
+==================================  =========  ==================  =========
+
+The worst path is new with this layout: the allocator's local reset register ``u_alloc/rst_n_q`` (launched at
+778.8 ps) reaches ``u_alloc/credit_three_q[14]`` through twelve stages of buffers and wire buffers (BUFx3 stages
+at fanout 10 with 124 to 164 ps of slew), 963 ps of data. The grant loop (``keep_head_q``, ``keep_body_q``) and
+``up_tx_ready`` are the misses of every earlier layout.
