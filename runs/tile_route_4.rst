@@ -83,3 +83,31 @@ The worst path is new with this layout: the allocator's local reset register ``u
 778.8 ps) reaches ``u_alloc/credit_three_q[14]`` through twelve stages of buffers and wire buffers (BUFx3 stages
 at fanout 10 with 124 to 164 ps of slew), 963 ps of data. The grant loop (``keep_head_q``, ``keep_body_q``) and
 ``up_tx_ready`` are the misses of every earlier layout.
+
+The one ECO (tile_eco_6), stopped in its route
+----------------------------------------------
+
+``make eco-tile ECO_VARIANT=eco ECO_PARASITICS=build/signoff/swt_tile_base/parasitics NUM_CORES=12`` with the
+settings of ``flow/swt_tile/config.mk`` (setup ``size_stage_vt``, hold ``chains`` of HB1xp67, timing by sign-off's
+constraints, net rule ``space``, clock slew 55 ps). Its session, timed with the source's extraction and so an
+estimate for the cells it adds:
+
+- clock: four leaf buffers that drove only a load-balancing inverter cleaned up; seven clock nets over 55 ps at
+  the typical corner widened, their drivers one size up (the strip trunks of strips 0 and 1, the trunks into
+  ports 0 to 2 and two leaf nets of the register tree);
+- slew: 43 long nets (160 to 395 um: configuration address and write data from ``u_regnode``, request and credit
+  nets from the partitions, clamp outputs) take the spacing rule, two short ones a buffer;
+- setup: 17 long nets on failing paths take the rule; sizing in seven rounds (685 cells sized up) and 430 cells to SLVT in
+  eight (SLVT 16.5%): worst setup -205.7 to -148.8 ps, TNS -21.5 ns;
+- hold: 899 HB1xp67 cells on 687 pins in four rounds; worst hold after it -25.7 ps (nine pins left for setup).
+
+In all 901 cells added, 824 resized, none moved, 3,679 nets routed again. The incremental global route took 34
+minutes and took the rule off two nets for congestion (GRT-0273: ``clknet_1_1_1_clk_core_regs`` and
+``u_xbar/net22247``). Its detailed route (attempt 1, twelve threads) ended its first pass after 31 minutes with
+42,788 violations spread over M2 to M7 (shorts 16,297, eol keep-out 12,525, spacing 6,577), against 2,674 in the
+first pass of tile_eco_5's route: the router read the whole layout as open again rather than only the ECO's nets.
+At that rate the route alone would have taken over an hour more, and the whole sign-off after it about two, which
+did not fit the session, so the route was stopped and the whole sign-off was run on the routed base layout instead.
+The database before the route (``eco/eco_grt.odb``) is kept in the build folder; ``make eco-route-tile
+ECO_VARIANT=eco`` routes it again. Why the router opened the whole layout was not found; the first pass's
+violation kinds were read, the causes were not.
