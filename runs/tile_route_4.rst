@@ -111,3 +111,43 @@ did not fit the session, so the route was stopped and the whole sign-off was run
 The database before the route (``eco/eco_grt.odb``) is kept in the build folder; ``make eco-route-tile
 ECO_VARIANT=eco`` routes it again. Why the router opened the whole layout was not found; the first pass's
 violation kinds were read, the causes were not.
+
+Whole sign-off of the base layout (tile_signoff_6)
+--------------------------------------------------
+
+``signoff run signoff/swt_tile.toml -j 12 -D variant=base --record`` (sign-off 1.6d, configuration of commit
+082358d; it ended after 1 h 40 min, the routing check last), with the partition's run of record
+(port_signoff_6) in its default folder. It wrote ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF OPEN swt_tile (not signed off): 25 passed; open: drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Passed: lock, size, placement, structure, design, bench (permutation line rate 99.98%, acknowledgment 6 and
+  head latency 12 cycles), equiv, crossings, coverage (99.68% / 99.14%), rtl, gatesim, grid, power (856.2 mW, of
+  it 797.9 mW in the SRAMs' typical views, an estimate), parasitics, corners, macros, lvs, mutants (86.7% of all,
+  100% of the control set), ir (worst 1.98% against 2.0%), exceptions, constrained, sdc, routing, levels, goals.
+- slack and electrical: as read on the partial run above (setup -205.7 ps, hold -36.6 ps, 57 slew pins, one
+  capacitance pin).
+- clocks: port skew 155.8 ps slow (151.1 typical, 146.7 fast) against 47.15 ps, 18 of 605 port registers, the
+  worst ``u_clamp/gen_clamp[1].gen_copy[5].close_pcs_q`` at 879.9 ps against the mean 724.0 ps; func_pdoff meets
+  it (37.5 ps); clock slew 97.9 ps at the typical corner at 20 of 10,546 pins, the worst
+  ``u_xbar/gen_port_slice[5].u_slice/out_valid``.
+- drc: M4.W.3 (10,095 markers) and M4.S.2 (8), 741,987 markers in rules that stock blocks break too.
+
+Own checks on this layout (``TILE_VARIANT=base``, the partition's ECO layout), run beside the sign-off:
+
+- ``make tile-check``: PASS; ``make check-scan-inputs``: PASS.
+- ``make scan-shift-tile``: PASS, 8 chains of 6,094 to 6,101 flops (48,772 scan flops), 12,234 cycles;
+  ``vddp_en`` checked in 12,234 cycles, never off its test-mode value. ``make scan-shift-port`` on the partition's
+  ECO layout: PASS, 8 chains of 796 and 797.
+- ``make test-sim-checks``: each of its eight planted inputs fails as it should.
+- ``make fourstate-netlist``: FAIL. The reset bench reports ``scan_out`` unknown from cycle 25 in reset (bit 0,
+  the output of chain 0's last flop ``u_clamp/gen_clamp[0].gen_copy[0].close_q``, an SDFHx4); the power-cycling
+  bench passes (two power-downs by request and one by a regulator fault, 3,193 cells sent and delivered). The
+  cause of the unknown was not traced.
+- ``make check-drc-blackbox``: FAIL on its first real report: the 10,095 M4.W.3 markers and 4 M4.S.2 markers lie
+  on the SRAMs' M4 supply pins; 4 M4.S.2 markers lie over an SRAM off those pins (zero-width, x = 431.312 um,
+  y = 375.2 to 382.2 um). Not traced.
+- ``make abstract-tile ABSTRACT_VARIANT=base``: LEF and slow, fast and typical Liberty written.
+- Not run on this layout: flat timing (``make flat-timing``) and the IR maps (``make ir-maps``).

@@ -7,12 +7,13 @@ cells per virtual channel in eight 128x64 register files and looks up their outp
 The top (`swt_tile`) joins the six ports and a 256-bit uplink to the central fabric through a 7x7 crossbar and its
 allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequencer drains, clamps and turns off.
 
-![Routed top, run tile_route_3 on the RTL before the mends, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
+![Routed top on the mended RTL, run tile_route_4, from the flow's routing image: six partitions in two rows, the spine between them](doc/figures/tile_final.png)
 
 ![Routed partition, from the flow's final report image, run port_route_12](doc/figures/port_final.png)
 
-**Status: the RTL of both levels is mended for four faults; the partition is rebuilt and signed off on it; the top
-on it is globally routed and not yet detail-routed or signed off.** Four faults were mended at their causes, each with a test in the
+**Status: the RTL of both levels is mended for four faults; the partition is rebuilt and signed off on it
+(SIGNOFF PASS); the top on it is routed and run through the whole sign-off on its base layout (SIGNOFF OPEN,
+tile_signoff_6); its one ECO was stopped in its detailed route.** Four faults were mended at their causes, each with a test in the
 project's benches that fails on the RTL before the mend and passes after it (runs/rtl_mends_1.rst):
 
 - an open cell whose sender stops sending no longer holds its output VC, or the uplink FIFO behind it, without
@@ -23,18 +24,22 @@ project's benches that fails on the RTL before the mend and passes after it (run
 - idle flits carry the next number to be sent after a replay that the acknowledgment overtakes
   (`idle_seq_after_replay`);
 - `vddp_en` is `vddp_en_q` or `test_mode` after the register, so scan shift no longer drives the rail enable (the
-  tile's scan shift checks `vddp_en` at every shift edge, not yet run on final netlists).
+  tile's scan shift checks `vddp_en` at every shift edge; on the final netlists it never leaves 1).
 
 The partition was rebuilt from synthesis on this RTL and routed with no violation (port_route_12), and its sign-off
 run on the ECO layout (port_signoff_6, recorded) reads SIGNOFF PASS in all three modes: setup +12.9 ps, hold +2.3
 ps, port skew 25.8 ps against 47.15 ps, static drop 0.139% and 0.151% against 0.4%. The top on this RTL is
-synthesized, placed, clocked and globally routed with no overflow (tile_place_9: placed WNS -82.5 ps with the
-allocator's guide widened, -122.5 ps and hold -33.4 ps in the flow's report at global route); it is not yet
-detail-routed or signed off. The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
+placed (tile_place_9: placed WNS -82.5 ps with the allocator's guide widened) and routed with no violation in ten
+passes (tile_route_4, 1.78 m). Its whole sign-off on this base layout (tile_signoff_6, recorded, run with
+`-D variant=base`) reads SIGNOFF OPEN with 25 checks passed and drc, slack, clocks and electrical open: setup
+-205.7 ps at 1,145 endpoints, hold -36.6 ps, 57 slew pins, port skew 155.8 ps, clock slew 97.9 ps, static drop
+1.98% against 2.0%. The one ECO meant to mend hold and part of setup (tile_eco_6, estimated -148.8 ps and hold
+-25.7 ps in its session) was stopped in its detailed route, whose first pass reopened the whole layout (42,788
+violations) and would not have left time for the sign-off (runs/tile_route_4.rst). The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
 caught).
 
-The top's sign-off figures in the table below come from its earlier layout of record, tile_eco_5, on the RTL before
-the mends (commit d4e9afa, sign-off run tile_signoff_5: SIGNOFF OPEN, 25 passed, setup -199.0 ps at 532 endpoints,
+The top's figures in the table below are from tile_signoff_6 where they say so; the rest come from its earlier
+layout of record, tile_eco_5, on the RTL before the mends (commit d4e9afa, sign-off run tile_signoff_5: SIGNOFF OPEN, 25 passed, setup -199.0 ps at 532 endpoints,
 hold +8.1 ps, 5 slew pins, clock slew 97.7 ps, port skew 191.9 ps). Its databases are no longer built, and the rows
 that rest on it say so. The chain of four ECOs that made it (settings in the Makefile's `eco-chain-tile` at commit
 d4e9afa, scripts `flow/common/eco.tcl` and `flow/common/eco_vt.tcl`) stays in the tree; `make signoff` now builds
@@ -61,15 +66,15 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | 0.0 ps on the mended RTL (port_route_12); at global route +2.9 ps; routed, in the flow's final report, worst slack +17.7 ps with no slew pin; before the mends 0.0 ps and +9.3 ps at sign-off (port_route_11, port_signoff_5) | runs/port_route_12.rst, runs/port_route_11.rst |
 | Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); -95.3 ps on the routed partition's views (tile_cts_11); on the mended RTL -82.5 ps, TNS -4.06 ns, 149 endpoints with the allocator's guide 120 um wide (tile_place_9); routed, -206.2 ps at sign-off on the RTL before the mends (tile_signoff_2) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_11.rst, runs/tile_place_9.rst, runs/tile_route_3.rst |
 | Global-route overflow | 0 | 0 (partition, port_route_9); top 1,320 at placement (tile_place_8), 0 at global route after 14 extra iterations (tile_cts_8, 1.88 m) | runs/port_route_9.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
-| Detailed route | no violation | partition on the mended RTL 0 after nine passes (port_route_12: 2 h 03 min on ten threads beside other runs, 330 mm); before the mends 0 after nine passes (port_route_11: 1 h 29 min on 11 threads), top 0 after nine passes (tile_route_3: 1 h 07 min on ten threads, 1.72 m); the top on the mended RTL is not yet routed | runs/port_route_12.rst, runs/port_route_11.rst, runs/tile_route_3.rst |
-| SLVT share | at most 28% of cells | 24.3% (partition placed, port_route_12); top 18.7% placed on the mended RTL (tile_place_9), 15.6% of 81,284 cells routed before the mends | `scripts/vt_share.py`, runs/port_route_12.rst, runs/tile_place_9.rst, runs/tile_route_3.rst |
+| Detailed route | no violation | partition on the mended RTL 0 after nine passes (port_route_12: 2 h 03 min on ten threads beside other runs, 330 mm); before the mends 0 after nine passes (port_route_11: 1 h 29 min on 11 threads), top on the mended RTL 0 after ten passes (tile_route_4: 1 h 43 min on ten threads, 1.78 m); before the mends 0 after nine passes (tile_route_3: 1 h 07 min, 1.72 m) | runs/port_route_12.rst, runs/port_route_11.rst, runs/tile_route_4.rst, runs/tile_route_3.rst |
+| SLVT share | at most 28% of cells | 24.3% (partition placed, port_route_12); top 18.7% placed on the mended RTL (tile_place_9), 15.9% of 81,467 cells routed (tile_route_4); 15.6% of 81,284 routed before the mends | `scripts/vt_share.py`, runs/port_route_12.rst, runs/tile_place_9.rst, runs/tile_route_3.rst |
 | Clock insertion and skew | 600 ps, 100 ps | on the RTL before the mends, whole tile, flat: 949.3 ps and 306.4 ps over every flop (slow, tile_eco_4 on port_signoff_5; the same on tile_signoff_3, 949.4 ps and 306.8 ps on tile_signoff_2); partition alone 419.1 ps and 75.1 ps (port_signoff_4) | `scripts/flat_timing.sh` on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst), on port_signoff_4 |
-| Top timing, routed (sign-off, every mode) | setup and hold met | on the RTL before the mends: setup -199.0 ps, TNS -21.95 ns (532 endpoints: 343 in `u_alloc`, 180 from `up_tx_ready`), hold +8.1 ps fast, on the third buffer ECO (tile_signoff_5); setup -212.7 ps, TNS -25.6 ns (slow, func, 601 endpoints: 348 in `u_alloc`'s grant loop, 231 from the input `up_tx_ready`); hold met at every corner (+10.7 ps fast, +35.4 ps slow, +19.7 ps typical), on the second buffer ECO (tile_signoff_4); the first read -213.3 ps and +7.7 ps (tile_signoff_3), the routed layout before them -206.2 ps and hold -14.8 ps (tile_signoff_2) | tile_signoff_5 and tile_signoff_4 (runs/tile_eco_5.rst), tile_signoff_3 (runs/tile_eco_4.rst), tile_signoff_2 (runs/tile_route_3.rst) |
-| Scan shift, every chain of the tile | all pass, `vddp_en` = 1 at every shift edge | not run on the mended RTL's layouts of record (the top is not yet routed); before the mends 8 of 8 chains (6,026 to 6,033 flops each, 12,098 cycles) on the base layouts, not the ECO layouts of record, and without the `vddp_en` check (row scan_shift_final) | `make scan-shift-tile` on tile_route_3 and port_route_11 |
+| Top timing, routed (sign-off, every mode) | setup and hold met | on the mended RTL, base layout (tile_signoff_6): setup -205.7 ps at the slow corner (1,145 of 24,834 endpoints in func, TNS -55.75 ns: the grant loop, `up_tx_ready`, the allocator's local reset tree, the clamp copies), typical and fast met (+83.5, +143.0 ps); hold -36.6 ps slow, -26.4 ps typical, -25.0 ps fast. On the RTL before the mends: setup -199.0 ps, TNS -21.95 ns (532 endpoints: 343 in `u_alloc`, 180 from `up_tx_ready`), hold +8.1 ps fast, on the third buffer ECO (tile_signoff_5); setup -212.7 ps, TNS -25.6 ns (slow, func, 601 endpoints: 348 in `u_alloc`'s grant loop, 231 from the input `up_tx_ready`); hold met at every corner (+10.7 ps fast, +35.4 ps slow, +19.7 ps typical), on the second buffer ECO (tile_signoff_4); the first read -213.3 ps and +7.7 ps (tile_signoff_3), the routed layout before them -206.2 ps and hold -14.8 ps (tile_signoff_2) | tile_signoff_6 (runs/tile_route_4.rst), tile_signoff_5 and tile_signoff_4 (runs/tile_eco_5.rst), tile_signoff_3 (runs/tile_eco_4.rst), tile_signoff_2 (runs/tile_route_3.rst) |
+| Scan shift, every chain of the tile | all pass, `vddp_en` = 1 at every shift edge | on the mended RTL 8 of 8 chains (6,094 to 6,101 flops, 12,234 cycles), `vddp_en` 1 at every shift edge, on the routed top's base layout (tile_route_4) and the partition's ECO layout; partition alone 8 of 8 (row scan_shift_final: the sign-off file names the unrouted ECO); before the mends 8 of 8 chains (6,026 to 6,033 flops each, 12,098 cycles) on the base layouts, not the ECO layouts of record, and without the `vddp_en` check (row scan_shift_final) | `make scan-shift-tile TILE_VARIANT=base` on tile_route_4 and port_signoff_6's layout; earlier on tile_route_3 and port_route_11 |
 | Static IR drop, partition | 0.4% | 0.139% VDD, 0.151% VSS on the mended RTL (port_signoff_6); before, 0.143% VDD, 0.172% VSS (sign-off `ir`; maps doc/figures/ir_swt_port_VDD.png and ir_swt_port_VSS.png); 0.103% and 0.151% with the six-cut grid stacks (port_signoff_3) | port_signoff_4 and port_signoff_5, drawn by `scripts/ir_map.py` |
-| Static IR drop, top | 2.0% | on the RTL before the mends, 1.86% VDD, 1.87% VDD_P (at `u_port4`), 1.54% VSS (sign-off `ir`, passes, tile_signoff_4); maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png from tile_signoff_2 (1.84%, 1.87%, 1.54%); none for VDD_P, whose voltage file holds three nodes | tile_signoff_4, tile_signoff_2, drawn by `make ir-maps` |
-| Four-state power cycling on the final netlists | passes | not run on final netlists: passes on the elaborated RTL and on the top's synthesis netlist with a placed partition netlist (row fourstate_netlist) | `make fourstate`, `make fourstate-netlist` (runs/rtl_mends_1.rst) |
-| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port` on the mended RTL: SIGNOFF PASS, 27 passed (setup +12.9 ps, hold +2.3 ps, port skew 25.8 ps, no slew pin, drop 0.139% and 0.151%), on the ECO layout (port_signoff_6; port_signoff_5 before the mends); `swt_tile`: not run on the mended RTL; on the RTL before the mends SIGNOFF OPEN, 25 passed, on the third buffer ECO (every failed item pending); open: slack (setup -199.0 ps), electrical (5 slew pins), clocks (port skew 191.9 ps, clock slew 97.7 ps) and drc (two rules over the partitions' SRAMs, a 'tool:' row with `make check-drc-blackbox` standing in) | port_signoff_6 (runs/port_route_12.rst), tile_signoff_5 (runs/tile_eco_5.rst) |
+| Static IR drop, top | 2.0% | on the mended RTL 1.98% at the worst rail (sign-off `ir` passes, tile_signoff_6; maps not drawn again); on the RTL before the mends, 1.86% VDD, 1.87% VDD_P (at `u_port4`), 1.54% VSS (sign-off `ir`, passes, tile_signoff_4); maps doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png from tile_signoff_2 (1.84%, 1.87%, 1.54%); none for VDD_P, whose voltage file holds three nodes | tile_signoff_4, tile_signoff_2, drawn by `make ir-maps` |
+| Four-state power cycling on the final netlists | passes | power cycling passes on the final netlists (tile_route_4 and the partition's ECO layout: VDD_P off twice by request and once by a fault, 3,193 cells delivered); the reset bench fails there, `scan_out[0]` unknown from cycle 25 in reset, cause not traced (row fourstate_netlist); both pass on the RTL and the synthesis netlist | `make fourstate`, `make fourstate-netlist` (runs/rtl_mends_1.rst) |
+| Sign-off, both levels, three modes | SIGNOFF PASS | `swt_port` on the mended RTL: SIGNOFF PASS, 27 passed (setup +12.9 ps, hold +2.3 ps, port skew 25.8 ps, no slew pin, drop 0.139% and 0.151%), on the ECO layout (port_signoff_6; port_signoff_5 before the mends); `swt_tile` on the mended RTL: SIGNOFF OPEN, 25 passed, on the routed base layout (tile_signoff_6, recorded); open: slack (setup -205.7 ps, hold -36.6 ps), electrical (57 slew pins, 1 capacitance pin), clocks (port skew 155.8 ps, clock slew 97.9 ps) and drc (the same two rules over the partitions' SRAMs, a 'tool:' row; its stand-in `make check-drc-blackbox` fails on four M4.S.2 markers off the SRAMs' pins). On the RTL before the mends SIGNOFF OPEN, 25 passed, on the third buffer ECO (every failed item pending); open: slack (setup -199.0 ps), electrical (5 slew pins), clocks (port skew 191.9 ps, clock slew 97.7 ps) and drc (two rules over the partitions' SRAMs, a 'tool:' row with `make check-drc-blackbox` standing in) | port_signoff_6 (runs/port_route_12.rst), tile_signoff_6 (runs/tile_route_4.rst), tile_signoff_5 (runs/tile_eco_5.rst) |
 | Flat timing, partition alone (sign-off netlist and SPEF) | setup and hold met | func slow setup +7.2 ps, fast hold +7.3 ps, func_pdoff the same, shift met (PASS) | `scripts/flat_timing.sh` on port_signoff_4 |
 | Flat timing, whole tile (both levels' netlists and SPEF) | setup and hold met | on the RTL before the mends, func slow setup -212.7 ps (TNS -31.6 ns), slow hold met (+28.2 ps), fast hold -9.2 ps at five endpoints (PCS inputs of ports 1 and 2 into the partition's first register; -17.9 ps on tile_signoff_3, -50.1 ps on tile_signoff_2), shift fast hold -2.1 ps at one endpoint; 48 warnings from the top SDC's false paths to the partitions' scan inputs, which are no endpoints when flat | `scripts/flat_timing.sh` on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst) |
 
@@ -85,20 +90,23 @@ utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3)
 
 Each is a row of `signoff/pending`, except where said.
 
-- The top on the mended RTL is globally routed and not yet detail-routed, so none of its sign-off checks, flat
-  timing, IR maps, scan shift, four-state netlist runs or the narrowed drc stand-in has run on it
-  (scan_shift_final, fourstate_netlist; the rows below give the figures of the layout of commit d4e9afa).
+- The top on the mended RTL is routed and signed off on its base layout (tile_signoff_6, SIGNOFF OPEN); its one
+  ECO (tile_eco_6) was stopped in its detailed route and is not signed off, and flat timing and the IR maps were
+  not run on the new layout. The four-state reset bench fails on the final netlists at `scan_out[0]`
+  (fourstate_netlist), the drc stand-in fails on four markers (swt_tile:drc), and the scan checks read the base
+  layout while the sign-off file names the ECO (scan_shift_final).
 - The top's setup is the allocator's grant loop: -82.5 ps at placement at best (tile_place_9) after three earlier
-  attempts, -199.0 ps routed at sign-off on the RTL before the mends, of which the clock takes about 50 ps on the
+  attempts, -205.7 ps routed on the mended RTL (tile_signoff_6, with the allocator's local reset tree as the worst
+  path) and -199.0 ps at sign-off on the RTL before the mends, of which the clock takes about 50 ps on the
   worst path (tile_place_wns, swt_tile:slack). A cycle-for-cycle restructuring, proven equal, takes about 42 ps off
   at synthesis and is not adopted (alloc_study_1). Smaller misses come from the input `up_tx_ready` into the uplink,
   from the strip copies of the clamp enables into the crossbar and from single PCS inputs.
-- The top's hold was met at sign-off before the mends; flat timing read -17.5 ps at a PCS input of port 2 inside
+- The top's hold misses by 36.6 ps on the mended RTL's base layout (no ECO); it was met at sign-off before the mends; flat timing read -17.5 ps at a PCS input of port 2 inside
   the partition (tile_hold, flat_timing).
 - Clock insertion was 949 ps over every flop of the tile against 600 ps, and skew 306 ps against 100 ps, because
-  the partition's own tree takes about 420 ps against its 250 ps share (tile_clock_insertion); port skew 191.9 ps
-  at the strip registers and clock slew 97.7 ps (swt_tile:clocks).
-- 5 slew pins at the ends of long nets that run on M3 beside each other between a partition and the die's edge
+  the partition's own tree takes about 420 ps against its 250 ps share (tile_clock_insertion); port skew 155.8 ps
+  at the strip registers and clock slew 97.9 ps on the mended RTL (191.9 ps and 97.7 ps before) (swt_tile:clocks).
+- 57 slew pins on the mended RTL's base layout (5 on the last ECO before the mends) at the ends of long nets that run on M3 beside each other between a partition and the die's edge
   (swt_tile:electrical).
 - DRC: two rules fail only over the partitions' SRAMs, whose layout is empty; the sign-off takes them as their
   LEF pins at the partition's level but not inside the partition at the top, so the row's reason starts with
