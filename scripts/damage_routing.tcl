@@ -1,15 +1,17 @@
-# Plants a fault in a copy of a routed database for the floorplan check's own test: one signal net rerouted on a
-# layer above the level's top routing layer (named by DAMAGE_LAYER).
+# Plants a fault in a copy of a database for the floorplan check's own test: one signal net given a wire (its old
+# wire, if any, removed) on a layer above the level's top routing layer (named by DAMAGE_LAYER).
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer $::env(DAMAGE_LAYER)]
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 0} {
     break
   }
 }
 lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
-odb::dbWire_destroy [$net getWire]
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
+}
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire

@@ -55,13 +55,14 @@ CHECK_ODB="$work/test_checks/missing.odb" CHECK_TARGETS="flow/$level/targets.tcl
   $openroad scripts/check_floorplan.tcl > "$work/test_checks/missing.log" 2>&1
 expect_failure "check_floorplan without a database" "$work/test_checks/missing.log" $? "the check stopped"
 
-# ROUTED: a signal wire above the top routing layer. The final database must exist; without it the case fails.
+# ROUTED: a signal wire above the top routing layer, planted in a copy of the placed database (the build's first
+# stages, so the case runs where no routed database exists). The check's wire decoder reads it as it reads a routed one.
 mkdir -p "$work/test_checks/routed"
-CHECK_ODB="$results/6_final.odb" DAMAGED_ODB="$work/test_checks/routed/6_final.odb" DAMAGE_LAYER=M7 \
+CHECK_ODB="$results/3_place.odb" DAMAGED_ODB="$work/test_checks/routed/damaged.odb" DAMAGE_LAYER=M7 \
   $openroad scripts/damage_routing.tcl > "$work/test_checks/damage_routing.log" 2>&1 || { echo "FAIL  routing damage script"; exit 1; }
-CHECK_ODB="$work/test_checks/routed/6_final.odb" CHECK_TARGETS="flow/$level/targets.tcl" \
+CHECK_ODB="$work/test_checks/routed/damaged.odb" CHECK_TARGETS="flow/$level/targets.tcl" \
   timeout 600 $openroad scripts/check_floorplan.tcl > "$work/test_checks/routed.log" 2>&1
-expect_failure "check_floorplan on a routed database" "$work/test_checks/routed.log" $? "FAIL  signal wires up to"
+expect_failure "check_floorplan on a database with wires" "$work/test_checks/routed.log" $? "FAIL  signal wires up to"
 
 # FLOW RULES
 (cat "constraints/$level/func.sdc"; echo 'set_input_delay 10 -clock clk_core [get_ports no_such_port]') \
