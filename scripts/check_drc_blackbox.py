@@ -8,8 +8,15 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-
 
 # The SRAMs have no layout, so at the top the partition's grid via pads on their M4 supply pins stand alone
 # instead of merging with the pins, and break these two rules. Any other rule, and these two off those pins, fail.
+# One exception is read from the SRAM's own LEF: where it draws an M4 signal pin closer than the deck's M4.S.2
+# spacing to the end of an M4 supply pin in the same track (fakeram_256x128: wd_in pins at x 0 to 0.024, supply pins
+# from x 0.048), the wire that lands on the signal pin stands within that spacing of the supply pin as the pin
+# itself does. An M4.S.2 marker on such a signal pin, or in its gap to the supply pin, is counted apart and passes;
+# the same marker on any other signal pin, and any other rule there, fails.
 COVERED = ("M4.W.3", "M4.S.2")
 PIN_LAYER = "M4"
+SPACING_RULE = "M4.S.2"
+SPACING = 0.040
 
 
 def fail(text):
@@ -41,6 +48,7 @@ def read_def(path, masters):
 def read_macros(paths):
     sizes = {}
     supplies = {}
+    close_pins = {}
     for path in paths:
         try:
             text = open(path).read()
@@ -51,16 +59,32 @@ def read_macros(paths):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
-            supplies[name] = supply_shapes(path, name, body)
+            supplies[name] = pin_shapes(path, name, body, True)
+            close_pins[name] = close_signal_pins(pin_shapes(path, name, body, False), supplies[name])
     if not sizes:
         fail("no MACRO with a SIZE in the LEFs given")
-    return sizes, supplies
+    return sizes, supplies, close_pins
 
 
-def supply_shapes(path, macro, body):
+def close_signal_pins(signals, supplies):
+    """Each signal pin that shares a track with a supply pin's end closer than SPACING, with the gap between them:
+    the hull of the two facing edges, as a box."""
+    boxes = []
+    for sx1, sy1, sx2, sy2 in signals:
+        for px1, py1, px2, py2 in supplies:
+            if not (sy1 < py2 and py1 < sy2):
+                continue
+            if 0 <= px1 - sx2 < SPACING - 1e-9:
+                boxes.append((sx1, sy1, px1, sy2))
+            elif 0 <= sx1 - px2 < SPACING - 1e-9:
+                boxes.append((px2, sy1, sx2, sy2))
+    return boxes
+
+
+def pin_shapes(path, macro, body, supply):
     shapes = []
     for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
-        if not re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin_body, re.M):
+        if bool(re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin_body, re.M)) != supply:
             continue
         layer = None
         for line in pin_body.splitlines():
@@ -120,11 +144,11 @@ def main():
     if others:
         fail(f"the run fails {', '.join(others)}, which the stand-in does not cover (only {' and '.join(COVERED)})")
 
-    part_sizes, _ = read_macros([args.part_lef])
+    part_sizes, _, _ = read_macros([args.part_lef])
     if args.part_master not in part_sizes:
         fail(f"no SIZE of {args.part_master} in {args.part_lef}")
     part_width, part_height = part_sizes[args.part_master]
-    sram_sizes, sram_supplies = read_macros(args.lef)
+    sram_sizes, sram_supplies, sram_close = read_macros(args.lef)
     top_units, parts = read_def(args.top_def, {args.part_master})
     part_units, srams = read_def(args.part_def, set(sram_sizes))
     if not parts:
@@ -147,8 +171,9 @@ def main():
         width, height = sram_sizes[sram[1]]
         for part in parts:
             srams_in_top.append((to_top((0, 0, width, height), sram, part),
-                                 [to_top(shape, sram, part) for shape in sram_supplies[sram[1]]]))
-    pin_count = sum(len(pins) for _, pins in srams_in_top)
+                                 [to_top(shape, sram, part) for shape in sram_supplies[sram[1]]],
+                                 [to_top(shape, sram, part) for shape in sram_close[sram[1]]]))
+    pin_count = sum(len(pins) for _, pins, _ in srams_in_top)
 
     def inside(marker, box, tol=args.tolerance):
         return (box[0] - tol <= marker[0] and marker[2] <= box[2] + tol and
@@ -158,7 +183,7 @@ def main():
         return (box[0] - tol <= marker[2] and marker[0] <= box[2] + tol and
                 box[1] - tol <= marker[3] and marker[1] <= box[3] + tol)
 
-    counts = {rule: [0, 0, 0] for rule in rules}
+    counts = {rule: [0, 0, 0, 0] for rule in rules}
     off_pin = []
     outside = []
     try:
@@ -176,19 +201,23 @@ def main():
         except ValueError:
             fail(f"violations.txt line {number} has no coordinates: {line!r}")
         marker = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
-        hosts = [pins for outline, pins in srams_in_top if inside(marker, outline)]
+        hosts = [(pins, close) for outline, pins, close in srams_in_top if inside(marker, outline)]
         if not hosts:
             counts[words[0]][2] += 1
             outside.append(line)
-        elif any(touches(marker, pin) for pins in hosts for pin in pins):
+        elif any(touches(marker, pin) for pins, _ in hosts for pin in pins):
             counts[words[0]][0] += 1
+        elif words[0] == SPACING_RULE and any(inside(marker, gap, args.pin_tolerance)
+                                              for _, close in hosts for gap in close):
+            counts[words[0]][3] += 1
         else:
             counts[words[0]][1] += 1
             off_pin.append(line)
-    for rule, (on, off, out) in counts.items():
+    for rule, (on, off, out, close) in counts.items():
         print(f"{rule}: {on} markers on the SRAMs' {PIN_LAYER} supply pins, {off} over SRAMs off those pins, "
-              f"{out} outside the SRAMs")
-        if on + off + out == 0:
+              f"{out} outside the SRAMs" + (f", {close} on signal pins that the SRAM's LEF draws closer than "
+                                            f"{SPACING * 1000:.0f} nm to a supply pin" if rule == SPACING_RULE else ""))
+        if on + off + out + close == 0:
             fail(f"the run fails {rule}, and violations.txt has no marker of it")
     for line in (off_pin + outside)[:10]:
         print(f"not on a supply pin: {line}")

@@ -177,6 +177,17 @@ expect "check_drc_blackbox with another rule over an SRAM" fail "$out/drc_blackb
 blackbox_case offpin
 expect "check_drc_blackbox with markers over an SRAM off its supply pins" fail "$out/drc_blackbox/offpin.log" $? \
   "2 markers of the failed rules lie over the partitions' SRAMs off their M4 supply pins"
+# An SRAM whose LEF draws a signal pin 24 nm from a supply pin's end in its track: an M4.S.2 marker on it passes,
+# the same marker with the LEF that lacks that pin fails, and an M4.W.3 marker on it fails.
+blackbox_case close close ram_close.lef
+expect "check_drc_blackbox with a spacing marker on a signal pin that the LEF draws close to a supply pin" pass \
+  "$out/drc_blackbox/close.log" $?
+blackbox_case close_without close ram.lef
+expect "check_drc_blackbox with that spacing marker where the LEF has no such pin" fail \
+  "$out/drc_blackbox/close_without.log" $? "1 markers of the failed rules lie over the partitions' SRAMs off their M4"
+blackbox_case close_width close_width ram_close.lef
+expect "check_drc_blackbox with a width marker on that signal pin" fail "$out/drc_blackbox/close_width.log" $? \
+  "1 markers of the failed rules lie over the partitions' SRAMs off their M4"
 blackbox_case nosupply good ram_nosupply.lef
 expect "check_drc_blackbox with an SRAM LEF without M4 supply pins" fail "$out/drc_blackbox/nosupply.log" $? \
   "no M4 shape of a POWER or GROUND pin of tiny_ram"
