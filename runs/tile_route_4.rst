@@ -105,12 +105,13 @@ In all 901 cells added, 824 resized, none moved, 3,679 nets routed again. The in
 minutes and took the rule off two nets for congestion (GRT-0273: ``clknet_1_1_1_clk_core_regs`` and
 ``u_xbar/net22247``). Its detailed route (attempt 1, twelve threads) ended its first pass after 31 minutes with
 42,788 violations spread over M2 to M7 (shorts 16,297, eol keep-out 12,525, spacing 6,577), against 2,674 in the
-first pass of tile_eco_5's route: the router read the whole layout as open again rather than only the ECO's nets.
+first pass of tile_eco_5's route (340 nets routed again there, 3,679 here).
 At that rate the route alone would have taken over an hour more, and the whole sign-off after it about two, which
 did not fit the session, so the route was stopped and the whole sign-off was run on the routed base layout instead.
 The database before the route (``eco/eco_grt.odb``) is kept in the build folder; ``make eco-route-tile
-ECO_VARIANT=eco`` routes it again. Why the router opened the whole layout was not found; the first pass's
-violation kinds were read, the causes were not.
+ECO_VARIANT=eco`` routes it again. In a later session the route ran again (runs/tile_eco_6.rst): its first pass
+gave the same 42,788 violations and its second 10,489, the course of a route from scratch (the base route's first
+two passes: 48,593 and 15,261).
 
 Whole sign-off of the base layout (tile_signoff_6)
 --------------------------------------------------
@@ -142,12 +143,39 @@ Own checks on this layout (``TILE_VARIANT=base``, the partition's ECO layout), r
   ``vddp_en`` checked in 12,234 cycles, never off its test-mode value. ``make scan-shift-port`` on the partition's
   ECO layout: PASS, 8 chains of 796 and 797.
 - ``make test-sim-checks``: each of its eight planted inputs fails as it should.
-- ``make fourstate-netlist``: FAIL. The reset bench reports ``scan_out`` unknown from cycle 25 in reset (bit 0,
-  the output of chain 0's last flop ``u_clamp/gen_clamp[0].gen_copy[0].close_q``, an SDFHx4); the power-cycling
-  bench passes (two power-downs by request and one by a regulator fault, 3,193 cells sent and delivered). The
-  cause of the unknown was not traced.
+- ``make fourstate-netlist``: FAIL. The reset bench reports ``scan_out`` unknown from cycle 25 in reset (value
+  ``...X``); the power-cycling bench passes (two power-downs by request and one by a regulator fault, 3,193 cells
+  sent and delivered). Traced in a later session with a probe module compiled beside the bench on the same
+  netlists: the unknown bit is ``scan_out[1]``, not bit 0 (bits 7 to 0 read ``000001x0`` from the fourth edge,
+  before and after the release). Chain 1 ends on ``u_uplink/u_rx/gen_entry[1].data_q[157]``, a data register of
+  the uplink's receive buffer without reset, which stays unknown until a word is written to it, and in functional
+  mode ``scan_out[1]`` shows it. The clamp's close registers at the end of chain 0 are known from the fourth edge
+  (reset register ``u_clamp/rst_n_q`` 0 at the third).
 - ``make check-drc-blackbox``: FAIL on its first real report: the 10,095 M4.W.3 markers and 4 M4.S.2 markers lie
   on the SRAMs' M4 supply pins; 4 M4.S.2 markers lie over an SRAM off those pins (zero-width, x = 431.312 um,
-  y = 375.2 to 382.2 um). Not traced.
+  y = 375.2 to 382.2 um). Traced in a later session in the deck's window GDS (``drc/window359.gds``): each is the
+  east end of a partition wire on M4 that lands on a signal pin of ``u_port2``'s
+  ``u_replay/u_buffer_high/u_ram`` (``wd_in[44]`` and its neighbours, which fakeram_256x128's LEF draws at x 0 to
+  0.024 um), 36 nm west of the grid pad on the supply pin that the same LEF starts at x 0.048 um in that track;
+  the LEF sets the two pins 24 nm apart, under the rule's 40 nm. The stand-in now counts such markers apart and
+  passes them (three planted cases); on this run it passes.
 - ``make abstract-tile ABSTRACT_VARIANT=base``: LEF and slow, fast and typical Liberty written.
-- Not run on this layout: flat timing (``make flat-timing``) and the IR maps (``make ir-maps``).
+- Run in a later session on this run: ``make ir-maps`` (VDD 13.85 mV, 1.979%, at ``output4219`` on the south
+  edge; VSS 10.82 mV, 1.545%; doc/figures/ir_swt_tile_VDD.png and ir_swt_tile_VSS.png) and ``make flat-timing``
+  (25 minutes beside the ECO's route), FAIL::
+
+    flat_timing: func slow setup_wns_ps=-262.4 setup_tns_ps=-67341.3 hold_wns_ps=-38.8 hold_tns_ps=-838.2
+    flat_timing: clock insertion_max_ps=940.5 skew_ps=278.1
+    flat_timing: func fast setup_wns_ps=64.3 setup_tns_ps=0.0 hold_wns_ps=-51.7 hold_tns_ps=-995.3
+    flat_timing: func_pdoff slow setup_wns_ps=-262.4 setup_tns_ps=-63958.4 hold_wns_ps=-38.8 hold_tns_ps=-593.9
+    flat_timing: func_pdoff fast setup_wns_ps=64.3 setup_tns_ps=0.0 hold_wns_ps=-51.7 hold_tns_ps=-580.7
+    flat_timing: shift slow setup_wns_ps=491.7 setup_tns_ps=0.0 hold_wns_ps=-38.8 hold_tns_ps=-826.3
+    flat_timing: shift fast setup_wns_ps=529.4 setup_tns_ps=0.0 hold_wns_ps=-51.7 hold_tns_ps=-979.2
+    flat_timing: func slow setup miss -262.4 ps from u_port2/u_tx_link/beat_data[20]$_SDFF_PN0_/QN to u_port3/u_tx_link/beat_data[37]$_SDFF_PN0_/SI
+    flat_timing: func slow setup miss -205.7 ps from u_alloc/rst_n_q$_DFF_P_/QN to u_alloc/credit_three_q[14]$_SDFF_PN0_/D
+    flat_timing: func slow hold miss -38.8 ps from u_port0/u_regs/cfg_rdata[28]$_SDFF_PP0_/QN to u_regnode/cfg_rdata_q[28]$_DFF_P_/D
+    flat_timing: func fast hold miss -51.7 ps from pcs2_rx_valid to u_port2/u_rx_link/s1_valid$_SDFF_PN0_/D
+    flat_timing: func fast hold miss -33.6 ps from pcs5_rx_valid to u_port5/u_rx_link/s1_valid$_SDFF_PN0_/D
+
+  The worst setup path is scan data from one partition's chain into the next one's, which the top's SDC holds
+  false at the hierarchical pin ``u_port3/scan_in``; the flat netlist has no such pin (48 warnings a corner).
