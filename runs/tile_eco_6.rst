@@ -17,6 +17,9 @@ for flat timing on four threads during its first 25 minutes.
   DRT-1231, ``Pin u_uplink/u_tx/up_tx_data\[151\]$_DFFE_PP_/SE does not have access point``, on a cell that the
   ECO did not touch, and ``scripts/eco_route.sh`` stopped it after 1 h 16 min and started attempt 2 with that
   flop mirrored in its site and its nets routed again.
+- Attempt 2: first pass 42,799, second 10,546 (34 minutes), and in the third pass DRT-1231 again, on
+  ``u_uplink/u_rx/up_xbi_data\[34\]$_DFF_P_/SI``, another flop that the ECO did not touch; stopped after 1 h 16
+  min. Attempt 3 started at once with both flops mirrored.
 - The first two passes follow the course of a route from scratch (the base route's: 48,593 and 15,261), not of the
   earlier ECOs' routes (tile_eco_4: 340 nets routed again, 2,674 violations after the first pass). The ECO's
   clock nets taken wide and the 60 nets given the spacing rule run through the spine, where the base route is
