@@ -23,4 +23,7 @@ for flat timing on four threads during its first 25 minutes.
 - The first two passes follow the course of a route from scratch (the base route's: 48,593 and 15,261), not of the
   earlier ECOs' routes (tile_eco_4: 340 nets routed again, 2,674 violations after the first pass). The ECO's
   clock nets taken wide and the 60 nets given the spacing rule run through the spine, where the base route is
-  densest; which of its changes made the router move so much of the layout was not read.
+  densest; which of its changes made the router move so much of the layout was not read. A lead, not followed up: the
+  ECO's incremental global route took 34 minutes, about a full global route's time, and an open upstream change
+  to the global router ("grt: ensure only modified nets are rerouted", OpenROAD pull request 5997) describes an
+  incremental route on a database read from disk that sets up every net for rerouting.
