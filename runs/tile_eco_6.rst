@@ -20,7 +20,17 @@ for flat timing on four threads during its first 25 minutes.
 - Attempt 2: first pass 42,799, second 10,546 (34 minutes), and in the third pass DRT-1231 again, on
   ``u_uplink/u_rx/up_xbi_data\[34\]$_DFF_P_/SI``, another flop that the ECO did not touch; stopped after 1 h 16
   min. Attempt 3 started at once with both flops mirrored.
-- The first two passes follow the course of a route from scratch (the base route's: 48,593 and 15,261), not of the
+- Attempt 3: first pass 41,999, second 10,337, and in the third pass DRT-1231 on
+  ``u_xbar/gen_port_slice\[3\].u_slice/out_data\[217\]$_SDFF_PN0_/SE``, a third untouched flop. Attempt 4 started
+  with the three flops mirrored and was stopped by hand after a few minutes: at 1 h 45 min a route it could not
+  have ended with time left for the sign-off. The pin list (``eco/eco_route_pins.txt``) stays with
+  ``eco/eco_grt.odb`` in the build folder, so ``make eco-route-tile ECO_VARIANT=eco`` starts with the three
+  mirrored.
+- The three flops' neighbours in their rows (read from ``eco_grt.odb``: abutting HB1xp67 hold cells, a clock
+  leaf buffer, other scan flops) are the same cells as in the base layout, which routed without DRT-1231, so the
+  ECO's cells do not stand next to them; what changes their access in the third pass was not found. The script
+  that mirrors one flop an attempt costs a whole route for each pin, which this ECO cannot afford.
+- In each attempt the first two passes follow the course of a route from scratch (the base route's: 48,593 and 15,261), not of the
   earlier ECOs' routes (tile_eco_4: 340 nets routed again, 2,674 violations after the first pass). The ECO's
   clock nets taken wide and the 60 nets given the spacing rule run through the spine, where the base route is
   densest; which of its changes made the router move so much of the layout was not read. A lead, not followed up: the

@@ -13,7 +13,7 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 **Status: the RTL of both levels is mended for four faults; the partition is rebuilt and signed off on it
 (SIGNOFF PASS); the top on it is routed and run through the whole sign-off on its base layout (SIGNOFF OPEN,
-tile_signoff_6); its one ECO was stopped in its detailed route.** Four faults were mended at their causes, each with a test in the
+tile_signoff_6); its one ECO is not routed.** Four faults were mended at their causes, each with a test in the
 project's benches that fails on the RTL before the mend and passes after it (runs/rtl_mends_1.rst):
 
 - an open cell whose sender stops sending no longer holds its output VC, or the uplink FIFO behind it, without
@@ -34,8 +34,10 @@ passes (tile_route_4, 1.78 m). Its whole sign-off on this base layout (tile_sign
 `-D variant=base`) reads SIGNOFF OPEN with 25 checks passed and drc, slack, clocks and electrical open: setup
 -205.7 ps at 1,145 endpoints, hold -36.6 ps, 57 slew pins, port skew 155.8 ps, clock slew 97.9 ps, static drop
 1.98% against 2.0%. The one ECO meant to mend hold and part of setup (tile_eco_6, estimated -148.8 ps and hold
--25.7 ps in its session, 3,679 nets routed again) is in its detailed route, which runs the course of a route from
-scratch (first pass 42,788 violations, second 10,489) (runs/tile_route_4.rst, runs/tile_eco_6.rst). The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
+-25.7 ps in its session, 3,679 nets routed again) is not routed: its detailed route runs the course of a route
+from scratch (first pass about 42,000 violations, second about 10,500), and each of three attempts met DRT-1231 (a
+pin without access point) at a flop that the ECO did not touch in its third pass; the session ended before a
+fourth (runs/tile_route_4.rst, runs/tile_eco_6.rst). The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
 caught).
 
 The top's figures in the table below are from tile_signoff_6 where they say so; the rest come from its earlier
@@ -91,7 +93,9 @@ utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3)
 Each is a row of `signoff/pending`, except where said.
 
 - The top on the mended RTL is routed and signed off on its base layout (tile_signoff_6, SIGNOFF OPEN); its one
-  ECO (tile_eco_6) is not signed off. The four-state reset bench fails on the final netlists at `scan_out[1]`,
+  ECO (tile_eco_6) is not routed: three attempts of its detailed route each stopped on DRT-1231 at an untouched
+  flop, and the route takes 1 h 45 min from scratch each time (not on the pending list as a row of its own; rows
+  swt_tile:slack and tile_hold name it). The four-state reset bench fails on the final netlists at `scan_out[1]`,
   whose chain ends on a register without reset; the mend, ending each of the top's chains on a register with a
   reset, is in the scan stitching at placement and not made (fourstate_netlist). The scan checks read the base
   layout while the sign-off file names the ECO (scan_shift_final).
