@@ -40,6 +40,33 @@ foreach pin $pins {
   puts "ECO route: [$inst getName] mirrored to $orient for $pin, its nets routed again"
 }
 
+# ECO_ROUTE_FROM_GUIDES = 1: every signal net's wire is destroyed before the route, which then runs on the ECO's
+# guides as a route from scratch does. On the top's ECO of the mended RTL (tile_eco_6) the route with the wires
+# kept took a route from scratch's time anyway (first pass about 42,000 violations, second about 10,500), and each
+# of three attempts stopped on DRT-1231 in its third pass at a pin of a net that kept its wire.
+if {[info exists ::env(ECO_ROUTE_FROM_GUIDES)] && $::env(ECO_ROUTE_FROM_GUIDES)} {
+  set destroyed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {$unguided > 0} {
+    error "ECO route: $unguided of the $destroyed nets whose wires are destroyed have no guide"
+  }
+  puts "ECO route: the wires of $destroyed signal nets destroyed, every net routed on its guide"
+}
+
 set start [clock seconds]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -verbose 1]
