@@ -91,3 +91,4 @@ tile_place_9,swt_tile,cts,2026-12-24,-0.0852,-5.5801,0.0109,,,,,,runs/tile_place
 tile_place_9,swt_tile,grt,2026-12-24,,,,0,,,,,runs/tile_place_9.rst
 tile_route_4,swt_tile,route,2026-12-24,-0.2057,-55.75,-0.0366,0,0,81467,,,runs/tile_route_4.rst
 tile_signoff_6,swt_tile,signoff,2026-12-24,-0.2057,-55.75,-0.0366,0,10103,81467,69.5,215477,runs/tile_route_4.rst
+tile_eco_6,swt_tile,grt,2026-12-25,,,,0,,,,,runs/tile_eco_6.rst

@@ -40,11 +40,22 @@ foreach pin $pins {
   puts "ECO route: [$inst getName] mirrored to $orient for $pin, its nets routed again"
 }
 
-# ECO_ROUTE_FROM_GUIDES = 1: every signal net's wire is destroyed before the route, which then runs on the ECO's
-# guides as a route from scratch does. On the top's ECO of the mended RTL (tile_eco_6) the route with the wires
-# kept took a route from scratch's time anyway (first pass about 42,000 violations, second about 10,500), and each
-# of three attempts stopped on DRT-1231 in its third pass at a pin of a net that kept its wire.
-if {[info exists ::env(ECO_ROUTE_FROM_GUIDES)] && $::env(ECO_ROUTE_FROM_GUIDES)} {
+# ECO_ROUTE_FROM: where the detailed route starts.
+#   wires   (the default) the ECO's database as it is: nets that the ECO did not touch keep their wires;
+#   guides  every signal net's wire is destroyed, and the route runs on the ECO's incremental guides as a route from
+#           scratch does. On the top's ECO of the mended RTL (tile_eco_6) the route with the wires kept took a
+#           route from scratch's time anyway (first pass about 42,000 violations, second about 10,500), and each of
+#           three attempts stopped on DRT-1231 in its third pass at a pin of a net that kept its wire. On its guides
+#           it met no DRT-1231 in ten passes, but stalled at 3,435 violations after them;
+#   global  every signal net's wire is destroyed, and the block is global-routed again from scratch with the
+#           flow's own arguments (GLOBAL_ROUTE_ARGS, after pin_access as the flow's stage runs it) before the route.
+#           The ECO's incremental global route of tile_eco_6 set up every net again (34 minutes); from scratch
+#           the same database reached no overflow in 13 extra iterations (13 minutes).
+set route_from [expr {[env_var_exists_and_non_empty ECO_ROUTE_FROM] ? $::env(ECO_ROUTE_FROM) : "wires"}]
+if {$route_from ni {wires guides global}} {
+  error "ECO_ROUTE_FROM: $route_from is none of wires, guides and global"
+}
+if {$route_from ne "wires"} {
   set destroyed 0
   set unguided 0
   foreach net [$block getNets] {
@@ -61,10 +72,24 @@ if {[info exists ::env(ECO_ROUTE_FROM_GUIDES)] && $::env(ECO_ROUTE_FROM_GUIDES)}
     odb::dbWire_destroy $wire
     incr destroyed
   }
-  if {$unguided > 0} {
+  if {$route_from eq "guides" && $unguided > 0} {
     error "ECO route: $unguided of the $destroyed nets whose wires are destroyed have no guide"
   }
-  puts "ECO route: the wires of $destroyed signal nets destroyed, every net routed on its guide"
+  puts "ECO route: the wires of $destroyed signal nets destroyed"
+}
+if {$route_from eq "global"} {
+  if {![env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+    error "ECO route: GLOBAL_ROUTE_ARGS is not set"
+  }
+  set start [clock seconds]
+  set pa_args {}
+  foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+      VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    append_env_var pa_args $var $flag 1
+  }
+  pin_access {*}$pa_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  puts "ECO step global_route: [expr {[clock seconds] - $start}] s"
 }
 
 set start [clock seconds]

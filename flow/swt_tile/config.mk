@@ -119,8 +119,9 @@ export ECO_CLOCK_SLEW_PS = 55
 # partitions and the die's edges (tile_eco_5). Double width on every layer broke the kit's rect-only rule on M4
 # and M5 in the top's ECO route (tile_eco_4).
 export ECO_NET_RULE = space
-# The ECO's detailed route runs on the ECO's guides with every signal wire destroyed (flow/common/eco_route.tcl).
-export ECO_ROUTE_FROM_GUIDES = 1
+# The ECO's detailed route starts from a global route from scratch, every signal wire destroyed
+# (flow/common/eco_route.tcl).
+export ECO_ROUTE_FROM = global
 # The flavour-only ECO (make eco-vt-tile) also swaps for setup and hold, timed as sign-off's func mode.
 export ECO_VT_TIMING = 1
 export ECO_SDC = $(PROJECT_DIR)/constraints/swt_tile/func.sdc

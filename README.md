@@ -34,10 +34,12 @@ passes (tile_route_4, 1.78 m). Its whole sign-off on this base layout (tile_sign
 `-D variant=base`) reads SIGNOFF OPEN with 25 checks passed and drc, slack, clocks and electrical open: setup
 -205.7 ps at 1,145 endpoints, hold -36.6 ps, 57 slew pins, port skew 155.8 ps, clock slew 97.9 ps, static drop
 1.98% against 2.0%. The one ECO meant to mend hold and part of setup (tile_eco_6, estimated -148.8 ps and hold
--25.7 ps in its session, 3,679 nets routed again) is not routed: its detailed route runs the course of a route
+-25.7 ps in its session, 3,679 nets routed again) is not routed: with the wires of untouched nets kept, its detailed route ran the course of a route
 from scratch (first pass about 42,000 violations, second about 10,500), and each of three attempts met DRT-1231 (a
-pin without access point) at a flop that the ECO did not touch in its third pass; the session ended before a
-fourth (runs/tile_route_4.rst, runs/tile_eco_6.rst). The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
+pin without access point) at a flop that the ECO did not touch in its third pass. With every signal wire destroyed,
+on the ECO's own guides, it met no DRT-1231 but stalled at 3,435 violations after ten passes (3 h 34 min) and was
+stopped. Global-routed again from scratch, the ECO's netlist has no overflow (13 extra iterations); the detailed
+route on that global route read 51,327 violations after its first pass (the base route 48,593, the route on the ECO's guides 57,095) and 23,177 at 80% of its second, with no DRT-1231, when it was stopped at the session's end (runs/tile_route_4.rst, runs/tile_eco_6.rst). The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
 caught).
 
 The top's figures in the table below are from tile_signoff_6 where they say so; the rest come from its earlier
@@ -93,9 +95,11 @@ utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3)
 Each is a row of `signoff/pending`, except where said.
 
 - The top on the mended RTL is routed and signed off on its base layout (tile_signoff_6, SIGNOFF OPEN); its one
-  ECO (tile_eco_6) is not routed: three attempts of its detailed route each stopped on DRT-1231 at an untouched
-  flop, and the route takes 1 h 45 min from scratch each time (not on the pending list as a row of its own; rows
-  swt_tile:slack and tile_hold name it). The four-state reset bench fails on the final netlists at `scan_out[1]`,
+  ECO (tile_eco_6) is not routed: three attempts of its detailed route with untouched wires kept each stopped on
+  DRT-1231 at an untouched flop; a fourth on the ECO's guides with every wire destroyed stalled at 3,435
+  violations after ten passes; a fifth from a global route from scratch
+  read 51,327 violations after its first pass (the base route 48,593, the route on the ECO's guides 57,095) and 23,177 at 80% of its second, with no DRT-1231, when it was stopped at the session's end (not on the pending list
+  as a row of its own; rows swt_tile:slack and tile_hold name it). The four-state reset bench fails on the final netlists at `scan_out[1]`,
   whose chain ends on a register without reset; the mend, ending each of the top's chains on a register with a
   reset, is in the scan stitching at placement and not made (fourstate_netlist). The scan checks read the base
   layout while the sign-off file names the ECO (scan_shift_final).
