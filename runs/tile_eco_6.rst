@@ -76,6 +76,6 @@ Route from a global route from scratch (attempt 6)
 ``make eco-route-tile ECO_VARIANT=eco NUM_CORES=12`` with ``ECO_ROUTE_FROM = global`` (``flow/swt_tile/config.mk``),
 alone on the machine: every signal wire destroyed (83,322 nets), pin access and global route in 1,113 s with the
 same figures as the probe (no overflow after 13 extra iterations, 26.17%, 1,936,234 um). Detailed route: 51,327
-violations after the first pass (30 minutes; the base route 48,593, the route on the ECO's guides 57,095), 23,177
-at 80% of the second after 33 minutes (the base route 14,904 at the end of its second, the route on the guides
-19,087), no DRT-1231. It was stopped at the session's end; no database was written. Whether it converges is open.
+violations after the first pass (30 minutes; the base route 48,593, the route on the ECO's guides 57,095), 15,221
+after the second (41 minutes; the base route 15,261, the route on the guides 19,087), no DRT-1231, the course of
+the base route so far. It was stopped at the session's end; no database was written. Whether it converges is open.

@@ -39,7 +39,7 @@ from scratch (first pass about 42,000 violations, second about 10,500), and each
 pin without access point) at a flop that the ECO did not touch in its third pass. With every signal wire destroyed,
 on the ECO's own guides, it met no DRT-1231 but stalled at 3,435 violations after ten passes (3 h 34 min) and was
 stopped. Global-routed again from scratch, the ECO's netlist has no overflow (13 extra iterations); the detailed
-route on that global route read 51,327 violations after its first pass (the base route 48,593, the route on the ECO's guides 57,095) and 23,177 at 80% of its second, with no DRT-1231, when it was stopped at the session's end (runs/tile_route_4.rst, runs/tile_eco_6.rst). The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
+route on that global route read 51,327 violations after its first pass (the base route 48,593, the route on the ECO's guides 57,095) and 15,221 after its second (the base 15,261, on the guides 19,087), with no DRT-1231, when it was stopped at the session's end (runs/tile_route_4.rst, runs/tile_eco_6.rst). The tile bench, coverage and the mutant check pass on this RTL (26 of 30 and 20 of 20
 caught).
 
 The top's figures in the table below are from tile_signoff_6 where they say so; the rest come from its earlier
@@ -98,7 +98,7 @@ Each is a row of `signoff/pending`, except where said.
   ECO (tile_eco_6) is not routed: three attempts of its detailed route with untouched wires kept each stopped on
   DRT-1231 at an untouched flop; a fourth on the ECO's guides with every wire destroyed stalled at 3,435
   violations after ten passes; a fifth from a global route from scratch
-  read 51,327 violations after its first pass (the base route 48,593, the route on the ECO's guides 57,095) and 23,177 at 80% of its second, with no DRT-1231, when it was stopped at the session's end (not on the pending list
+  read 51,327 violations after its first pass (the base route 48,593, the route on the ECO's guides 57,095) and 15,221 after its second (the base 15,261, on the guides 19,087), with no DRT-1231, when it was stopped at the session's end (not on the pending list
   as a row of its own; rows swt_tile:slack and tile_hold name it). The four-state reset bench fails on the final netlists at `scan_out[1]`,
   whose chain ends on a register without reset; the mend, ending each of the top's chains on a register with a
   reset, is in the scan stitching at placement and not made (fourstate_netlist). The scan checks read the base
