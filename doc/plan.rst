@@ -333,8 +333,10 @@ behind it, for good. We therefore watch the owner of every open cell as well, on
 - the oldest beat of some requester on v is for o, a poisoned tail for o is owed on v, or (for output 6) a
   response of the register node waits on v;
 - o is not down;
-- the requester that owns (o, v) has no beat and no owed tail on v. The uplink counts as sending while any beat is
-  at the head of its FIFO or a response of the register node waits, since the FIFO is one queue for every VC;
+- the requester that owns (o, v) has no beat and no owed tail on v. The uplink counts as sending on v while a beat
+  of VC v is at the head of its FIFO, a poisoned tail is owed on v, or a response of the register node waits on any
+  VC (a configuration cell at the FIFO's head waits for it); a beat of another VC at the head does not count, so a
+  cell that the fabric leaves open is cut while the fabric goes on sending on other VCs;
 - no beat was granted on (o, v) at the previous edge.
 
 ``tile_stall`` counts owner waits with a second counter for each output VC, loaded and counted like the first, so

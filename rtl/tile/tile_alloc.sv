@@ -145,12 +145,18 @@ module tile_alloc #(
     return index;
   endfunction
 
-  // RESET REGISTER
-  // Every top unit registers the synchronized reset once, so all of them leave reset at the same edge.
-  logic                   rst_n_q;
+  // RESET REGISTERS
+  // Every top unit registers the synchronized reset, so all of them leave reset at the same edge. The allocator
+  // keeps one copy for each register group below, since a single copy reached the groups through twelve buffer
+  // stages (963 ps). Each copy is its own kept block: synthesis would merge equal registers of one block.
+  localparam int RESET_COPIES = 12;
+  logic [RESET_COPIES-1:0] rst_n_q;
 
-  always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : gen_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_n_q[k] <= rst_n;
+    end
   end
 
   // STAGE R: PORT CONTROL REGISTER
@@ -165,7 +171,7 @@ module tile_alloc #(
   logic [6:0][3:0]        release_q;                  // output reset or stall: open cells there are released
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[0]) begin
       out_down_q <= 7'h3F;
       flush_q <= 8'h00;
       cut_q <= 8'h00;
@@ -395,7 +401,7 @@ module tile_alloc #(
   logic [7:0][3:0][1:0]      entry_eop_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[1]) begin
       entry_head_q <= '0;
       entry_body_q <= '0;
       entry_body_valid_q <= '0;
@@ -427,7 +433,7 @@ module tile_alloc #(
   logic [5:0][6:0]        xbo_credit_inc_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[2]) begin
       xbo_credit_valid_q <= 6'd0;
     end else begin
       xbo_credit_valid_q <= xbo_credit_valid & ~out_reset_q[5:0];
@@ -617,7 +623,7 @@ module tile_alloc #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[3]) begin
       gnt_q <= 8'd0;
       transfer_d_q <= 8'd0;
       pick_q <= '0;
@@ -658,7 +664,7 @@ module tile_alloc #(
   // drives only its own VC's entry multiplexers.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[4]) begin
       transfer_q <= 8'd0;
       in_shift_q <= '0;
     end else begin
@@ -690,7 +696,7 @@ module tile_alloc #(
 
   always_ff @(posedge clk) begin
     logic released;
-    if (!rst_n_q) begin
+    if (!rst_n_q[5]) begin
       owner_cut_q <= '0;
     end else begin
       for (int i = 0; i < REQUESTERS; i++) begin
@@ -828,7 +834,7 @@ module tile_alloc #(
   // Kept apart: synthesis would merge the equal copies.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[6]) begin
       head_go_q <= '0;
       body_go_q <= '0;
       body_ok_q <= '0;
@@ -853,7 +859,7 @@ module tile_alloc #(
     logic       opening_real;
     logic       opening_null;
     logic       sel;
-    if (!rst_n_q) begin
+    if (!rst_n_q[7]) begin
       for (int i = 0; i < REQUESTERS; i++) begin
         for (int v = 0; v < VCS; v++) begin
           keep_head_q[i][v] <= 2'b01;
@@ -895,7 +901,7 @@ module tile_alloc #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[8]) begin
       own_q <= '0;
       own_out_q <= '0;
       for (int i = 0; i < REQUESTERS; i++) begin
@@ -956,7 +962,7 @@ module tile_alloc #(
   logic [6:0][3:0]        wanted;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[9]) begin
       oldest_valid_q <= '0;
       rn_oldest_valid_q <= 4'd0;
       hold_q <= 6'd0;
@@ -1013,7 +1019,7 @@ module tile_alloc #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[10]) begin
       stall_wait <= '0;
     end else begin
       for (int o = 0; o < PORTS; o++) begin
@@ -1027,10 +1033,11 @@ module tile_alloc #(
   // OWNER WATCH
   // A partner may stop in mid-cell with its link up, and its open cell would then hold the output VC for good,
   // on the uplink output too. An owner sends while it has a beat or an owed tail on the cell's VC. The uplink
-  // sends while any beat is at the head of its FIFO or a response of the register node waits, since the FIFO is
-  // one queue for every VC and a configuration cell at its head waits for that response. A wanted output VC that
-  // is up, whose owner does not send and which had no beat granted at the previous edge, is registered as a wait
-  // for tile_stall to count.
+  // sends on VC v while a beat of VC v is at the head of its FIFO, an owed tail is on v, or a response of the
+  // register node waits on any VC, since a configuration cell at the FIFO's head waits for that response. A beat of
+  // another VC at the head does not count, so a cell that the fabric leaves open is cut while the fabric goes on
+  // sending on other VCs. A wanted output VC that is up, whose owner does not send and which had no beat granted at
+  // the previous edge, is registered as a wait for tile_stall to count.
   logic [6:0][3:0]        sending;
   logic [6:0][3:0]        owner_idle;
 
@@ -1038,7 +1045,7 @@ module tile_alloc #(
     for (int i = 0; i < UPLINK; i++) begin
       sending[i] = oldest_valid_q[i] | owed_q[i];
     end
-    sending[UPLINK] = {VCS{oldest_valid_q[UPLINK] != 4'd0 || rn_oldest_valid_q != 4'd0}} | owed_q[UPLINK];
+    sending[UPLINK] = oldest_valid_q[UPLINK] | {VCS{rn_oldest_valid_q != 4'd0}} | owed_q[UPLINK];
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int v = 0; v < VCS; v++) begin
         owner_idle[o][v] = 1'b0;
@@ -1050,7 +1057,7 @@ module tile_alloc #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!rst_n_q[11]) begin
       owner_wait <= '0;
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
