@@ -6,7 +6,11 @@ FOURSTATE_NETLISTS ?=
 PORT_VARIANT ?= $(shell sed -n 's/^variant = "\(.*\)"$$/\1/p' signoff/swt_port.toml)
 PORT_ODB ?= $(dir $(call results,port))$(PORT_VARIANT)/6_final.odb
 
-.PHONY: fourstate scan-shift-port scan-shift-tile test-sim-checks
+.PHONY: fourstate scan-shift-port scan-shift-tile test-sim-checks check-rtl-read
+
+# RTL READ
+check-rtl-read:
+	scripts/check_rtl_read.sh rtl $(BUILD)/rtl_read
 
 fourstate:
 	scripts/fourstate_reset.sh --out $(SC_BUILD)/fourstate$(if $(FOURSTATE_NETLISTS),-netlist --netlist $(FOURSTATE_NETLISTS))

@@ -25,6 +25,7 @@ step() {
 # FUNCTION
 # Coverage runs too, since the RTL is frozen (README): a change that leaves lines or branches untested fails.
 function_checks() {
+  step rtl-read make check-rtl-read
   step tile-function signoff run signoff/swt_tile.toml --only lock,design,bench,coverage,mutants -j "$function_jobs" \
     --out "$out/tile-function"
   step port-function signoff run signoff/swt_port.toml --only lock,design,bench,coverage -j "$function_jobs" \

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flat timing, the IR maps, the scan input check and the DRC stand-in must each fail on a bad input; a good one of the same kind
+# Flat timing, the IR maps, the scan input check, the DRC stand-in and the RTL read must each fail on a bad input; a good one of the same kind
 # must pass first.
 set -u
 out=${1:-build/test_own_checks}
@@ -191,5 +191,32 @@ expect "check_drc_blackbox with a width marker on that signal pin" fail "$out/dr
 blackbox_case nosupply good ram_nosupply.lef
 expect "check_drc_blackbox with an SRAM LEF without M4 supply pins" fail "$out/drc_blackbox/nosupply.log" $? \
   "no M4 shape of a POWER or GROUND pin of tiny_ram"
+
+# RTL READ
+# The project's RTL passes; a copy with the replay flags declared after the retry timer that reads them fails.
+scripts/check_rtl_read.sh rtl "$out/rtl_read/good" > "$out/rtl_read_good.log" 2>&1
+expect "check_rtl_read on the project's RTL" pass "$out/rtl_read_good.log" $?
+rm -rf "$out/rtl_read/bad_rtl"
+mkdir -p "$out/rtl_read"
+cp -r rtl "$out/rtl_read/bad_rtl"
+python3 - "$out/rtl_read/bad_rtl/port/port_replay.sv" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+declarations = "  logic        replay_running;\n  logic        running_next;\n"
+marker = "  // REPLAY POINTER\n"
+if text.count(declarations) != 1 or text.count(marker) != 1:
+    sys.exit("test_own_checks: the replay flags' declarations or the pointer section not found once")
+text = text.replace(declarations, "").replace(marker, marker + declarations)
+open(path, "w").write(text)
+PY
+if [ $? -ne 0 ]; then
+  echo "FAIL  the bad RTL for check_rtl_read could not be made"
+  failed=1
+else
+  scripts/check_rtl_read.sh "$out/rtl_read/bad_rtl" "$out/rtl_read/bad" > "$out/rtl_read_bad.log" 2>&1
+  expect "check_rtl_read on RTL that reads a name before its declaration" fail "$out/rtl_read_bad.log" $? \
+    "identifier 'replay_running' used before its declaration"
+fi
 
 exit $failed

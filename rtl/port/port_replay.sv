@@ -97,6 +97,8 @@ module port_replay
   logic        timer_expired;
   logic        replay_request;
   logic        replay_restart;
+  logic        replay_running;
+  logic        running_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -121,8 +123,6 @@ module port_replay
   end
 
   // REPLAY POINTER
-  logic       replay_running;
-  logic       running_next;
   logic [7:0] replay_pointer;
   logic [7:0] pointer_stepped;
   logic [7:0] pointer_offset;
