@@ -15,7 +15,7 @@ while [ $# -gt 0 ]; do
     *) cases+=("$1"); shift ;;
   esac
 done
-[ ${#cases[@]} -eq 0 ] && cases=(s1 s1_second_vc s1_open_cell s1_open_uplink s2 s4 s5 s6)
+[ ${#cases[@]} -eq 0 ] && cases=(s1 s1_second_vc s1_open_cell s1_open_uplink s1_open_fabric s2 s4 s5 s6)
 
 fail() {
   echo "review: FAIL, $*"

@@ -536,13 +536,14 @@ module swt_tile_review_tb;
       "s1_second_vc": case_s1_second_vc();
       "s1_open_cell": case_s1_open_cell();
       "s1_open_uplink": case_s1_open_uplink();
+      "s1_open_fabric": case_s1_open_fabric();
       "s2": case_s2();
       "s4": case_s4();
       "s5": case_s5();
       "s6": case_s6();
       default: begin
-        miss($sformatf("unknown case '%s' (s1, s1_second_vc, s1_open_cell, s1_open_uplink, s2, s4, s5 or s6)",
-                       case_name));
+        miss({$sformatf("unknown case '%s' ", case_name),
+              "(s1, s1_second_vc, s1_open_cell, s1_open_uplink, s1_open_fabric, s2, s4, s5 or s6)"});
         conclude();
       end
     endcase
@@ -1059,6 +1060,172 @@ module swt_tile_review_tb;
       miss($sformatf("TILE_ID read 0x%h, expected 0x%h", read_item.read_data, TILE_ID_VALUE));
 
     check_port_back(0, UPLINK);
+  endtask
+
+  // S1, OPEN FABRIC CELL: THE FABRIC STOPS IN MID-CELL AND SENDS ON ANOTHER VC
+  // The fabric leaves a 4-beat cell for port 5 open on vc 0 and then sends only vc 1 cells for port 0. Those do
+  // not end its silence on vc 0, so a cell from port 4 waiting for output 5 vc 0 must see the open cell cut.
+  function automatic bit fabric_cell_left_open(ref_cell data_cell);
+    return model.open_cell[5][0] == data_cell && model.beats_open(5, 0) == 2 && uplink.script.size() == 0 &&
+           uplink.current_script == null;
+  endfunction
+
+  task automatic open_fabric_round(string mode);
+    localparam int LIMIT = 115;
+    localparam int FABRIC_VC = 1;
+    localparam int SPARSE_GAP = 30;
+    localparam int AFTER = 100;          // fabric traffic kept on once the cell from port 4 is in
+
+    // The limit runs from the wait of port 4's head. The margin covers partner 4's link, the ingress and grant
+    // of the head, and the tail and two beats through output 5 to its partner, as in the other open-cell cases.
+    localparam int MARGIN = 200;
+    localparam int BOUND = LIMIT + MARGIN;
+    ref_cell open_cell;
+    ref_cell waiting;
+    ref_cell fabric_cells[$];
+    int arrival[$];
+    uplink_beat item;
+    config_request cut_item;
+    config_request status_item;
+    logic [31:0] value;
+    int start;
+    int sent;
+    int next_send;
+    int beats;
+    int cut_cycle;
+    int delivered_cycle;
+    int waited;
+    int during_wait;
+    int missing;
+    int slowest;
+    bring_up();
+    cfg_write(TARGET_TOP, STALL_LIMIT, LIMIT);
+    cfg_write(4, ROUTE_BASE + 0, {28'd0, 1'b1, 3'd5});
+    cfg_take(TARGET_TOP, CUT_CELLS, value);
+
+    phase($sformatf("%s: the fabric sends the head and the second beat of a 4-beat cell for port 5 on vc 0, then nothing more on vc 0",
+                    mode));
+    open_cell = model.create(UPLINK, 0, 16'd5, 4);
+    for (int i = 0; i < 2; i++) begin
+      item = new(open_cell, i);
+      uplink.script.push_back(item);
+    end
+    start = cycle;
+    while (!fabric_cell_left_open(open_cell) && cycle - start < 1000)
+      @(posedge clk_core);
+    note($sformatf("%0d beats of %s out at output 5", model.open_cell[5][0] == open_cell ? model.beats_open(5, 0) : 0,
+                   open_cell.describe()));
+    if (!fabric_cell_left_open(open_cell)) begin
+      miss($sformatf("%s: the first two beats of the fabric's cell did not leave port 5; the case did not set up",
+                     mode));
+      return;
+    end
+
+    // The tile may close the cell with a poisoned tail
+    open_cell.state = CELL_MAY_LOSE;
+    wait_cycles(20);
+
+    phase($sformatf("%s: partner 4 sends a 2-beat cell for dest 0 (output 5) on vc 0; the fabric sends cells for port 0 on vc 1",
+                    mode));
+    waiting = send_cell(4, 0, 0, 2);
+    sent = cycle;
+    next_send = cycle;
+    cut_cycle = -1;
+    delivered_cycle = -1;
+    while (delivered_cycle < 0 ? cycle - sent <= BOUND : cycle - delivered_cycle < AFTER) begin
+      if (mode == "back to back" ? uplink.data_queue.size() < 2 : cycle >= next_send) begin
+        beats = 1 + traffic_random.below(4);
+        fabric_cells.push_back(send_cell(UPLINK, FABRIC_VC, 0, beats));
+        arrival.push_back(-1);
+        next_send = cycle + (mode == "half the cycles" ? 2 * beats : SPARSE_GAP);
+      end
+      @(posedge clk_core);
+      if (waiting.offer_cycle >= 0 && sent < waiting.offer_cycle)
+        sent = waiting.offer_cycle;
+      if (cut_cycle < 0 && open_cell.state == CELL_CUT)
+        cut_cycle = cycle;
+      if (delivered_cycle < 0 && waiting.state == CELL_DELIVERED)
+        delivered_cycle = cycle;
+      foreach (fabric_cells[i])
+        if (arrival[i] < 0 && fabric_cells[i].state == CELL_DELIVERED)
+          arrival[i] = cycle;
+    end
+    waited = (delivered_cycle < 0 ? cycle : delivered_cycle) - sent;
+    note($sformatf("%s: cell from port 4 %s %0d edges after its head left partner 4; the fabric's cell %s%0s",
+                   mode, cell_fate(waiting), waited, open_cell_fate(open_cell, 5),
+                   cut_cycle < 0 ? "" : $sformatf(" at %0d edges", cut_cycle - sent)));
+
+    // Cells for port 0 still on their way
+    start = cycle;
+    do begin
+      @(posedge clk_core);
+      missing = 0;
+      foreach (fabric_cells[i]) begin
+        if (arrival[i] < 0 && fabric_cells[i].state == CELL_DELIVERED)
+          arrival[i] = cycle;
+        if (arrival[i] < 0)
+          missing++;
+      end
+    end while (missing > 0 && cycle - start < 1000);
+    during_wait = 0;
+    slowest = 0;
+    foreach (fabric_cells[i])
+      if (arrival[i] >= 0) begin
+        if (arrival[i] >= sent && (delivered_cycle < 0 || arrival[i] <= delivered_cycle))
+          during_wait++;
+        if (arrival[i] - fabric_cells[i].offer_cycle > slowest)
+          slowest = arrival[i] - fabric_cells[i].offer_cycle;
+      end
+    note($sformatf("%s: %0d of %0d fabric cells for port 0 on vc %0d delivered, %0d while the cell from port 4 waited, slowest %0d edges",
+                   mode, fabric_cells.size() - missing, fabric_cells.size(), FABRIC_VC, during_wait, slowest));
+    if (missing > 0)
+      miss($sformatf("%s: %0d of %0d fabric cells for port 0 on vc %0d not delivered", mode, missing,
+                     fabric_cells.size(), FABRIC_VC));
+    else if (slowest > MARGIN)
+      miss($sformatf("%s: a fabric cell for port 0 on vc %0d took %0d edges from the uplink to partner 0, bound %0d",
+                     mode, FABRIC_VC, slowest, MARGIN));
+
+    if (delivered_cycle < 0) begin
+      miss({$sformatf("%s: cell from port 4 for output 5 vc 0 not delivered in %0d edges after its head left partner 4 ",
+                      mode, waited),
+            $sformatf("(bound %0d, limit %0d); %s %s while the fabric sent %0d cells on vc %0d", BOUND, LIMIT,
+                      open_cell.describe(), open_cell_fate(open_cell, 5), fabric_cells.size(), FABRIC_VC)});
+      phase($sformatf("%s: the fabric sends the last two beats of its cell so that the case can end", mode));
+      for (int i = 2; i < 4; i++) begin
+        item = new(open_cell, i);
+        uplink.script.push_back(item);
+      end
+      start = cycle;
+      while (waiting.state != CELL_DELIVERED && cycle - start < 1000)
+        @(posedge clk_core);
+      note($sformatf("%s: cell from port 4 %s %0d edges after the fabric's cell was offered whole", mode,
+                     cell_fate(waiting), cycle - start));
+      return;
+    end
+
+    if (open_cell.state != CELL_CUT || open_cell.beats_seen != 2)
+      miss($sformatf("%s: %s %s, expected closed by a poisoned tail after 2 beats", mode, open_cell.describe(),
+                     open_cell_fate(open_cell, 5)));
+    else if (cut_cycle - sent < LIMIT)
+      miss($sformatf("%s: the fabric's cell cut %0d edges after the head from port 4 left its partner, before the limit of %0d",
+                     mode, cut_cycle - sent, LIMIT));
+
+    cut_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(CUT_CELLS), '0, 0, 2);
+    status_item = uplink.request(OPCODE_READ, TARGET_TOP, 12'(TILE_PORT_STATUS), '0, 0, 2);
+    wait_request(status_item);
+    note($sformatf("%s: CUT_CELLS %0d, tile PORT_STATUS 0x%h", mode, cut_item.read_data[15:0],
+                   status_item.read_data));
+    if (cut_item.read_data[15:0] != 16'd1)
+      miss($sformatf("%s: CUT_CELLS %0d after the cut, expected 1", mode, cut_item.read_data[15:0]));
+    if (!status_item.read_data[5] || status_item.read_data[13] || status_item.read_data[29])
+      miss($sformatf("%s: tile PORT_STATUS 0x%h after the cut, expected output 5 up and not stalled", mode,
+                     status_item.read_data));
+  endtask
+
+  task automatic case_s1_open_fabric();
+    open_fabric_round("back to back");
+    open_fabric_round("one cell in 30 cycles");
+    open_fabric_round("half the cycles");
   endtask
 
   // S2: POWER-GOOD FALLS WITH A CELL FROM PORT 3 OPEN ON PORT 0
