@@ -94,8 +94,8 @@ abstract-%:
 	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/$(call level,$*)/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ \
 		ABSTRACT_CORNER=typ ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) FLOW_VARIANT=$(ABSTRACT_VARIANT))
 
-# The partition's views at global route, for the top's base layout (flow/swt_tile/config.mk), beside a copy of the
-# database; the top can start from them while the partition routes.
+# The partition's views at global route, beside a copy of the database. The top's base layout was built on them
+# up to commit e36d298 and now reads the final views; the target is kept for that layout and is outside the build.
 early-views-port:
 	mkdir -p $(dir $(call results,port))early
 	cp $(call results,port)/5_1_grt.odb $(dir $(call results,port))early/
@@ -176,7 +176,6 @@ record_status = status=$$?; echo "$(1) $$status" >> $(SIGNOFF_STATUS)
 .PHONY: signoff own-checks eco-chain-tile
 signoff:
 	$(MAKE) final-port
-	$(MAKE) early-views-port
 	signoff run signoff/swt_port.toml -j $(NUM_CORES) -D variant=base --only parasitics \
 		--out $(BUILD)/signoff/swt_port_base
 	$(MAKE) eco-vt-port ECO_PARASITICS=$(BUILD)/signoff/swt_port_base/parasitics

@@ -41,8 +41,9 @@ proc scan_swap_flops {scan_en} {
 # chain runs up the west half of its strip and down the east half, so it starts and ends near the south edge.
 # A scan_out of the form INST/PIN ends chain k on that instance's input PIN[k], which is taken off its net first.
 # With scan_in equal to scan_out, chain k starts from the net that drives output port scan_out[k] (a level below's
-# chain) through a buffer scan_entry_k, and its last flop then drives the port.
-proc scan_stitch {chains scan_in scan_out {not_last {}}} {
+# chain) through a buffer scan_entry_k, and its last flop then drives the port. With out_gate (an input port) the
+# port is driven through an AND gate with that port, so that it stays at 0 outside shift.
+proc scan_stitch {chains scan_in scan_out {not_last {}} {out_gate {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -125,7 +126,7 @@ proc scan_stitch {chains scan_in scan_out {not_last {}}} {
     if {$end_pin ne {}} {
       $end_pin connect $net
     } else {
-      scan_drive_port $block "$scan_out\[$k\]" $net
+      scan_drive_port $block "$scan_out\[$k\]" $net $out_gate
     }
     puts "scan: chain $k has [llength $order] flops, ends at [[lindex $order end] getName]"
   }
@@ -163,7 +164,7 @@ proc scan_order_end {order not_last} {
 }
 
 # Take an output port off its tie cell and put it on the net.
-proc scan_drive_port {block port net} {
+proc scan_drive_port {block port net {gate {}}} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
     error "scan: no port $port"
@@ -191,9 +192,19 @@ proc scan_drive_port {block port net} {
   }
 
   # The flow buffers its ports before the chains exist, and a chain's last flop also drives logic, so the port gets
-  # a buffer of its own beside its pin.
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set buffer [odb::dbInst_create $block $master "scan_port_buffer_[regsub -all {[^A-Za-z0-9]+} $port _]"]
+  # a buffer or a gate of its own beside its pin.
+  if {$gate eq {}} {
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_[regsub -all {[^A-Za-z0-9]+} $port _]"]
+  } else {
+    set enable [$block findBTerm $gate]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      error "scan: no connected port $gate"
+    }
+    set master [[ord::get_db] findMaster AND2x4_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "scan_port_gate_[regsub -all {[^A-Za-z0-9]+} $port _]"]
+    [$buffer findITerm B] connect [$enable getNet]
+  }
   set pin [$bterm getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]

@@ -6,13 +6,13 @@ export DESIGN_NICKNAME = swt_tile
 export PLATFORM = asap7
 
 # PARTITION VIEWS
-# The base layout is built on the partition's global-route views (early), so that it can run while the partition
-# routes; its ECOs read the views of the partition's layout of record (eco). Both LEFs block every layer that the
-# partition uses over its whole outline, so they differ only in timing. Before any view exists the stand-in that
+# Every variant is built on the views of the partition's layout of record (eco). A base layout on the partition's
+# global-route views (early) was balanced to a clock latency about 40 ps above the routed partition's and missed
+# hold at sign-off on the final views. Before any view exists the stand-in that
 # tile.mk writes from the port table serves synthesis, which reads only the stub and the pin lists; tile.mk stops
 # every later stage until the real views exist.
 PORT_RESULTS = $(PROJECT_DIR)/build/swt_port/results/asap7/swt_port
-PORT_ABSTRACT = $(PORT_RESULTS)/$(if $(filter eco%,$(FLOW_VARIANT)),eco,early)
+PORT_ABSTRACT = $(PORT_RESULTS)/eco
 export PORT_VIEWS ?= $(if $(wildcard $(PORT_ABSTRACT)/swt_port.lef),$(PORT_ABSTRACT),$(PROJECT_DIR)/build/swt_tile/standin)
 export PORT_LEF = $(PORT_VIEWS)/swt_port.lef
 export PORT_LIB_SLOW = $(PORT_VIEWS)/swt_port_slow.lib

@@ -247,5 +247,6 @@ puts "clock enable register [$enable getName] and its inverter beside u_port4's 
 # SCAN
 # The RTL chains the partitions from scan_in to scan_out. Each of the top's eight segments follows the last
 # partition's chain (after its clamp) and drives scan_out, so that every partition scan input keeps the net that
-# synthesis gave it. No segment ends on a synchronizer's first stage.
-scan_stitch 8 scan_out scan_out {*sync*}
+# synthesis gave it. No segment ends on a synchronizer's first stage. Each scan_out is gated by scan_en: a segment
+# may end on a register without reset, whose unknown value the pin would show after reset in functional mode.
+scan_stitch 8 scan_out scan_out {*sync*} scan_en

@@ -2,10 +2,8 @@
 # Steps of swt_tile beyond the shared stage targets; the Makefile's orfs, results and reports serve here too.
 TILE_STANDIN := $(BUILD)/swt_tile/standin
 TILE_BUMPS := $(BUILD)/swt_tile/bumps
-# The partition's views: its layout of record's, and its global route's for the top's base layout, as in
-# flow/swt_tile/config.mk
+# The partition's views, those of its layout of record, as in flow/swt_tile/config.mk
 PORT_VIEW_DIR = $(dir $(call results,port))eco
-PORT_EARLY_DIR = $(dir $(call results,port))early
 # The partition has no typical view yet: its slow one stands in, which overstates its power.
 TILE_PORT_LIB = $(firstword $(wildcard $(PORT_VIEW_DIR)/swt_port_typ.lib) $(PORT_VIEW_DIR)/swt_port_slow.lib)
 TILE_ODB = $(lastword $(wildcard $(call results,tile)/3_place.odb $(call results,tile)/6_final.odb))
@@ -21,7 +19,7 @@ tile-standin: $(TILE_STANDIN)/swt_port_stub.sv
 synth-tile: tile-standin
 
 # Placement on the partition's real views only, never on the stand-in.
-TILE_VIEWS = $(addprefix $(PORT_EARLY_DIR)/,swt_port.lef swt_port_slow.lib swt_port_fast.lib)
+TILE_VIEWS = $(addprefix $(PORT_VIEW_DIR)/,swt_port.lef swt_port_slow.lib swt_port_fast.lib)
 tile-views:
 	@for view in $(TILE_VIEWS); do test -f $$view || { echo "no partition view $$view"; exit 1; }; done
 
