@@ -424,7 +424,9 @@ Resets
 
 All flops use synchronous reset, since ASAP7 scan flops have none. ``rst_n`` and ``vddp_pgood`` pass through
 ``cell_sync2`` in the top. Each unit of the top registers the synchronized reset once more before its flops, as the
-partition does with its pin, so that each reset tree has a whole cycle. All units leave reset at the same edge, and
+partition does with its pin, so that each reset tree has a whole cycle. The allocator keeps one such register for
+each of its twelve register groups, because one register for all of them needed a twelve-stage buffer tree across
+the spine that did not fit the cycle. All units leave reset at the same edge, and
 no handshake between them opens while the logic behind it is still in reset.
 
 - Tile reset (``rst_n``): nothing resets without a running clock, and no drain is needed. The top's units reset
@@ -492,7 +494,9 @@ Clocks and test
   clock pins, 250 ps inside a partition, 50 ps margin. Top flops are delayed to match the partitions. SRAM clock pins
   hang on the register tree.
 - Full scan, eight chains in each partition and eight in the top, stitched by location. Tile chain k runs through the
-  top's segment k and then chain k of ``u_port0`` to ``u_port5``. ICG test enables take ``scan_en``.
+  top's segment k and then chain k of ``u_port0`` to ``u_port5``. ICG test enables take ``scan_en``. Each
+  ``scan_out`` is driven through an AND gate with ``scan_en``, so it reads 0 outside shift whatever register ends
+  its chain.
 - Modes: ``func``; ``func_pdoff``, with ports 3 to 5 clamped by case analysis on the clamp enables only (their clock
   gates stay free, so their clock pins stay clocked); ``shift`` (``scan_en`` = 1, ``test_mode`` = 1). The shift
   constraints hold ``test_mode`` by case analysis but leave ``scan_en`` free, so that its nets to the scan flops and
