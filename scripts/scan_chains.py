@@ -18,6 +18,7 @@ FLOP = re.compile(r"^(DFF|DHL|DLL|ICG)\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 POSITIVE_GATE = re.compile(r"^(AND\d|OR\d|AO\d+x|OA\d+x|MAJx)\w*_ASAP7_75t_\w+$")
+AND_GATE = re.compile(r"^AND\d\w*_ASAP7_75t_\w+$")
 NEGATIVE_GATE = re.compile(r"^(NAND|NOR|AOI|OAI|MAJI|A2O1A1I|O2A1O1I)\w*_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 GATE_DEPTH = 4
@@ -259,12 +260,33 @@ def polarity(master):
 
 
 # CHAIN TRACE
-def trace(flat, chains, scan_in, scan_out):
+def trace(flat, chains, scan_in, scan_out, scan_enable):
     loads = defaultdict(list)
     for index, (master, _, pins) in enumerate(flat.cells):
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS:
                 loads[flat.find(net)].append((index, pin))
+
+    # Nets at 1 in shift: the scan enable and its buffers, through an even number of inverters. An AND gate whose
+    # other inputs all lie on them passes its input in shift as a buffer does (the gated scan outputs).
+    enable_high = set()
+    queue = deque([(flat.find(scan_enable), 0)])
+    seen = set()
+    while queue:
+        net, parity = queue.popleft()
+        if net in seen:
+            continue
+        seen.add(net)
+        if parity == 0:
+            enable_high.add(net)
+        for index, pin in loads[net]:
+            master, _, pins = flat.cells[index]
+            if "Y" in pins and (BUFFER.match(master) or INVERTER.match(master)):
+                queue.append((flat.find(pins["Y"]), parity ^ polarity(master)))
+
+    def enabled_and(master, pins, pin):
+        return bool(AND_GATE.match(master)) and all(
+            flat.find(net) in enable_high for other, net in pins.items() if other not in OUTPUT_PINS and other != pin)
     outputs = {}
     for k in range(chains):
         outputs[flat.find(f"{scan_out}[{k}]")] = k
@@ -289,7 +311,7 @@ def trace(flat, chains, scan_in, scan_out):
                 if FLOP.match(master) or "Y" not in pins:
                     continue
                 sense = polarity(master)
-                is_buffer = BUFFER.match(master) or INVERTER.match(master)
+                is_buffer = BUFFER.match(master) or INVERTER.match(master) or enabled_and(master, pins, pin)
                 if not is_buffer and not gates_allowed:
                     continue
                 if not is_buffer and depth >= GATE_DEPTH:
@@ -397,6 +419,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--table", required=True, help="chain lengths and inversions")
     parser.add_argument("--log", help="compare a shift log against the table instead of tracing")
     parser.add_argument("netlists", nargs="*")
@@ -414,7 +437,7 @@ def main():
     except NetlistError as error:
         print(f"scan chains: {error}")
         return 1
-    results, on_chain = trace(flat, args.chains, args.scan_in, args.scan_out)
+    results, on_chain = trace(flat, args.chains, args.scan_in, args.scan_out, args.scan_enable)
 
     scan_flops = [index for index, cell in enumerate(flat.cells) if SCAN_FLOP.match(cell[0])]
     plain_flops = [cell for cell in flat.cells if re.match(r"^DFF", cell[0])]

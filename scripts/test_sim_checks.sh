@@ -143,4 +143,32 @@ PYTHON
   fi
 fi
 
+# SCAN OUTPUT GATE NOT ON THE ENABLE
+# The AND gate at scan_out[5] takes rst_n in place of scan_en, so the trace no longer takes it as a buffer in
+# shift and the chain's last flop reaches the port only through gates, beside the clamp gates that it also drives.
+rm -f "$out/gate.v"
+if [ -f "$tile_netlist" ]; then
+  python3 - "$tile_netlist" "$out/gate.v" <<'PYTHON'
+import re
+import sys
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+gate = re.search(r"AND\w+_ASAP7_75t_\w+\s+scan_port_gate_scan_out_5_\s*\(([^;]*)\);", text)
+if not gate:
+    sys.exit("no gate at scan_out[5] in swt_tile")
+pins, count = re.subn(r"\.B\(([^()]*)\)", ".B(rst_n)", gate.group(1))
+if count != 1:
+    sys.exit("the gate at scan_out[5] has no B pin")
+open(target, "w").write(text[:gate.start(1)] + pins + text[gate.end(1):])
+PYTHON
+  if [ ! -f "$out/gate.v" ]; then
+    echo "FAIL  the scan_out gate could not be planted in $tile_netlist"
+    failed=1
+  else
+    SCAN_SIM=verilator "$root/scripts/scan_shift.sh" swt_tile "$out/gate" "$out/gate.v" "$netlist" > "$out/gate.log" 2>&1
+    expect_failure "scan_shift of the tile with its scan_out gate off the enable" "$out/gate.log" $? \
+      "chain 5 splits after"
+  fi
+fi
+
 exit $failed
