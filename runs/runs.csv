@@ -92,3 +92,7 @@ tile_place_9,swt_tile,grt,2026-12-24,,,,0,,,,,runs/tile_place_9.rst
 tile_route_4,swt_tile,route,2026-12-24,-0.2057,-55.75,-0.0366,0,0,81467,,,runs/tile_route_4.rst
 tile_signoff_6,swt_tile,signoff,2026-12-24,-0.2057,-55.75,-0.0366,0,10103,81467,69.5,215477,runs/tile_route_4.rst
 tile_eco_6,swt_tile,grt,2026-12-25,,,,0,,,,,runs/tile_eco_6.rst
+port_signoff_7,swt_port,signoff,2026-12-25,0.0129,0.0,0.0023,0,0,,,22698,runs/rtl_mends_2.rst
+tile_place_10,swt_tile,place,2026-12-25,-0.1471,-10.2471,,1818,,67237,,,runs/tile_route_5.rst
+tile_route_5,swt_tile,cts,2026-12-25,-0.1388,-12.2914,0.0150,,,,,,runs/tile_route_5.rst
+tile_route_5,swt_tile,grt,2026-12-25,-0.1879,-51.8040,-0.0301,0,,,,,runs/tile_route_5.rst
