@@ -96,3 +96,5 @@ port_signoff_7,swt_port,signoff,2026-12-25,0.0129,0.0,0.0023,0,0,,,22698,runs/rt
 tile_place_10,swt_tile,place,2026-12-25,-0.1471,-10.2471,,1818,,67237,,,runs/tile_route_5.rst
 tile_route_5,swt_tile,cts,2026-12-25,-0.1388,-12.2914,0.0150,,,,,,runs/tile_route_5.rst
 tile_route_5,swt_tile,grt,2026-12-25,-0.1879,-51.8040,-0.0301,0,,,,,runs/tile_route_5.rst
+tile_route_5,swt_tile,route,2026-12-25,-0.2868,-80.96,-0.0474,0,0,83271,,,runs/tile_route_5.rst
+tile_signoff_7,swt_tile,signoff,2026-12-25,-0.2868,-80.96,-0.0474,0,9340,83271,69.6,215477,runs/tile_route_5.rst

@@ -50,11 +50,9 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 330 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 # Scan data in this mode: scan_en is 0, so a partition's scan inputs select nothing inside it, though its
-# views, written for every mode, keep their shift arcs; scan_out carries a chain's last flop and is read only
-# in shift, at 10 ns. Each partition scan input reaches only SI pins of scan flops whose SE follows scan_en,
-# as 'make check-scan-inputs' proves on the final netlists. Hold stays, for shift.
+# views, written for every mode, keep their shift arcs. Each partition scan input reaches only SI pins of scan
+# flops whose SE follows scan_en, as 'make check-scan-inputs' proves on the final netlists. Hold stays, for shift.
 set_false_path -setup -to [get_pins {u_port*/scan_in*}]
-set_false_path -setup -to [get_ports scan_out*]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Sign-off holds scan_en at 0 in this mode and times it in shift, where it takes no case analysis.
   set_case_analysis 0 [get_ports scan_en]
@@ -65,6 +63,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -from [get_ports scan_en]
   # Static in every mode (see TEST above), so it has no timed path here.
   set_false_path -from [get_ports test_mode]
+  # With scan_en free, a chain's last flop reaches scan_out through the port's gate; scan_out is read only in
+  # shift, at 10 ns. Sign-off's 0 on scan_en closes the gate, so no path is left there to except.
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # ASYNCHRONOUS INPUTS
