@@ -2,7 +2,8 @@
 # Function checks of both levels, and beside them the partition's flow through placement with its own checks and
 # early sign-off of both levels.
 set -u
-cd "$(dirname "$0")/.."
+self=$(realpath "$0")
+cd "$(dirname "$self")/.."
 
 out=build/ci
 rm -rf "$out"
@@ -59,4 +60,6 @@ grep -h '^SIGNOFF\|^figures:' "$out"/*.log | sed 's/^/      /'
 passed=$(grep -c '^PASS' "$out/results.txt")
 failed=$(grep -c '^FAIL' "$out/results.txt")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+# Every step above must have passed: a step that left no line is a failure too.
+expected=$(grep -c '^  step ' "$self")
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
