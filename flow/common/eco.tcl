@@ -93,7 +93,12 @@ set pins_before [net_pins $block]
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
-global_route -start_incremental
+# A route from scratch (ECO_ROUTE_FROM = global in flow/common/eco_route.tcl) throws the incremental guides away,
+# and the incremental route took 34 minutes on the top (tile_eco_6), so it is left out there.
+set eco_route_incremental [expr {![env_var_exists_and_non_empty ECO_ROUTE_FROM] || $::env(ECO_ROUTE_FROM) ne "global"}]
+if {$eco_route_incremental} {
+  global_route -start_incremental
+}
 
 # NET RULES FOR LONG NETS
 # ECO_NET_RULE names the rule that long slew nets, slow clock nets and long nets on failing paths take:
@@ -345,7 +350,13 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
-  insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+  # The timer finds no net of a port object (STA-0100), so the net is named.
+  set port_net [get_nets -quiet [$net getName]]
+  if {$port_net eq ""} {
+    error "ECO port buffers: no net [$net getName] of input [$bterm getName] in the timer"
+  }
+  puts "ECO port buffers: input [$bterm getName] reaches $logic logic pins"
+  insert_buffer -buffer_cell $buffer_cell -net $port_net \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
   incr port_buffers
@@ -587,7 +598,11 @@ dict for {name net} $touched {
 puts "ECO cells: $added added, $resized resized, $moved moved"
 puts "ECO nets rerouted: [dict size $touched]"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {$eco_route_incremental} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  puts "ECO global route: left to the route from scratch (ECO_ROUTE_FROM = global)"
+}
 report_step global_route $start
 
 # The routed database with the ECO's cells and guides; flow/common/eco_route.tcl routes it.
