@@ -241,9 +241,25 @@ proc clock_cleanup {block} {
       odb::dbInst_destroy $load
     }
     puts "clock_cleanup: leaf [$inst getName] with [llength $loads] load inverters removed"
+    set in [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
     incr leaves
+    # A buffer that drove only the removed leaf goes too, and so on up the branch: left in, its output net has one
+    # pin and the old global route's guides, which stopped the detailed route (DRT-0222 at wire14573/Y, tile_eco_7).
+    while {$in ne "NULL" && [llength [$in getBTerms]] == 0 && [llength [$in getITerms]] == 1} {
+      set driver [[lindex [$in getITerms] 0] getInst]
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        error "clock_cleanup: [$in getName] is left with only [$driver getName]"
+      }
+      set next [$input getNet]
+      puts "clock_cleanup: buffer [$driver getName] that drove only the leaf removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $in
+      incr buffers
+      set in $next
+    }
   }
   puts "ECO clock clean-up: $buffers buffers, $leaves leaves"
 }

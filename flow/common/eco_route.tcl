@@ -87,6 +87,16 @@ if {$route_from eq "global"} {
       VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
     append_env_var pa_args $var $flag 1
   }
+  # The global route below gives new guides to every net that it routes; a net that it leaves out (one pin) would
+  # keep the old route's guides, on which the detailed route stops (DRT-0222).
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]]} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "ECO route: the guides of $cleared signal nets cleared"
   pin_access {*}$pa_args
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   puts "ECO step global_route: [expr {[clock seconds] - $start}] s"
