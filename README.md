@@ -13,7 +13,8 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 
 **Status: the RTL of both levels is mended for six faults; the partition is signed off on it (SIGNOFF PASS,
 port_signoff_7); the top is rebuilt from synthesis on it and routed with no violation (tile_route_5), and its
-sign-off on that base layout ran in part (tile_signoff_7, SIGNOFF PARTIAL); no ECO is made on it yet.** Each fault
+sign-off on that base layout ran in part (tile_signoff_7, SIGNOFF PARTIAL); its one ECO (tile_eco_7) was made, but its
+route from scratch was stopped unfinished with one violation left, so it has no sign-off yet.** Each fault
 was mended at its cause, with a test in the project's benches or checks that fails on the RTL before the mend and
 passes after it (runs/rtl_mends_1.rst, runs/rtl_mends_2.rst):
 
@@ -54,7 +55,11 @@ built. The tile bench, coverage and the mutant check pass on the current RTL (26
 
 The top's figures in the table below are from tile_signoff_7 where they say so, and older rows name their runs.
 `make signoff` builds the top as its base layout and one ECO (variant `eco`) with the settings in
-`flow/swt_tile/config.mk`; that ECO has not been made on tile_route_5. The chain of four ECOs of the layout of commit
+`flow/swt_tile/config.mk`. That ECO on tile_route_5 (tile_eco_7, runs/tile_eco_7.rst) added 2,352 cells (2,341 hold
+cells on 1,696 pins) and resized 718, and its session estimated setup -192.9 ps and hold -21.7 ps against -286.8 ps
+and -33.1 ps before; its global route from scratch had no overflow, and its detailed route (fourteen threads)
+held one metal-spacing violation from its 19th pass to its 53rd and was stopped after 3 h 05 min with no database
+written. The route needs a bound on its passes and a scripted repair of the nets at the violations left. The chain of four ECOs of the layout of commit
 d4e9afa (settings in that commit's Makefile, scripts `flow/common/eco.tcl` and `flow/common/eco_vt.tcl`) stays in
 the tree.
 
@@ -80,8 +85,8 @@ figures that involve the SRAMs are estimates, since their views are typical only
 | Line and branch coverage | 90% | 99.68% of lines and 99.14% of branches on the current RTL (7 of 7 items); partition 100% / 100% (port_signoff_7) | same run; port_signoff_7 |
 | Setup at placement, `swt_port` (slow, 5% OCV) | WNS no worse than -47 ps | 0.0 ps on the mended RTL (port_route_12); at global route +2.9 ps; routed, in the flow's final report, worst slack +17.7 ps with no slew pin; before the mends 0.0 ps and +9.3 ps at sign-off (port_route_11, port_signoff_5) | runs/port_route_12.rst, runs/port_route_11.rst |
 | Setup at placement, `swt_tile` (slow, ideal clocks) | WNS no worse than -47 ps | missed after three attempts: -95.8 ps, TNS -17.6 ns, 454 endpoints in `u_alloc` (scan flops sized, tile_place_7); -103.4 ps, TNS -2.8 ns, 113 endpoints with the allocator's flags registered (tile_place_8); -95.3 ps on the routed partition's views (tile_cts_11); on the mended RTL -82.5 ps, TNS -4.06 ns, 149 endpoints with the allocator's guide 120 um wide (tile_place_9); on the current RTL and the partition's final views -147.1 ps, TNS -10.25 ns (tile_place_10, runs/tile_route_5.rst); routed, -206.2 ps at sign-off on the RTL before the mends (tile_signoff_2) | runs/tile_place_7.rst, runs/tile_place_8.rst, runs/tile_cts_11.rst, runs/tile_place_9.rst, runs/tile_route_3.rst |
-| Global-route overflow | 0 | 0 (partition, port_route_9); top 1,818 at placement (tile_place_10), 0 at global route after 29 extra iterations (tile_route_5, 1.96 m); earlier 1,320 at placement (tile_place_8), 0 after 14 extra iterations (tile_cts_8) | runs/port_route_9.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
-| Detailed route | no violation | partition on the mended RTL 0 after nine passes (port_route_12: 2 h 03 min on ten threads beside other runs, 330 mm); before the mends 0 after nine passes (port_route_11: 1 h 29 min on 11 threads), top on the current RTL 0 after fourteen passes (tile_route_5: 1 h 21 min on twelve threads, 1.79 m); on the RTL before the two latest mends 0 after ten passes (tile_route_4: 1 h 43 min on ten threads, 1.78 m); before the mends 0 after nine passes (tile_route_3: 1 h 07 min, 1.72 m) | runs/port_route_12.rst, runs/port_route_11.rst, runs/tile_route_5.rst, runs/tile_route_4.rst, runs/tile_route_3.rst |
+| Global-route overflow | 0 | 0 (partition, port_route_9); top 1,818 at placement (tile_place_10), 0 at global route after 29 extra iterations (tile_route_5, 1.96 m), and the ECO's global route from scratch 0 after 28 (tile_eco_7, 1.98 m); earlier 1,320 at placement (tile_place_8), 0 after 14 extra iterations (tile_cts_8) | runs/port_route_9.rst, runs/tile_place_8.rst, runs/tile_cts_8.rst |
+| Detailed route | no violation | partition on the mended RTL 0 after nine passes (port_route_12: 2 h 03 min on ten threads beside other runs, 330 mm); before the mends 0 after nine passes (port_route_11: 1 h 29 min on 11 threads), top on the current RTL 0 after fourteen passes (tile_route_5: 1 h 21 min on twelve threads, 1.79 m), and its ECO's route from scratch 1 from its 19th pass to its 53rd, stopped unfinished (tile_eco_7: 3 h 05 min on fourteen threads); on the RTL before the two latest mends 0 after ten passes (tile_route_4: 1 h 43 min on ten threads, 1.78 m); before the mends 0 after nine passes (tile_route_3: 1 h 07 min, 1.72 m) | runs/port_route_12.rst, runs/port_route_11.rst, runs/tile_route_5.rst, runs/tile_eco_7.rst, runs/tile_route_4.rst, runs/tile_route_3.rst |
 | SLVT share | at most 28% of cells | 24.3% (partition placed, port_route_12); top 19.5% of 67,237 cells placed on the current RTL (tile_place_10), 18.7% placed on the mended RTL (tile_place_9), 15.9% of 81,467 cells routed (tile_route_4); 15.6% of 81,284 routed before the mends | `scripts/vt_share.py`, runs/port_route_12.rst, runs/tile_place_9.rst, runs/tile_route_3.rst |
 | Clock insertion and skew | 600 ps, 100 ps | on the current RTL's rebuilt base layout, flat over every flop: 845.2 ps and 184.8 ps (tile_signoff_7 with port_signoff_7); on the layout before it 940.5 ps and 278.1 ps (tile_signoff_6 with port_signoff_6); on the RTL before the mends, whole tile, flat: 949.3 ps and 306.4 ps over every flop (slow, tile_eco_4 on port_signoff_5; the same on tile_signoff_3, 949.4 ps and 306.8 ps on tile_signoff_2); partition alone 419.1 ps and 75.1 ps (port_signoff_4) | `make flat-timing` on tile_signoff_7 (runs/tile_route_5.rst) and tile_signoff_6 (runs/tile_route_4.rst); on tile_eco_4 and port_signoff_5 (runs/tile_eco_5.rst), on port_signoff_4 |
 | Top timing, routed (sign-off, every mode) | setup and hold met | on the current RTL, rebuilt base layout (tile_signoff_7, partial): setup -286.8 ps at the slow corner (1,017 of 24,856 endpoints in func, TNS -80.96 ns, the worst in the grant loop from `u_alloc/candidate_poison[11]`), typical and fast met; hold met at the slow corner, -14.9 ps typical (3 endpoints), -47.4 ps fast (921 endpoints, the worst at the PCS inputs into `u_port5` and `u_port2`). On the layout before it (tile_signoff_6): setup -205.7 ps at the slow corner (1,145 of 24,834 endpoints in func, TNS -55.75 ns: the grant loop, `up_tx_ready`, the allocator's local reset tree, the clamp copies), typical and fast met (+83.5, +143.0 ps); hold -36.6 ps slow, -26.4 ps typical, -25.0 ps fast. On the RTL before the mends: setup -199.0 ps, TNS -21.95 ns (532 endpoints: 343 in `u_alloc`, 180 from `up_tx_ready`), hold +8.1 ps fast, on the third buffer ECO (tile_signoff_5); setup -212.7 ps, TNS -25.6 ns (slow, func, 601 endpoints: 348 in `u_alloc`'s grant loop, 231 from the input `up_tx_ready`); hold met at every corner (+10.7 ps fast, +35.4 ps slow, +19.7 ps typical), on the second buffer ECO (tile_signoff_4); the first read -213.3 ps and +7.7 ps (tile_signoff_3), the routed layout before them -206.2 ps and hold -14.8 ps (tile_signoff_2) | tile_signoff_7 (runs/tile_route_5.rst), tile_signoff_6 (runs/tile_route_4.rst), tile_signoff_5 and tile_signoff_4 (runs/tile_eco_5.rst), tile_signoff_3 (runs/tile_eco_4.rst), tile_signoff_2 (runs/tile_route_3.rst) |
@@ -108,8 +113,9 @@ Each is a row of `signoff/pending`, except where said.
 - The rebuilt top (tile_route_5) has no whole sign-off run yet: tile_signoff_7 ran every check but the bench,
   mutant and project checks, with the drc in a run of its own; the routing check was stopped by the kernel for
   memory (exit -9) beside four other runs, and the goals need the bench's figures in the same run, so neither has a
-  result on this layout (not on the pending list). No ECO is made on it, while the sign-off file names the ECO
-  layout (variant `eco`), so the scan checks read the base layout (scan_shift_final).
+  result on this layout (not on the pending list). Its one ECO (tile_eco_7) has no routed database: the route
+  was stopped with one violation left after 53 passes. The sign-off file names the ECO layout (variant `eco`),
+  so the scan checks read the base layout (scan_shift_final).
 - The top's setup is the allocator's grant loop: -82.5 ps at placement at best (tile_place_9) after three earlier
   attempts, -147.1 ps on the rebuild (tile_place_10), -286.8 ps routed on the current RTL (tile_signoff_7) and
   -205.7 ps on the layout before it (tile_signoff_6), of which the clock takes about 50 ps on the worst path
