@@ -6,7 +6,12 @@
 # and their access points, and every net of the cell is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/eco_grt.odb
+set route_from [expr {[env_var_exists_and_non_empty ECO_ROUTE_FROM] ? $::env(ECO_ROUTE_FROM) : "wires"}]
+if {$route_from eq "global_db"} {
+  read_db $::env(RESULTS_DIR)/eco_global.odb
+} else {
+  read_db $::env(RESULTS_DIR)/eco_grt.odb
+}
 read_sdc $::env(RESULTS_DIR)/eco_grt.sdc
 set block [ord::get_db_block]
 
@@ -51,11 +56,15 @@ foreach pin $pins {
 #           flow's own arguments (GLOBAL_ROUTE_ARGS, after pin_access as the flow's stage runs it) before the route.
 #           The ECO's incremental global route of tile_eco_6 set up every net again (34 minutes); from scratch
 #           the same database reached no overflow in 13 extra iterations (13 minutes).
-set route_from [expr {[env_var_exists_and_non_empty ECO_ROUTE_FROM] ? $::env(ECO_ROUTE_FROM) : "wires"}]
-if {$route_from ni {wires guides global}} {
-  error "ECO_ROUTE_FROM: $route_from is none of wires, guides and global"
+#   global_db  the checkpoint that the global mode writes after its global route (eco_global.odb), routed as it
+#           is; the pin list must be empty, since a mirrored cell would need a new global route.
+if {$route_from ni {wires guides global global_db}} {
+  error "ECO_ROUTE_FROM: $route_from is none of wires, guides, global and global_db"
 }
-if {$route_from ne "wires"} {
+if {$route_from eq "global_db" && [llength [lsearch -all -inline -not $pins ""]]} {
+  error "ECO route: the checkpoint eco_global.odb holds no mirrored cell for the pins $pins"
+}
+if {$route_from in {guides global}} {
   set destroyed 0
   set unguided 0
   foreach net [$block getNets] {
@@ -100,6 +109,9 @@ if {$route_from eq "global"} {
   pin_access {*}$pa_args
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   puts "ECO step global_route: [expr {[clock seconds] - $start}] s"
+  # A checkpoint: ECO_ROUTE_FROM=global_db starts the detailed route from it without the global route (47 minutes
+  # on the top's ECO).
+  write_db $::env(RESULTS_DIR)/eco_global.odb
 }
 
 set start [clock seconds]
@@ -111,8 +123,85 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k V
     REPAIR_PDN_VIA_LAYER -repair_pdn_vias DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
   append_env_var route_args $var $flag 1
 }
+# ECO_ROUTE_END_ITERATION bounds the passes of the ECO's route (it overrides the flow's end iteration): the route of
+# tile_eco_7 held one M2 spacing violation from its 19th pass to its 53rd, with passes of up to eleven minutes.
+if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
+  set at [lsearch -exact $route_args -droute_end_iter]
+  if {$at >= 0} {
+    set route_args [lreplace $route_args $at [expr {$at + 1}]]
+  }
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+}
+file delete -force $::env(REPORTS_DIR)/5_route_drc.rpt
 detailed_route {*}$route_args
 puts "ECO step detailed_route: [expr {[clock seconds] - $start}] s"
+
+# Repair rounds (ECO_ROUTE_REPAIR_ROUNDS, default none): the signal nets named at each violation that the route
+# left lose their wires and are routed again by an incremental detailed route, in which every other net keeps its
+# wire. Each round's violations are in 5_route_drc_repair_N.rpt; the last report is copied to 5_route_drc.rpt.
+proc eco_route_violations {report} {
+  set names {}
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+      foreach src [split [string trim $srcs]] {
+        if {[string match net:* $src]} {
+          lappend names [string range $src 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [list $count [lsort -unique $names]]
+}
+set rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_REPAIR_ROUNDS] ? $::env(ECO_ROUTE_REPAIR_ROUNDS) : 0}]
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $report]} {
+  error "ECO route: the detailed route wrote no violation report $report"
+}
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign [eco_route_violations $report] count names
+  puts "ECO route: $count violations before repair round $round"
+  if {$count == 0} {
+    break
+  }
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO route: the violation report names a net $name that the block does not hold"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    puts "ECO route: no signal net with a wire at the violations; repair rounds end"
+    break
+  }
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+    puts "ECO route: repair round $round routes [$net getName] again"
+  }
+  set round_report $::env(REPORTS_DIR)/5_route_drc_repair_$round.rpt
+  set at [lsearch -exact $route_args -output_drc]
+  set route_args [lreplace $route_args [expr {$at + 1}] [expr {$at + 1}] $round_report]
+  set start [clock seconds]
+  detailed_route {*}$route_args
+  puts "ECO step detailed_route repair $round: [expr {[clock seconds] - $start}] s"
+  if {![file exists $round_report]} {
+    error "ECO route: repair round $round wrote no violation report"
+  }
+  file copy -force $round_report $report
+}
+lassign [eco_route_violations $report] count names
+puts "ECO route: $count violations left after the detailed route (5_route_drc.rpt)"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "ECO route: the block has unrouted nets"
