@@ -9,6 +9,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set route_from [expr {[env_var_exists_and_non_empty ECO_ROUTE_FROM] ? $::env(ECO_ROUTE_FROM) : "wires"}]
 if {$route_from eq "global_db"} {
   read_db $::env(RESULTS_DIR)/eco_global.odb
+} elseif {$route_from eq "routed"} {
+  read_db $::env(RESULTS_DIR)/eco_route.odb
 } else {
   read_db $::env(RESULTS_DIR)/eco_grt.odb
 }
@@ -58,10 +60,11 @@ foreach pin $pins {
 #           the same database reached no overflow in 13 extra iterations (13 minutes).
 #   global_db  the checkpoint that the global mode writes after its global route (eco_global.odb), routed as it
 #           is; the pin list must be empty, since a mirrored cell would need a new global route.
-if {$route_from ni {wires guides global global_db}} {
-  error "ECO_ROUTE_FROM: $route_from is none of wires, guides, global and global_db"
+#   routed  the checkpoint after the detailed route (eco_route.odb), for fill and the final stages alone.
+if {$route_from ni {wires guides global global_db routed}} {
+  error "ECO_ROUTE_FROM: $route_from is none of wires, guides, global, global_db and routed"
 }
-if {$route_from eq "global_db" && [llength [lsearch -all -inline -not $pins ""]]} {
+if {$route_from in {global_db routed} && [llength [lsearch -all -inline -not $pins ""]]} {
   error "ECO route: the checkpoint eco_global.odb holds no mirrored cell for the pins $pins"
 }
 if {$route_from in {guides global}} {
@@ -114,93 +117,40 @@ if {$route_from eq "global"} {
   write_db $::env(RESULTS_DIR)/eco_global.odb
 }
 
-set start [clock seconds]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1]
-# The arguments of the flow's own detailed route stage
-foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER
-    -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
-    REPAIR_PDN_VIA_LAYER -repair_pdn_vias DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-  append_env_var route_args $var $flag 1
-}
-# ECO_ROUTE_END_ITERATION bounds the passes of the ECO's route (it overrides the flow's end iteration): the route of
-# tile_eco_7 held one M2 spacing violation from its 19th pass to its 53rd, with passes of up to eleven minutes.
-if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
-  set at [lsearch -exact $route_args -droute_end_iter]
-  if {$at >= 0} {
-    set route_args [lreplace $route_args $at [expr {$at + 1}]]
-  }
-  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-}
-file delete -force $::env(REPORTS_DIR)/5_route_drc.rpt
-detailed_route {*}$route_args
-puts "ECO step detailed_route: [expr {[clock seconds] - $start}] s"
-
-# Repair rounds (ECO_ROUTE_REPAIR_ROUNDS, default none): the signal nets named at each violation that the route
-# left lose their wires and are routed again by an incremental detailed route, in which every other net keeps its
-# wire. Each round's violations are in 5_route_drc_repair_N.rpt; the last report is copied to 5_route_drc.rpt.
-proc eco_route_violations {report} {
-  set names {}
-  set count 0
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
-      foreach src [split [string trim $srcs]] {
-        if {[string match net:* $src]} {
-          lappend names [string range $src 4 end]
-        }
-      }
-    }
-  }
-  close $file
-  return [list $count [lsort -unique $names]]
-}
-set rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_REPAIR_ROUNDS] ? $::env(ECO_ROUTE_REPAIR_ROUNDS) : 0}]
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file exists $report]} {
-  error "ECO route: the detailed route wrote no violation report $report"
-}
-for {set round 1} {$round <= $rounds} {incr round} {
-  lassign [eco_route_violations $report] count names
-  puts "ECO route: $count violations before repair round $round"
-  if {$count == 0} {
-    break
-  }
-  set nets {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "ECO route: the violation report names a net $name that the block does not hold"
-    }
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  if {[llength $nets] == 0} {
-    puts "ECO route: no signal net with a wire at the violations; repair rounds end"
-    break
-  }
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
-    puts "ECO route: repair round $round routes [$net getName] again"
-  }
-  set round_report $::env(REPORTS_DIR)/5_route_drc_repair_$round.rpt
-  set at [lsearch -exact $route_args -output_drc]
-  set route_args [lreplace $route_args [expr {$at + 1}] [expr {$at + 1}] $round_report]
+if {$route_from ne "routed"} {
   set start [clock seconds]
-  detailed_route {*}$route_args
-  puts "ECO step detailed_route repair $round: [expr {[clock seconds] - $start}] s"
-  if {![file exists $round_report]} {
-    error "ECO route: repair round $round wrote no violation report"
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1]
+  # The arguments of the flow's own detailed route stage
+  foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER
+      -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
+      REPAIR_PDN_VIA_LAYER -repair_pdn_vias DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    append_env_var route_args $var $flag 1
   }
-  file copy -force $round_report $report
+  # ECO_ROUTE_END_ITERATION bounds the passes of the ECO's route (it overrides the flow's end iteration): the route of
+  # tile_eco_7 held one M2 spacing violation from its 19th pass to its 53rd, with passes of up to eleven minutes.
+  if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
+    set at [lsearch -exact $route_args -droute_end_iter]
+    if {$at >= 0} {
+      set route_args [lreplace $route_args $at [expr {$at + 1}]]
+    }
+    lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+  }
+  file delete -force $::env(REPORTS_DIR)/5_route_drc.rpt
+  detailed_route {*}$route_args
+  puts "ECO step detailed_route: [expr {[clock seconds] - $start}] s"
+
+  # A checkpoint of the routed block before fill: ECO_ROUTE_FROM=routed starts from it.
+  write_db $::env(RESULTS_DIR)/eco_route.odb
 }
-lassign [eco_route_violations $report] count names
+set count 0
+set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr count
+  }
+}
+close $file
 puts "ECO route: $count violations left after the detailed route (5_route_drc.rpt)"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

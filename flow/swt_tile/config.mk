@@ -122,10 +122,9 @@ export ECO_NET_RULE = space
 # The ECO's detailed route starts from a global route from scratch, every signal wire destroyed
 # (flow/common/eco_route.tcl).
 export ECO_ROUTE_FROM ?= global
-# Its passes are bounded, and the nets at the violations left are routed again in up to three incremental rounds:
-# the route of tile_eco_7 held one M2 spacing violation from its 19th pass (about 2 h 15 min in) to its 53rd.
+# Its passes are bounded: the route of tile_eco_7 held one M2 spacing violation from its 19th pass (about 2 h 10 min
+# in) to its 53rd. A violation left goes to sign-off's routing check.
 export ECO_ROUTE_END_ITERATION = 20
-export ECO_ROUTE_REPAIR_ROUNDS = 3
 # The flavour-only ECO (make eco-vt-tile) also swaps for setup and hold, timed as sign-off's func mode.
 export ECO_VT_TIMING = 1
 export ECO_SDC = $(PROJECT_DIR)/constraints/swt_tile/func.sdc
