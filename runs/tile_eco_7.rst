@@ -73,3 +73,35 @@ What follows from it: an ECO route from a global route from scratch costs about 
 than three hours of detailed route on this layout. The route needs a bound on its passes, so that it writes its
 database with the violations left, and a scripted stage after it that routes again only the nets at those
 violations; neither exists yet.
+
+Third route: bounded passes (commits eeed509, 587b2fa)
+-------------------------------------------------------
+
+``make eco-route-tile ECO_VARIANT=eco NUM_CORES=14`` on the same ``eco/eco_grt.odb``, with
+``ECO_ROUTE_END_ITERATION = 20`` and, in that run, three repair rounds that destroyed the wires of the signal nets
+named at each violation left and called ``detailed_route`` again in the same session. Alone on the machine but for
+sign-off's exceptions check on the base layout (four threads, nice) during the global route and the first passes.
+
+- Global route from scratch: the same 85,002 wires destroyed and 88,690 guides cleared, no overflow, 2,371 s; the
+  checkpoint ``eco/eco_global.odb`` was written after it.
+- Detailed route: the same counts pass by pass as the second route (50,377; 14,715; 12,935; ... 17; 2; 2; then 1
+  from the 19th pass), so the router repeats at a fixed thread count. It ended at its 21st pass with 1 violation,
+  7,968 s, 1,796,631 um of wire and 1,180,793 vias::
+
+      violation type: Metal Spacing
+          srcs: net:u_xbar/gen_port_slice\[1\].u_slice/_1405_ net:u_xbar/net23779
+          bbox = (267.1780, 228.0420) - (267.2330, 228.0600) on Layer M2
+
+- Repair round 1 destroyed the wires of those two nets and called ``detailed_route`` again. It was no incremental
+  route: the router assigned tracks to every wire of the block again (434,046 vertical and 324,367 horizontal) and
+  worked through its first pass over the whole block, at the pace of a route from scratch (10% in 1 min 38 s), with
+  55 violations at 40% and 56 at 60% after ten minutes. It was stopped there, since its end would have come after
+  the session's time for sign-off; the database of the 21st pass was lost with it, since the script wrote none before
+  the repair rounds.
+
+What follows from it: the repair rounds are taken out (commit 587b2fa), and the route writes its routed block
+(``eco/eco_route.odb``) before fill, so that a bounded route's result is kept and ``ECO_ROUTE_FROM=routed`` finishes
+the variant from it. With the bound, a new route of this ECO takes about 40 minutes of global route (or none, from
+``eco/eco_global.odb``) and 2 h 13 min of detailed route, and leaves the one M2 spacing violation above to
+sign-off's routing check. A repair of that violation at the two nets alone is still to be found; the session's
+sign-off ran on the base layout instead (tile_signoff_8).
