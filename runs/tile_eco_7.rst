@@ -105,3 +105,10 @@ the variant from it. With the bound, a new route of this ECO takes about 40 minu
 ``eco/eco_global.odb``) and 2 h 13 min of detailed route, and leaves the one M2 spacing violation above to
 sign-off's routing check. A repair of that violation at the two nets alone is still to be found; the session's
 sign-off ran on the base layout instead (tile_signoff_8).
+
+The whole sign-off of the base layout (tile_signoff_8, runs/tile_route_5.rst) also fails port_buffers at nine ports:
+``scan_en`` and ``scan_out[0]`` to ``scan_out[7]``, each driven by the AND gate that the scan stitch adds after
+placement's port buffers. This ECO buffers ``scan_en`` only, so its port step now also buffers an output port driven
+by a cell other than a buffer (``flow/common/eco.tcl``); a probe of that condition on ``base/6_final.odb`` finds
+exactly the eight scan outputs. ``eco/eco_grt.odb`` was made before that change, so the next ECO is made again from
+the start.

@@ -315,7 +315,9 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS]} {
 }
 
 # PORT BUFFERS
-# An output port on a net with other loads gets a buffer of its own, placed beside its pin inside the core.
+# An output port on a net with other loads, or driven by a cell other than a buffer (the AND gates that gate the
+# scan outputs with scan_en, which the scan stitch adds after placement's port buffers), gets a buffer of its own,
+# placed beside its pin inside the core.
 set start [clock seconds]
 set buffer_cell BUFx4_ASAP7_75t_R
 set core [$block getCoreArea]
@@ -327,13 +329,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [expr {[llength [$net getBTerms]] - 1}]
+  set logic_driver 0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
       incr loads
+    } elseif {[$iterm getIoType] eq "OUTPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set logic_driver 1
     }
   }
-  if {$loads == 0} {
+  if {$loads == 0 && !$logic_driver} {
     continue
+  }
+  if {$logic_driver} {
+    puts "ECO port buffers: output [$bterm getName] is driven by logic"
   }
   set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
