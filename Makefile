@@ -164,12 +164,13 @@ check-flow-port:
 		$(openroad) scripts/check_flow.tcl | tee $(call reports,port)/check_flow.txt
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the partition's ECO and views between them, the top's ECO, the command at
-# each level (each in its default folder, where the top's check of levels finds the partition's run) and the project's
-# own checks. The layouts are built first and a failed build stops the target. Every check then runs whatever the ones
-# before it gave, and the target ends with the highest exit status among them.
-# The top's layout of record is its ECO (variant eco), timed by sign-off's extraction of the base layout and by
-# sign-off's constraints, with the settings in flow/swt_tile/config.mk.
+# Every level from a clean checkout to GDS, the partition's ECO and views between them, the top's base layout, the
+# command at each level (each in its default folder, where the top's check of levels finds the partition's run) and
+# the project's own checks. The layouts are built first and a failed build stops the target. Every check then runs
+# whatever the ones before it gave, and the target ends with the highest exit status among them.
+# The top's layout of record is its base layout (variant base, the sign-off file's default). Its ECO
+# (make eco-chain-tile, variant eco, timed by sign-off's extraction of the base layout and by sign-off's constraints,
+# with the settings in flow/swt_tile/config.mk) has no finished route yet and is left out of this target.
 TILE_SIGNOFF = signoff run signoff/swt_tile.toml -j $(NUM_CORES)
 SIGNOFF_STATUS = $(BUILD)/signoff/status.txt
 record_status = status=$$?; echo "$(1) $$status" >> $(SIGNOFF_STATUS)
@@ -181,7 +182,6 @@ signoff:
 	$(MAKE) eco-vt-port ECO_PARASITICS=$(BUILD)/signoff/swt_port_base/parasitics
 	$(MAKE) abstract-port ABSTRACT_VARIANT=eco
 	$(MAKE) final-tile
-	$(MAKE) eco-chain-tile
 	$(MAKE) abstract-tile ABSTRACT_VARIANT=$(TILE_VARIANT)
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_STATUS)

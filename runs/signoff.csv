@@ -21,16 +21,16 @@ swt_tile,bench_ack_latency_cycles,6
 swt_tile,bench_cycles,6552
 swt_tile,bench_head_latency_cycles,12
 swt_tile,bench_perm_line_rate_pct,99.98
-swt_tile,cell_area_um2,11885.5
+swt_tile,cell_area_um2,12059.5
 swt_tile,core_area_um2,213476
 swt_tile,die_area_um2,215477
-swt_tile,excepted_endpoints,102
-swt_tile,exceptions,10
-swt_tile,hold_slack_ns,-0.036558
+swt_tile,excepted_endpoints,92
+swt_tile,exceptions,9
+swt_tile,hold_slack_ns,-0.047447
 swt_tile,max_delays_ns,0.9
 swt_tile,period_ns,0.943
-swt_tile,power_mw,856.195
-swt_tile,setup_slack_ns,-0.205679
-swt_tile,synth_cells,53951
-swt_tile,timed_endpoints,90125
-swt_tile,wire_length_um,1.7825e+06
+swt_tile,power_mw,856.579
+swt_tile,setup_slack_ns,-0.286771
+swt_tile,synth_cells,54115
+swt_tile,timed_endpoints,90202
+swt_tile,wire_length_um,1.78907e+06

@@ -129,6 +129,37 @@ Run with ``TILE_VARIANT=base`` beside the sign-off, on the partition's ECO layou
 - ``make ir-maps``: VDD 13.65 mV (1.950%) at ``output4115``, VSS 10.82 mV (1.545%), VDD_P 13.15 mV (1.878%, three
   nodes); the partition's 0.139% and 0.151%.
 
+Whole sign-off on the base layout (tile_signoff_8)
+--------------------------------------------------
+
+``signoff run signoff/swt_tile.toml -D variant=base -j 14 --record`` (sign-off 1.6d), alone on the machine, in the
+default folder, 1 h 11 min (18:45 to 19:56), after the ECO's route (runs/tile_eco_7.rst) was stopped. Verdict
+SIGNOFF OPEN: 25 passed; open slack, electrical, clocks and drc, each a row of ``signoff/pending``; not applicable
+frozen, antenna, rebuilt, faults and record (18 figures written to ``runs/signoff.csv``).
+
+- Every figure of tile_signoff_7 above reads the same: setup -286.8 ps (1,017 endpoints in func, -80.96 ns), hold
+  -14.9 ps typical and -47.4 ps fast (921 endpoints), 56 slew pins and one capacitance pin, port skew 58.7, 74.5
+  and 82.4 ps, clock slew 122.86 ps at 19 pins, drc M4.W.3 9,332 and M4.S.2 8, worst drop 1.95%.
+- routing: passed (0 of 88,755 signal nets open, no short, no violation, none above M7), 1,789,065 um of wire and
+  1,174,259 vias.
+- exceptions: passed (9 exceptions, 92 excepted endpoints), with the false path to ``scan_out`` in the flow's
+  branch alone; the same check alone on the same SDC (``--only exceptions``, ``build/signoff/tile_exc_base``) passed
+  earlier in the session. Its note says that the multicycle paths or false paths inside one clock at
+  ``constraints/swt_tile/func.sdc:55`` rest on the project's proof or assertion.
+- goals: passed (line rate 99.98%, acknowledgment 6 cycles, head latency 12 cycles); bench 15 of 15, coverage 7 of 7,
+  mutants 2 of 2 (the same four survivors as before), gatesim 24 of 24, lvs 7 of 7.
+- electrical also fails port_buffers, which tile_signoff_7 failed too and its record above left out: 9 ports meet
+  logic with no buffer between, ``scan_en`` (into the eight AND gates at the scan outputs) and ``scan_out[0]`` to
+  ``scan_out[7]`` (each driven by its gate). The ECO's port step buffers ``scan_en`` only.
+- power 856.6 mW, 797.9 mW of it in the SRAMs' typical views (an estimate).
+
+Own checks on tile_signoff_8 (the same session, four threads each): ``make check-drc-blackbox`` passes (M4.W.3
+9,332 and M4.S.2 4 on the SRAMs' M4 supply pins, M4.S.2 4 on signal pins that the SRAM's LEF draws closer than 40 nm
+to a supply pin, none elsewhere); ``make ir-maps`` draws the same worst drops (VDD 1.950% at ``output4115``, VSS
+1.545%, VDD_P 1.878%); ``make flat-timing`` fails with the same figures as on tile_signoff_7 (func slow setup -286.8 ps, slow
+hold +1.5 ps, fast hold -58.7 ps, TNS -11.8 ns; insertion 845.2 ps, skew 184.8 ps; shift setup met). The scan, four-state and floorplan checks above were not run
+again, since the database is the same.
+
 ===============================  ===========================  ===========================
 Figure                           tile_route_4 (tile_signoff_6) tile_route_5 (tile_signoff_7)
 ===============================  ===========================  ===========================
