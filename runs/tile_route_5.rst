@@ -132,8 +132,8 @@ Run with ``TILE_VARIANT=base`` beside the sign-off, on the partition's ECO layou
 Whole sign-off on the base layout (tile_signoff_8)
 --------------------------------------------------
 
-``signoff run signoff/swt_tile.toml -D variant=base -j 14 --record`` (sign-off 1.6d), alone on the machine, in the
-default folder, 1 h 11 min (18:45 to 19:56), after the ECO's route (runs/tile_eco_7.rst) was stopped. Verdict
+``signoff run signoff/swt_tile.toml -D variant=base -j 14 --record`` (sign-off 1.6d) at commit eeed509 (its later
+commits change no input of the base layout's sign-off), alone on the machine, in the default folder, 1 h 11 min (18:45 to 19:56), after the ECO's route (runs/tile_eco_7.rst) was stopped. Verdict
 SIGNOFF OPEN: 25 passed; open slack, electrical, clocks and drc, each a row of ``signoff/pending``; not applicable
 frozen, antenna, rebuilt, faults and record (18 figures written to ``runs/signoff.csv``).
 

@@ -15,8 +15,8 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 port_signoff_7); the top is rebuilt from synthesis on it and routed with no violation (tile_route_5), and the whole
 sign-off on that base layout, the layout of record, reads SIGNOFF OPEN (tile_signoff_8, recorded: 25 passed; open
 setup, hold, clock skew and slew, electrical and the drc's 'tool:' row, each on the pending list); its one ECO
-(tile_eco_7) was made, but each of its two routes to an end left one M2 spacing violation and kept no database, so it
-has no sign-off.** Each fault
+(tile_eco_7, made again as tile_eco_8) was made, but each of tile_eco_7's two routes to an end left one M2 spacing
+violation and kept no database, and tile_eco_8 is global-routed only, so the ECO has no sign-off.** Each fault
 was mended at its cause, with a test in the project's benches or checks that fails on the RTL before the mend and
 passes after it (runs/rtl_mends_1.rst, runs/rtl_mends_2.rst):
 
@@ -70,7 +70,9 @@ database written. Bounded at 20 passes, the same route repeated pass for pass an
 after 2 h 13 min; a repair round that routed its two nets again in the same session routed the whole block anew and
 was stopped, and its database was lost with it. The route now writes its routed block before fill
 (`eco/eco_route.odb`) and leaves a violation to sign-off's routing check; a repair of the one violation at its two
-nets alone is still to be found. The chain of four ECOs of the layout of commit
+nets alone is still to be found. The ECO was then made again with a buffer on each scan output as well (tile_eco_8,
+runs/tile_eco_8.rst: the same repairs and estimate, 2,360 cells added), and its global route from scratch has no
+overflow (25 extra iterations) and is saved as a checkpoint; its detailed route has not run. The chain of four ECOs of the layout of commit
 d4e9afa (settings in that commit's Makefile, scripts `flow/common/eco.tcl` and `flow/common/eco_vt.tcl`) stays in
 the tree.
 
@@ -121,9 +123,10 @@ utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3)
 
 Each is a row of `signoff/pending`, except where said.
 
-- The top's one ECO on the rebuilt layout (tile_eco_7), which was to mend most of the hold misses and part of
-  setup, has no routed database: each of its two routes to an end left one M2 spacing violation, and no database
-  was kept (not on the pending list; runs/tile_eco_7.rst). The layout of record is the base layout, whose whole
+- The top's one ECO on the rebuilt layout, which is to mend most of the hold misses, part of setup and the nine
+  unbuffered ports, has no routed database: each of tile_eco_7's two routes to an end left one M2 spacing violation,
+  and no database was kept (runs/tile_eco_7.rst); tile_eco_8, the same ECO with buffers on the scan outputs, is
+  global-routed with no overflow and its detailed route has not run (runs/tile_eco_8.rst; not on the pending list). The layout of record is the base layout, whose whole
   sign-off run (tile_signoff_8) reads SIGNOFF OPEN.
 - The top's setup is the allocator's grant loop: -82.5 ps at placement at best (tile_place_9) after three earlier
   attempts, -147.1 ps on the rebuild (tile_place_10), -286.8 ps routed on the current RTL (tile_signoff_8) and
