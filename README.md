@@ -162,7 +162,7 @@ with its ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLa
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what CI uses and runs `make ci` (nine steps; CI failed on commit 5574ea4, whose script still required eight passes after the RTL read was added, and the script now counts its own steps: all nine passed on commit 8a0df0e in a clean clone with an empty HOME and four and three jobs a branch beside the top's ECO, 18 minutes, and on commit 4d97d74 with six and four jobs beside the ECO's stopped route, 17 minutes) |
+| `bash .ci/run` | the test command: installs what CI uses and runs `make ci` (nine steps; CI failed on commit 5574ea4, whose script still required eight passes after the RTL read was added, and the script now counts its own steps: all nine passed on commit 8a0df0e in a clean clone with an empty HOME and four and three jobs a branch beside the top's ECO, 18 minutes, and on commit 4d97d74 with six and four jobs, alone on the machine, 17 minutes) |
 | `make ci` | the RTL read, tile bench, coverage and mutants, partition function checks and coverage, the partition through placement with the flow and floorplan checks, early sign-off of both levels |
 | `make place-port`, `make tile-place` | a level through placement |
 | `make model` | the Rumur models of the link and the egress pipeline (outside CI, about 5 minutes) |
