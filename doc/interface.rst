@@ -273,8 +273,9 @@ Address     Name                 Access  Reset     Contents
                                                    [6] clamps closed
 0x003       ``PORT_RESET``       WO      0         [5:0] write 1 to reset that port alone (drain first),
                                                    reads 0
-0x004       ``PORT_STATUS``      RO      0         [5:0] ``link_up``, [13:8] output down, [21:16] in reset or
-                                                   drain, [29:24] output stalled
+0x004       ``PORT_STATUS``      RO      0         [5:0] ``link_up``, [13:8] output down (a stall sets it one
+                                                   edge after [29:24]), [21:16] in reset or drain, [29:24]
+                                                   output stalled
 0x005       ``DRAIN_LIMIT``      RW      256       [15:0] cycles a drain waits for open and queued cells
                                                    and for the partner's acknowledgments
 0x006       ``UP_DROPS``         RC      0         [15:0] uplink cells with ``dport`` 6

@@ -468,7 +468,8 @@ DRAIN         no new heads to ports 3 to 5, which take no data flits; their     
               queued and open cells finish
 DOWN_CLOSE    open cells closed with poisoned tails, ingress buffers emptied      CLAMP
               into the null sink, pipeline emptied
-CLAMP         clamps closed, reset asserted, clock gated, ``vddp_en`` = 0         synchronized power-good low: OFF
+CLAMP         clamps closed, reset asserted, clock gated; ``vddp_en`` falls one   synchronized power-good low: OFF
+              edge after the clamps close
 FAULT         grants from and to ports 3 to 5 stop, clamps close four edges       DOWN_CLOSE, with a zero drain limit
               after the allocator registers the stop, once the crossbar has
               taken the last granted beat
