@@ -110,17 +110,20 @@ a flit counts as neither a loss nor a sequence error, and its acknowledgment, cr
 Uplink
 ~~~~~~
 
-Both directions are valid/ready, one beat per edge. A cell's beats on one VC arrive in order and cells on
-different VCs may interleave beat by beat. ``up_rx_dport`` is read on the head beat only, and the rest of the cell
-follows the head. ``up_rx_ready`` is a registered output, and the tile takes every beat offered while it is 1, so
-the fabric may offer a beat in the same cycle that ready falls. ``up_tx_valid`` stays 1 and the beat unchanged until
-it is taken. The uplink input is one FIFO for every VC and for configuration cells, so the central fabric must
-take ``up_tx`` beats within a bounded time whatever ``up_rx_ready`` does. A beat at the head of the FIFO for an
-output that returns no credits, or stays held, waits until the output stalls on the beat's VC (``STALL_LIMIT``), a
-head also until it stalls on any VC, and then goes to the null sink. A beat that waits for an output VC, the uplink
-output included, on which a cell stays open while its sender sends nothing more goes on after ``STALL_LIMIT`` cycles,
-when the tile closes that cell with a poisoned tail. ``up_rx_ready`` so stays low for at most about ``STALL_LIMIT``
-cycles for each output VC that stalls or cell that is cut. No sender is obliged to finish a cell it has started.
+Both directions are valid/ready, one beat per edge. A cell's beats on one VC arrive in order and cells on different
+VCs may interleave beat by beat. ``up_rx_dport`` is read on the head beat only, and the rest of the cell follows the
+head. ``up_rx_ready`` is a registered output, and the tile takes every beat offered while it is 1, so the fabric may
+offer a beat in the same cycle that ready falls. ``up_tx_valid`` stays 1 and the beat unchanged until it is taken. The
+uplink input is one FIFO for every VC and for configuration cells, so the central fabric must take ``up_tx`` beats
+within a bounded time whatever ``up_rx_ready`` does. A beat at the head of the FIFO for an output that returns no
+credits, or stays held, waits until the output stalls on the beat's VC (``STALL_LIMIT``), a head also until it stalls
+on any VC, and then goes to the null sink. A beat that waits for an output VC, the uplink output included, on which a
+cell stays open while its sender sends nothing more goes on after ``STALL_LIMIT`` cycles, when the tile closes that
+cell with a poisoned tail. The fabric stops a cell on VC v only when it sends no beat of v for ``STALL_LIMIT`` cycles
+in a row. A beat of v that the tile has taken, or that waits in the fabric while ``up_rx_ready`` is 0 behind a data
+beat at the head of the FIFO, is no gap. Configuration cells queued in the FIFO do not count as beats of their VC.
+``up_rx_ready`` so stays low for at most about ``STALL_LIMIT`` cycles for each output VC that stalls or cell that is
+cut. No sender is obliged to finish a cell it has started.
 
 Configuration cells
 ~~~~~~~~~~~~~~~~~~~

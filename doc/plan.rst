@@ -333,11 +333,15 @@ behind it, for good. We therefore watch the owner of every open cell as well, on
 - the oldest beat of some requester on v is for o, a poisoned tail for o is owed on v, or (for output 6) a
   response of the register node waits on v;
 - o is not down;
-- the requester that owns (o, v) has no beat and no owed tail on v. The uplink counts as sending on v while a beat
-  of VC v is at the head of its FIFO, a poisoned tail is owed on v, or a response of the register node waits on any
-  VC (a configuration cell at the FIFO's head waits for it); a beat of another VC at the head does not count, so a
-  cell that the fabric leaves open is cut while the fabric goes on sending on other VCs;
+- the requester that owns (o, v) has no beat and no owed tail on v;
 - no beat was granted on (o, v) at the previous edge.
+
+The uplink counts as sending on v while a poisoned tail is owed on v, or a beat of VC v is offered on ``up_rx``, sits
+in the input register or in any data entry of the FIFO. It also counts as sending on every VC while a beat is offered
+and ``up_rx_ready`` is 0 behind a data beat at the FIFO's head, because the fabric cannot hand over its next beat of v
+before the head moves. Configuration cells in the FIFO and the register node's responses do not count. A cell that the
+fabric leaves open is so cut while the fabric goes on sending reads or beats of other VCs, and a cell whose next beat
+waits in the FIFO, or in the fabric behind a held beat, is not.
 
 ``tile_stall`` counts owner waits with a second counter for each output VC, loaded and counted like the first, so
 ``STALL_LIMIT`` and its 0 apply in the same way. When owner waits on (o, v) have lasted ``STALL_LIMIT`` cycles in a

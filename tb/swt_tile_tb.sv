@@ -2215,6 +2215,15 @@ module swt_tile_tb;
       open_cell_round(round);
     cfg_expect(TARGET_TOP, TILE_PORT_STATUS, 32'h0000_003F, 32'h3F3F_3F3F);
     line_rate_check("after open cells", 98.0, 'h7F, 256);
+
+    // uplink cells whose next beat is on its way
+    bring_up();
+    uplink_tail_behind(131, 74, 4, 3, 2, 0, 3, 0);
+    uplink_tail_behind(155, 83, 5, 2, 1, 3, 2, 8);
+
+    // uplink cell left open while the fabric sends only reads
+    uplink_open_under_reads(1);
+    uplink_open_under_reads(0);
   endtask
 
   // Output o takes VC (o + round + 1) mod 4 from sender (o + offset) mod 7, the uplink being sender 6, so no
@@ -2335,5 +2344,204 @@ module swt_tile_tb;
     else
       script_cell(data_cell.source, data_cell, first, count);
   endfunction
+
+  // Beats first to the tail of a cell, one every gap cycles
+  task automatic send_spaced(ref_cell data_cell, int first, int gap);
+    for (int i = first; i < data_cell.beats; i++) begin
+      wait_cycles(gap);
+      send_beats(data_cell, i, 1);
+    end
+  endtask
+
+  // Cycle at which the cell arrived whole or closed by a poisoned tail, -1 if neither within the timeout
+  task automatic wait_cell_end(ref_cell data_cell, int timeout, output int end_cycle);
+    int start;
+    start = cycle;
+    while (data_cell.state != CELL_DELIVERED && data_cell.state != CELL_CUT && cycle - start < timeout)
+      @(posedge clk_core);
+    end_cycle = (data_cell.state == CELL_DELIVERED || data_cell.state == CELL_CUT) ? cycle : -1;
+  endtask
+
+  localparam int CUT_MARGIN = 32;        // crossing, release and tail
+
+  // UPLINK CELLS NOT LEFT OPEN
+  // A slow cell from port slow_port holds output slow_output on VC slow_vc, with gaps shorter than the limit. The
+  // fabric opens a two-beat cell on VC 0 at output fabric_output and then offers a one-beat cell for the slow
+  // cell's output VC, which waits at the head of the uplink FIFO, and the fabric's tail. With no fillers the tail
+  // is taken and waits in the FIFO. With fillers, one-beat cells for the same output VC fill the FIFO first, so
+  // up_rx_ready falls and the tail stays in the fabric behind the beat offered. A cell from port waiter then waits
+  // behind the fabric's cell for longer than the limit. A tail that waits in the FIFO or in the fabric is no gap
+  // in the fabric's cell, so no cell may be cut.
+  task automatic uplink_tail_behind(int limit, int gap, int slow_port, int slow_vc, int slow_output, int waiter,
+                                    int fabric_output, int fillers);
+    ref_cell slow;
+    ref_cell fabric;
+    ref_cell blocked[$];
+    ref_cell waiting;
+    int fabric_end;
+    int waiting_end;
+    int start;
+    string place;
+
+    place = (fillers > 0) ? "held in the fabric by a full FIFO" : "queued in the FIFO";
+    phase($sformatf("uplink tail %s behind a beat for output %0d vc %0d, limit %0d", place, slow_output, slow_vc,
+                    limit));
+    cfg_write(TARGET_TOP, STALL_LIMIT, limit);
+    cfg_write(slow_port, ROUTE_BASE, {28'd0, 1'b1, 3'(slow_output)});
+    cfg_write(waiter, ROUTE_BASE, {28'd0, 1'b1, 3'(fabric_output)});
+
+    slow = model.create(slow_port, slow_vc, 16'd0, 4);
+    send_beats(slow, 0, 1);
+    fork
+      send_spaced(slow, 1, gap);
+      begin
+        wait_open_beats(slow_output, slow_vc, 1);
+
+        // fabric cell, blocked beats, then its tail
+        fabric = model.create(UPLINK, 0, 16'(fabric_output), 2);
+        send_beats(fabric, 0, 1);
+        for (int i = 0; i <= fillers; i++) begin
+          blocked.push_back(model.create(UPLINK, slow_vc, 16'(slow_output), 1));
+          send_beats(blocked[i], 0, 1);
+        end
+        send_beats(fabric, 1, 1);
+        wait_open_beats(fabric_output, 0, 1);
+
+        // the tail taken, or held back behind a full FIFO
+        start = cycle;
+        if (fillers == 0) begin
+          while ((uplink.script.size() > 0 || uplink.current_script != null) && cycle - start < 100)
+            @(posedge clk_core);
+          if (uplink.script.size() > 0 || uplink.current_script != null)
+            model.fail($sformatf("uplink tail of %s not taken", fabric.describe()));
+        end else begin
+          while (up_rx_ready !== 1'b0 && cycle - start < 100)
+            @(posedge clk_core);
+          if (up_rx_ready !== 1'b0 || !uplink.rx_valid || uplink.script.size() == 0)
+            model.fail($sformatf("uplink FIFO not full with the tail of %s still in the fabric", fabric.describe()));
+        end
+
+        waiting = send_cell(waiter, 0, 0, 2);
+        wait_cell_end(fabric, 4 * limit + 4 * gap, fabric_end);
+        wait_cell_end(waiting, 4 * limit, waiting_end);
+      end
+    join
+    settle(1000);
+
+    // every cell whole, the fabric's first
+    if (fabric.state != CELL_DELIVERED)
+      model.fail($sformatf("%s not delivered whole at output %0d while its tail waited on the uplink",
+                           fabric.describe(), fabric_output));
+    if (waiting_end < 0 || waiting.state != CELL_DELIVERED)
+      model.fail($sformatf("%s not delivered within %0d cycles behind %s", waiting.describe(), 4 * limit,
+                           fabric.describe()));
+    else if (fabric.state == CELL_DELIVERED && fabric_end > waiting_end)
+      model.fail($sformatf("%s arrived before %s", waiting.describe(), fabric.describe()));
+    if (slow.state != CELL_DELIVERED)
+      model.fail($sformatf("%s not delivered whole", slow.describe()));
+    if (fabric.state == CELL_DELIVERED && waiting.state == CELL_DELIVERED) begin
+      $display("%s delivered %0d cycles after its head left, behind the fabric's whole cell", waiting.describe(),
+               waiting_end - waiting.offer_cycle);
+
+      // A cut would have let the waiting cell go within the margin, so a shorter wait proves nothing
+      if (waiting_end - waiting.offer_cycle <= limit + CUT_MARGIN)
+        model.fail($sformatf("%s waited %0d cycles, not past a cut at limit %0d", waiting.describe(),
+                             waiting_end - waiting.offer_cycle, limit));
+    end
+    expect_counter(TARGET_TOP, CUT_CELLS, 0, "CUT_CELLS");
+    expect_counter(TARGET_TOP, NULL_BEATS, 0, "NULL_BEATS");
+    cfg_expect(TARGET_TOP, TILE_PORT_STATUS, 32'h0000_003F, 32'h3F3F_3F3F);
+  endtask
+
+  // UPLINK CELL LEFT OPEN UNDER READS
+  // The fabric leaves a cell open on output 1 VC 1 after two beats, port 3 sends a cell for that output VC, and the
+  // fabric then sends only reads of TILE_ID and PWR_STATUS on VC 2, back to back or one every 0.9 limits. A read
+  // is no beat of VC 1, so the fabric's cell must be cut as if the fabric sent nothing.
+  task automatic uplink_open_under_reads(bit back_to_back);
+    localparam int LIMIT = 139;
+    ref_cell open;
+    ref_cell waiting;
+    config_request reads[$];
+    int open_end;
+    int waiting_end;
+    int next_read;
+    int start;
+    int stop;
+    int idle;
+    string pace;
+
+    pace = back_to_back ? "reads back to back" : "a read every 0.9 limits";
+    phase($sformatf("uplink cell left open while the fabric sends %s", pace));
+    cfg_write(TARGET_TOP, STALL_LIMIT, LIMIT);
+    cfg_write(3, ROUTE_BASE, {28'd0, 1'b1, 3'd1});
+
+    open = model.create(UPLINK, 1, 16'd1, 4);
+    send_beats(open, 0, 2);
+    wait_open_beats(1, 1, 2);
+    open.expect_cut = 1;
+    wait_cycles(20);
+
+    // reads until the waiting cell arrives
+    waiting = send_cell(3, 1, 0, 2);
+    start = cycle;
+    next_read = cycle;
+    open_end = -1;
+    waiting_end = -1;
+    idle = 0;
+    while (waiting_end < 0 && cycle - start < 10 * LIMIT + 1000) begin
+      while (back_to_back ? uplink.config_queue.size() < 2 : cycle >= next_read) begin
+        reads.push_back(uplink.request(OPCODE_READ, TARGET_TOP, 12'(reads.size() % 2 ? PWR_STATUS : TILE_ID), '0, 0,
+                                       2));
+        next_read = cycle + LIMIT * 9 / 10;
+      end
+      @(posedge clk_core);
+      idle += !uplink.rx_valid;
+      if (open_end < 0 && open.state == CELL_CUT)
+        open_end = cycle;
+      if (waiting.state == CELL_DELIVERED)
+        waiting_end = cycle;
+    end
+    stop = cycle;
+    if (back_to_back && idle > 1)
+      model.fail($sformatf("the fabric offered no read in %0d of %0d cycles", idle, stop - start));
+    if (reads.size() > 0)
+      wait_request(reads[reads.size() - 1]);
+    foreach (reads[i]) begin
+      logic [31:0] expected;
+      logic [31:0] mask;
+      expected = reads[i].address == 12'(TILE_ID) ? 32'h5357_0001 : 32'h34;
+      mask = reads[i].address == 12'(TILE_ID) ? '1 : 32'h7F;
+      if (!reads[i].done || reads[i].error || (reads[i].read_data & mask) != expected)
+        model.fail($sformatf("%s done %0d error %0d data 0x%h, expected 0x%h", reads[i].describe(), reads[i].done,
+                             reads[i].error, reads[i].read_data, expected));
+    end
+
+    // cut about a limit after the waiting head came
+    if (waiting_end < 0)
+      model.fail($sformatf("%s still waits %0d cycles after its head left, behind %s left open by the fabric",
+                           waiting.describe(), stop - waiting.offer_cycle, open.describe()));
+    else if (open_end < 0)
+      model.fail($sformatf("%s delivered while %s was not cut", waiting.describe(), open.describe()));
+    else begin
+      $display("%s cut %0d cycles and %s delivered %0d cycles after its head left, %0d reads, %0d cycles idle",
+               open.describe(), open_end - waiting.offer_cycle, waiting.describe(), waiting_end - waiting.offer_cycle,
+               reads.size(), idle);
+      if (open_end - waiting.offer_cycle < LIMIT || waiting_end - waiting.offer_cycle > LIMIT + CUT_MARGIN)
+        model.fail($sformatf("%s cut %0d cycles and %s delivered %0d cycles after its head left, expected %0d to %0d",
+                             open.describe(), open_end - waiting.offer_cycle, waiting.describe(),
+                             waiting_end - waiting.offer_cycle, LIMIT, LIMIT + CUT_MARGIN));
+    end
+
+    // rest of the open cell to the null sink, then a new cell
+    send_beats(open, 2, 2);
+    start = cycle;
+    while ((uplink.script.size() > 0 || uplink.current_script != null) && cycle - start < 500)
+      @(posedge clk_core);
+    void'(send_cell(UPLINK, 1, 1, 3));
+    settle(1000);
+    expect_counter(TARGET_TOP, CUT_CELLS, 1, "CUT_CELLS");
+    expect_counter(TARGET_TOP, NULL_BEATS, 2, "NULL_BEATS");
+    cfg_expect(TARGET_TOP, TILE_PORT_STATUS, 32'h0000_003F, 32'h3F3F_3F3F);
+  endtask
 
 endmodule

@@ -640,6 +640,7 @@ module swt_tile (
   logic                    up_req0_sop;
   logic                    up_req0_eop;
   logic [2:0]              up_req0_dport;
+  logic [3:0]              up_vc_held;
   logic                    up_req1_valid;
   logic [1:0]              up_req1_vc;
   logic                    up_req1_sop;
@@ -727,6 +728,7 @@ module swt_tile (
     .up_req2_eop      (up_req2_eop),
     .up_req2_dport    (up_req2_dport),
     .up_gnt           (up_gnt),
+    .up_vc_held       (up_vc_held),
     .up_tx_sent       (up_tx_sent),
     .rn_req_valid     (rn_req_valid),
     .rn_req_vc        (rn_req_vc),
@@ -840,6 +842,7 @@ module swt_tile (
     .up_req2_eop    (up_req2_eop),
     .up_req2_dport  (up_req2_dport),
     .up_gnt         (up_gnt),
+    .up_vc_held     (up_vc_held),
     .up_tx_sent     (up_tx_sent),
     .up_xbi_valid   (up_xbi_valid),
     .up_xbi_data    (up_xbi_data),

@@ -44,6 +44,7 @@ module tile_alloc #(
   input  logic             up_req2_eop,
   input  logic [2:0]       up_req2_dport,
   output logic             up_gnt,
+  input  logic [3:0]       up_vc_held,                // the fabric has a beat of the VC queued, offered or held back
 
   // UPLINK OUTPUT SLOTS
   input  logic             up_tx_sent,                // a beat left on up_tx
@@ -1033,11 +1034,12 @@ module tile_alloc #(
   // OWNER WATCH
   // A partner may stop in mid-cell with its link up, and its open cell would then hold the output VC for good,
   // on the uplink output too. An owner sends while it has a beat or an owed tail on the cell's VC. The uplink
-  // sends on VC v while a beat of VC v is at the head of its FIFO, an owed tail is on v, or a response of the
-  // register node waits on any VC, since a configuration cell at the FIFO's head waits for that response. A beat of
-  // another VC at the head does not count, so a cell that the fabric leaves open is cut while the fabric goes on
-  // sending on other VCs. A wanted output VC that is up, whose owner does not send and which had no beat granted at
-  // the previous edge, is registered as a wait for tile_stall to count.
+  // sends on VC v while a beat of VC v is at the head of its FIFO, an owed tail is on v, or tile_uplink_rx holds a
+  // beat of v (offered, in its input register or in a data entry) or holds every VC back (a beat offered and not
+  // taken behind a data beat at the head). Configuration cells and the register node's responses do not count, so
+  // a cell that the fabric leaves open is cut while the fabric goes on sending reads or beats of other VCs. A
+  // wanted output VC that is up, whose owner does not send and which had no beat granted at the previous edge, is
+  // registered as a wait for tile_stall to count.
   logic [6:0][3:0]        sending;
   logic [6:0][3:0]        owner_idle;
 
@@ -1045,7 +1047,7 @@ module tile_alloc #(
     for (int i = 0; i < UPLINK; i++) begin
       sending[i] = oldest_valid_q[i] | owed_q[i];
     end
-    sending[UPLINK] = oldest_valid_q[UPLINK] | {VCS{rn_oldest_valid_q != 4'd0}} | owed_q[UPLINK];
+    sending[UPLINK] = oldest_valid_q[UPLINK] | up_vc_held | owed_q[UPLINK];
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int v = 0; v < VCS; v++) begin
         owner_idle[o][v] = 1'b0;

@@ -42,6 +42,7 @@ module tile_uplink #(
   output logic         up_req2_eop,
   output logic [2:0]   up_req2_dport,
   input  logic         up_gnt,
+  output logic [3:0]   up_vc_held,
   output logic         up_tx_sent,
 
   // CROSSBAR
@@ -106,6 +107,7 @@ module tile_uplink #(
     .up_req2_eop    (up_req2_eop),
     .up_req2_dport  (up_req2_dport),
     .up_gnt         (up_gnt),
+    .up_vc_held     (up_vc_held),
     .up_xbi_valid   (up_xbi_valid),
     .up_xbi_data    (up_xbi_data),
     .up_xbi_vc      (up_xbi_vc),

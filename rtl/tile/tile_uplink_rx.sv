@@ -31,6 +31,7 @@ module tile_uplink_rx (
   output logic         up_req2_eop,
   output logic [2:0]   up_req2_dport,
   input  logic         up_gnt,
+  output logic [3:0]   up_vc_held,                     // the fabric has a beat of the VC here or held back
 
   // GRANTED BEAT, TWO EDGES AFTER ITS GRANT
   output logic         up_xbi_valid,
@@ -273,6 +274,34 @@ module tile_uplink_rx (
       up_rx_ready <= 1'b0;
     end else begin
       up_rx_ready <= ready_next;
+    end
+  end
+
+  // HELD VCS
+  // For the owner watch: the fabric counts as sending on VC v while a beat of v is offered, in the input register
+  // or in a data entry, and on every VC while a beat is offered and not taken behind a data beat at the FIFO's
+  // head, since the fabric may not offer another beat before the head moves. A configuration cell at the head does
+  // not count, so reads that fill the FIFO cannot keep a cell that the fabric left open from being cut.
+  logic       head_data;
+  logic [3:0] held_next;
+
+  assign head_data = (entry_valid_q & head_q & ~entry_config_q) != '0;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      held_next[v] = (up_rx_valid && (up_rx_vc == 2'(v) || (!up_rx_ready && head_data)))
+                  || (in_valid_q && in_vc_q == 2'(v));
+      for (int j = 0; j < DEPTH; j++) begin
+        held_next[v] = held_next[v] || (entry_valid_q[j] && !entry_config_q[j] && entry_vc_q[j] == 2'(v));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_vc_held <= 4'd0;
+    end else begin
+      up_vc_held <= held_next;
     end
   end
 

@@ -23,9 +23,11 @@ passes after it (runs/rtl_mends_1.rst, runs/rtl_mends_2.rst):
 - an open cell whose sender stops sending no longer holds its output VC, or the uplink FIFO behind it, without
   bound: after `STALL_LIMIT` cycles of waits the tile cuts it with a poisoned tail, on every output including the
   uplink's (review cases `s1_open_cell`, `s1_open_uplink`; bench run `open_cells`);
-- a cell that the fabric leaves open on one VC is cut in the same way while the fabric goes on sending on other
-  VCs: the uplink counts as sending on VC v only for a beat of VC v at its FIFO's head, an owed tail on v or a
-  waiting register-node response (review case `s1_open_fabric`);
+- a cell that the fabric leaves open on one VC is cut in the same way while the fabric goes on sending beats of
+  other VCs or configuration reads, and a cell whose next beat waits in the uplink FIFO, or in the fabric while
+  `up_rx_ready` is 0 behind a data beat, is not cut: the uplink counts as sending on VC v while a beat of v is
+  offered, in its input register or in a data entry of its FIFO, while a tail is owed on v, and on every VC while a
+  beat waits behind a data beat at the FIFO's head (review case `s1_open_fabric`; bench run `open_cells`);
 - the retry timer does not run during a replay, so `RETRY_TIMEOUT` 1 and 2 send copies (partition bench
   `retry_short_timeout`);
 - idle flits carry the next number to be sent after a replay that the acknowledgment overtakes
