@@ -105,3 +105,5 @@ tile_eco_7,swt_tile,drt,2026-12-25,,,,,1,,,,runs/tile_eco_7.rst
 tile_signoff_8,swt_tile,signoff,2026-12-25,-0.2868,-80.96,-0.0474,0,9340,83271,69.6,215477,runs/tile_route_5.rst
 tile_eco_8,swt_tile,eco,2026-12-25,-0.1929,-25.44,-0.0217,,,,,,runs/tile_eco_8.rst
 tile_eco_8,swt_tile,grt,2026-12-25,,,,0,,,,,runs/tile_eco_8.rst
+port_route_13,swt_port,place,2026-12-26,0.0,0.0,,,,,,,runs/port_route_13.rst
+port_route_13,swt_port,grt,2026-12-26,0.0029,0.0,,0,,,,,runs/port_route_13.rst

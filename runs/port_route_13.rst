@@ -1,0 +1,28 @@
+port_route_13: the partition rebuilt on a new machine
+=====================================================
+
+The build folder was empty at the start of this session (the machine had been replaced), so the partition was
+rebuilt from synthesis with ``make final-port NUM_CORES=10``, on the partition RTL of commit 597bd5b (unchanged
+since) and the flow of commit c3f90f6, the same command and thread count as port_route_12. The top's rebuild on the
+current RTL needs the partition's final views, so this run gates it.
+
+The run repeats port_route_12 step for step as far as it was read: placed setup worst slack 0 and TNS 0, SLVT
+24.3% of 31,342 placed cells, 630 hold buffers at global route with worst slack +2.90 ps and no overflow, and the
+detailed route's violation counts after each pass are the same numbers::
+
+    [INFO DRT-0199]   Number of violations = 15936.
+    [INFO DRT-0267] cpu time = 07:18:28, elapsed time = 00:44:59, memory = 16069.29 (MB), peak = 17690.91 (MB)
+    [INFO DRT-0199]   Number of violations = 2646.
+    [INFO DRT-0267] cpu time = 11:07:44, elapsed time = 01:07:59, memory = 17323.96 (MB), peak = 19572.26 (MB)
+    [INFO DRT-0199]   Number of violations = 2164.
+    [INFO DRT-0267] cpu time = 11:23:44, elapsed time = 01:11:25, memory = 17226.55 (MB), peak = 19802.67 (MB)
+    [INFO DRT-0199]   Number of violations = 99.
+    [INFO DRT-0267] cpu time = 07:42:41, elapsed time = 00:48:15, memory = 17101.14 (MB), peak = 19802.67 (MB)
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 13.
+
+This machine is about twice as slow per thread: the first four passes took 37.5 hours of CPU time, against 18.8
+hours for the whole detailed route of port_route_12. Synthesis to the start of detailed route took 35 minutes; the
+detailed route started at 01:09 and its seventh pass was still running at 05:30. Beside it ran the RTL's function
+items (three jobs) and CI in a clean clone (three and two jobs).
