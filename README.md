@@ -15,8 +15,10 @@ allocator. Ports 3 to 5 sit on a switched rail, `VDD_P`, which an always-on sequ
 port_signoff_7). The top's last finished layout, tile_route_5, is of the RTL of commit 597bd5b, before the owner
 watch's uplink mend (commit 1721714); its whole sign-off reads SIGNOFF OPEN (tile_signoff_8, recorded: 25 passed;
 open setup, hold, clock skew and slew, electrical and the drc's 'tool:' row, each on the pending list), and every
-figure of the top below is of that layout. The top of the current RTL is being laid out again from synthesis and
-has no finished layout yet; tile_route_5's ECO (tile_eco_8) was never detailed-routed.** Each fault
+figure of the top below is of that layout. The top of the current RTL is to be laid out again from synthesis and
+has no layout yet: on a new machine, about twice as slow a thread, the partition's rebuild (port_route_13, which
+repeats port_route_12 pass for pass) took the session, and the top waits for its final views. tile_route_5's ECO
+(tile_eco_8) was never detailed-routed.** Each fault
 was mended at its cause, with a test in the project's benches or checks that fails on the RTL before the mend and
 passes after it (runs/rtl_mends_1.rst, runs/rtl_mends_2.rst, runs/rtl_mends_3.rst):
 
@@ -125,8 +127,8 @@ utilization with the six partitions; 11,600 um2 of standard cells, tile_route_3)
 
 Each is a row of `signoff/pending`, except where said.
 
-- The top has no finished layout of the current RTL: the rebuild from synthesis after the owner watch's uplink mend
-  (commit 1721714, runs/rtl_mends_3.rst) has not reached its end, so the layout of record, tile_route_5, and its
+- The top has no layout of the current RTL: the rebuild from synthesis after the owner watch's uplink mend (commit
+  1721714, runs/rtl_mends_3.rst) waits for the partition's final views (runs/port_route_13.rst), so the layout of record, tile_route_5, and its
   sign-off are of the RTL of commit 597bd5b, whose owner watch cuts a whole fabric cell whose tail waits behind a
   beat of another VC and never cuts a fabric cell left open while configuration reads arrive on another VC (not on
   the pending list).
