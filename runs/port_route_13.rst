@@ -21,8 +21,16 @@ detailed route's violation counts after each pass are the same numbers::
     [INFO DRT-0199]   Number of violations = 26.
     [INFO DRT-0199]   Number of violations = 13.
     [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 44:19:54, elapsed time = 04:46:54, memory = 16821.25 (MB), peak = 19802.67 (MB)
 
-This machine is about twice as slow per thread: the first four passes took 37.5 hours of CPU time, against 18.8
-hours for the whole detailed route of port_route_12. Synthesis to the start of detailed route took 35 minutes; the
-detailed route started at 01:09 and its seventh pass was still running at 05:30. Beside it ran the RTL's function
+Nine passes to no violation and 330,016 um of wire, as on port_route_12 (330 mm).
+
+This machine is about twice as slow per thread: the detailed route took 44.3 hours of CPU time and 4 h 47 min,
+against 18.8 hours and 2 h 03 min for port_route_12's on the same ten threads. Synthesis to the start of detailed
+route took 35 minutes. The fill, the final report and the GDS, and then the chain that writes the partition's ECO
+and views (sign-off's extraction of the base layout, ``make eco-vt-port``, ``make abstract-port
+ABSTRACT_VARIANT=eco``), started at the end of the session and were ended with it unfinished, so the top's rebuild
+did not start and the partition's sign-off was not run again on this database. Beside it ran the RTL's function
 items (three jobs) and CI in a clean clone (three and two jobs).

@@ -107,3 +107,4 @@ tile_eco_8,swt_tile,eco,2026-12-25,-0.1929,-25.44,-0.0217,,,,,,runs/tile_eco_8.r
 tile_eco_8,swt_tile,grt,2026-12-25,,,,0,,,,,runs/tile_eco_8.rst
 port_route_13,swt_port,place,2026-12-26,0.0,0.0,,,,,,,runs/port_route_13.rst
 port_route_13,swt_port,grt,2026-12-26,0.0029,0.0,,0,,,,,runs/port_route_13.rst
+port_route_13,swt_port,drt,2026-12-26,,,,,0,,,,runs/port_route_13.rst
