@@ -29,8 +29,10 @@ Nine passes to no violation and 330,016 um of wire, as on port_route_12 (330 mm)
 
 This machine is about twice as slow per thread: the detailed route took 44.3 hours of CPU time and 4 h 47 min,
 against 18.8 hours and 2 h 03 min for port_route_12's on the same ten threads. Synthesis to the start of detailed
-route took 35 minutes. The fill, the final report and the GDS, and then the chain that writes the partition's ECO
-and views (sign-off's extraction of the base layout, ``make eco-vt-port``, ``make abstract-port
-ABSTRACT_VARIANT=eco``), started at the end of the session and were ended with it unfinished, so the top's rebuild
-did not start and the partition's sign-off was not run again on this database. Beside it ran the RTL's function
+route took 35 minutes, and the fill, the final report, the GDS and the floorplan check six minutes after it. The
+final report reads setup worst slack +17.69 ps and TNS 0, as port_route_12's (+17.7 ps), and the floorplan check
+on ``6_final.odb`` passes. The chain that writes the partition's ECO and views (sign-off's extraction of the base
+layout, ``make eco-vt-port``, ``make abstract-port ABSTRACT_VARIANT=eco``) started at the end of the session and
+was ended with it unfinished, so the top's rebuild did not start and the partition's sign-off was not run again on
+this database. Whether the GDS is the same file as port_route_12's was not checked, since that file is gone. Beside it ran the RTL's function
 items (three jobs) and CI in a clean clone (three and two jobs).

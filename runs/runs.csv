@@ -108,3 +108,4 @@ tile_eco_8,swt_tile,grt,2026-12-25,,,,0,,,,,runs/tile_eco_8.rst
 port_route_13,swt_port,place,2026-12-26,0.0,0.0,,,,,,,runs/port_route_13.rst
 port_route_13,swt_port,grt,2026-12-26,0.0029,0.0,,0,,,,,runs/port_route_13.rst
 port_route_13,swt_port,drt,2026-12-26,,,,,0,,,,runs/port_route_13.rst
+port_route_13,swt_port,final,2026-12-26,0.0177,0.0,,0,0,,,22698,runs/port_route_13.rst
